@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no part
+in it, working concrete cases through it. Every finding below was taken into the
+plan before the RTL. The last column names the test or run that must show the fix
+and says where it stands. "Not run yet" means the test exists in the plan but has
+not been run on the design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-1
+     - serious
+     - With four taps both filters are centred 1.5 samples back, so a cross term
+       on the raw I sample sits half a sample off the corrected Q and leaves an
+       image of 2 sin(w/4) sin(phi), no better than no correction near 12 GHz.
+     - The cross coefficient multiplies the I filter's unrounded output, one more
+       stage. The reset set is the table's zero-skew row, so the first commit does
+       not move the output in time.
+     - ``model/image_rejection.py``; bench runs ``commit`` and ``workload`` check Q
+       bit-exact and the latency across the first commit.
+   * - DR-2
+     - serious
+     - A core reset that leaves the halo register as it was feeds old samples into
+       slice 0's lags, so the window diverges from the model and stays unknown in a
+       four-state simulation.
+     - A core reset clears the halo and the tap history; the stream restarts from
+       zero samples.
+     - Bench run ``reset``; four-state reset simulation; gate-level runs from random
+       and all-ones starts (sign-off ``gatesim``).
+   * - DR-3
+     - serious
+     - A short window in a 128-record ring subtracts a record 128 blocks old, and a
+       ring that wraps at L keeps stale records after L changes.
+     - The leaving record is read from (w - L) mod 128 and counts as zero until the
+       fill counter reaches L. A new L takes effect at one block end in every slice
+       and clears the sums and the fill counter.
+     - Bench run ``window``; model unit tests of the ring.
+   * - DR-4
+     - serious
+     - At zero phase error the skew ratio is noise over noise, so a random delay is
+       applied each block. A carrier offset adds an odd term larger than a small
+       skew.
+     - The estimator is unbiased under carrier offset, and skew is updated only
+       when its denominator passes a threshold from the window's sample count;
+       otherwise skew holds and a flag is raised.
+     - ``model/estimator_error.py``; bench run ``zerophase``.
+   * - DR-5
+     - serious
+     - A reset release that reaches slice 7 a cycle after slice 0 with vectors back
+       to back makes slice 7 close every block one vector late.
+     - The top counts blocks and sends the block-end strobe down the balanced
+       broadcast pipeline. The reset reaches every slice through equal stages, and
+       the input capture is released so the first vector reaches every slice whole.
+     - Bench run ``reset`` with ``in_valid`` high through reset and totals against
+       the model.
+   * - DR-6
+     - serious
+     - A lockup latch on ``scan_clk3`` at a slice 7 to top crossing makes every
+       chain one bit longer than its flop count, and timing analysis passes it.
+     - Chains run from ``scan_in`` through the top chain and slices 0 to 7 to
+       ``scan_out``, so every crossing goes from an earlier phase to a later one,
+       with the latch on the launching group's clock.
+     - Scan shift simulation on the final netlist (not run yet).
+   * - DR-7
+     - serious
+     - After MBIST every word is zero, later block ends subtract zero, and the old
+       records stay in the window sums until I² overflows.
+     - While MBIST is selected the moment logic stays off the SRAMs and the sums
+       and fill counter are cleared, so the window restarts after the BIST.
+     - Bench run ``mbist`` with the BIST in mid-traffic.
+   * - DR-8
+     - serious
+     - The TAP has no clock in the scan modes and lockups clocked straight from the
+       scan clocks have none in ``func``, so unclocked pins fail in every mode.
+     - ``tck`` is defined in every mode. Four group clock muxes each root one tree
+       for the group's slices, lockups and, for group 0, the top's registers.
+       Unused clock ports are held by case analysis.
+     - ``signoff run --early`` at both levels in all four modes, in CI.
+   * - DR-9
+     - serious
+     - Slice M2 rails and M6 straps both run horizontally and never meet; M5 only
+       over the SRAMs leaves the cells' rails floating.
+     - M5 straps over the whole slice meet the rails, the SRAMs' M4 pins and the M6
+       straps.
+     - Sign-off grid check at the slice (not run yet); slice IR at floorplan.
+   * - DR-10
+     - serious
+     - Clocked every cycle, each SRAM's view draws about 3.2 mW, 57 mW for sixteen
+       against 6.4 mW specified.
+     - The SRAM wrapper gates the macro clock to access cycles; the added macro
+       power brings each SRAM to 0.4 mW in ``func``.
+     - Power report's instance list, IR under both loads (not run yet).
+   * - DR-11
+     - serious
+     - With alternating bumps each rail has one bump for 5,000 um², and the top
+       alone reads 1.5 to 2.2%, above its share.
+     - The slice gets 0.3% and the top 1.85%. The top has a full M8 and M9 mesh.
+       Power is estimated at the first synthesis and the top's IR is run at
+       floorplan with the bumps as sources.
+     - Top IR at floorplan, then sign-off ``ir`` under both loads (not run yet).
+   * - DR-12
+     - minor
+     - Done and the fail flags crossing separately can show done without a fail
+       for one ``tck`` when the fault is found on the last read.
+     - The fail flags are final before done rises; only done is synchronised.
+     - BIST unit test against an SRAM model whose fault shows on the last read.
+   * - DR-13
+     - minor
+     - A DC input gives 1 - rho² = 0 exactly and the phase correction divides by
+       zero.
+     - Any zero divisor or a coefficient outside its word keeps the last good set
+       and raises a flag.
+     - Solver unit test; bench run ``dc``.
+   * - DR-14
+     - minor
+     - The plan claimed 1 ns of hold at the lockup on both sides; into the latch it
+       is a same-edge check of a few tens of picoseconds.
+     - Both margins are stated in the specification, and hold into the latch is
+       repaired in ``shift`` at the fast corner.
+     - Flat timing in ``shift`` at FF (not run yet).
+   * - DR-15
+     - minor
+     - With staggered capture pulses a later group takes an earlier group's new
+       value, which single-edge ATPG would not predict.
+     - Capture pulses run in group order 0 to 3, timing checks the 1 to 3 ns paths,
+       and the test description states the order.
+     - Capture-mode timing at SS and FF; chain and test description (not run yet).
+   * - DR-16
+     - minor
+     - Sign-off's utilization counts the SRAMs and reads about 66% where the plan's
+       measure reads 52%.
+     - The plan's measure binds, and reports give both.
+     - ``scripts/check_floorplan.py`` in CI.
+   * - DR-17
+     - minor
+     - A top mux rooted apart from slices 0 and 1 leaves the top's registers 80 to
+       160 ps late in ``capture``, so slice-to-top paths miss hold.
+     - One tree for each group after its mux, in every mode.
+     - Flat timing in ``capture`` at FF (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-18
+     - serious
+     - With L = 128 after reset the first solve would see one block, 2,048
+       samples, while a threshold from the full window's sample count is four
+       times lower than that block's noise. Most first solves would load a random
+       skew, which the threshold then keeps as the window fills.
+     - Slices send window sums only when the fill counter has reached L, after
+       reset, an L change or MBIST, so every solve sees a full window.
+     - Bench run ``zerophase`` with L above 1 and a proper signal.
+   * - DR-19
+     - serious
+     - One address pair per address bit reaches only the rows the pairs use, so a
+       decoder open on most rows passes the BIST.
+     - For every address and each of its six bits the BIST writes the address, then
+       its neighbour with the complement, then reads the address at once, for both
+       data polarities.
+     - BIST unit test with decoder opens on several rows and bits.
+   * - DR-20
+     - serious
+     - A commit that switches the whole set at once applies the new cross
+       coefficient to the three vectors already past the tap multiply, so 96 Q
+       samples match neither set at each update.
+     - The active cross coefficient is delayed by the stages between the tap
+       multiply and the cross multiply, so it travels with its vector.
+     - Bench run ``commit`` with a large cross-coefficient change, vectors on both
+       sides of the switch bit-exact.

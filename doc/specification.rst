@@ -1,0 +1,354 @@
+Carpo-IQC specification
+=======================
+
+Carpo-IQC corrects the I/Q gain, phase and skew imbalance of one polarization at
+the front of a 200G coherent DSP, between the ADC interface and the dispersion
+equalizer. Every cycle of the 1.125 GHz core clock it takes 32 complex samples of
+7-bit I and Q and returns 32 corrected 8-bit samples, 10 cycles later. The
+estimate is blind. Each slice gathers second-order moments of the raw input, the
+top sums them over a sliding window of blocks, solves gain, phase and skew, and
+broadcasts a new coefficient set that all eight slices apply from the same input
+vector on.
+
+The block is built in ASAP7 as a hierarchy. The slice ``iqc_slice`` corrects four
+samples and is hardened once and placed eight times in the top ``carpo_iqc``.
+Ports, packets and registers are specified in ``interface.rst``, the solver's
+estimator and fixed-point steps in ``solver.rst``. This note covers the data path,
+the window, clocks and modes, test, floorplan, power and the budgets that follow
+from them.
+
+Data path
+---------
+
+Samples are numbered in time as n = 32v + s, where v counts valid input vectors
+from the end of a core reset and s is the sample within the vector. Cycles with
+``in_valid`` low do not advance n. Samples before the first vector after reset are
+taken as zero, so the stream restarts from zero samples.
+
+Each slice k corrects samples 4k to 4k+3. Its filters need the three samples below
+its range, so the top sends each slice seven samples per tributary (the halo).
+Slice 0 takes samples 29 to 31 of the previous valid vector from a halo register
+in the top, which a core reset clears.
+
+The filters have T = 4 taps per tributary and one cross coefficient, nine 12-bit
+coefficients in two's complement with 10 fraction bits (Q2.10):
+
+- accI[n] = cI[0] I[n] + cI[1] I[n-1] + cI[2] I[n-2] + cI[3] I[n-3]
+- accQ[n] = cQ[0] Q[n] + cQ[1] Q[n-1] + cQ[2] Q[n-2] + cQ[3] Q[n-3]
+- xterm[n] = floor(cX accI[n] / 1024)
+- yI[n] = sat8(floor((accI[n] + 256) / 512))
+- yQ[n] = sat8(floor((accQ[n] + xterm[n] + 256) / 512))
+
+sat8 clamps to the range -128 to 127. A single tap of 1.0 (1024) gives y = 2x,
+because the output has one more bit than the input. The cross coefficient
+multiplies the I filter's unrounded output, not the raw I sample. Both tributary
+filters are centred 1.5 samples back, so a cross term on the raw sample would sit
+half a sample away from the corrected Q and leave an image at high frequencies.
+
+The reset set is the skew table's zero-skew row at unity gain and zero phase,
+cI = cQ = (-64, 576, 576, -64) and cX = 0. It has the same group delay as every
+solved set, so the first commit does not move the output in time.
+
+Latency
+~~~~~~~
+
+The latency from ``in_valid`` to ``out_valid`` is exactly 10 cycles for every
+sample, 2 below the limit of 12 that the timing-recovery loop allows.
+
+======  ==========================================  ===========
+cycle   stage                                       where
+======  ==========================================  ===========
+1       input capture beside the pins               north band
+2       distribution with halo                      north band
+3       slice input register                        slice
+4       multiply                                    slice
+5       partial-product compression                 slice
+6       tributary sums                              slice
+7       cross product                               slice
+8       cross term added, round, saturate, output   slice
+9       return register above the slice             north band
+10      output register beside the pins             north band
+======  ==========================================  ===========
+
+Coefficient switch
+~~~~~~~~~~~~~~~~~~
+
+A coefficient set is committed at a vector V. Every output sample of V and later
+vectors is computed entirely with the new set, taps and cross coefficient alike,
+and every output of V-1 entirely with the old one. The slice therefore delays its
+active cross coefficient by the stages between the tap multiply and the cross
+multiply, so that it travels with the vector whose taps came from the same set.
+All 32 lanes switch on the same vector because the commit reaches every slice
+through the same number of register stages as the samples.
+
+Moments and window
+------------------
+
+On each valid vector slice k takes the sample n = 32v + 4k, one sample in four, and
+adds nine products to its block accumulators: I[n]², Q[n]² and I[n] Q[n+m] for lags
+m from -3 to +3. A block is 256 valid vectors. Its sums fit 22 bits with sign
+(256 x 64² = 2^20).
+
+The top counts valid vectors from reset and sends a block-end strobe with the
+256th vector of each block, through the same pipeline as the coefficients. Every
+slice therefore closes the same block on the same vector, whatever the reset
+release or the gaps in the input.
+
+Each slice keeps the last 128 block records in a ring of two ``fakeram7_64x256``
+macros (64 words of 256 bits each). Record slot w sits in SRAM w[6] at address
+w[5:0], and block sum i in bits 22i+21 to 22i. With a window of L blocks, the block
+end that writes slot w first reads the leaving record from slot (w - L) mod 128,
+updates the nine window sums by adding the new record and subtracting the leaving
+one, and writes the new record. A fill counter counts the records written since
+the window last started. The leaving record counts as zero while the fill counter
+is below L, because the SRAMs power up with random contents. Window sums fit 29
+bits in a slice and 32 bits over eight slices.
+
+A slice sends its nine window sums on ``mom_*`` only when the window is full, that
+is when the fill counter has reached L. After reset, a change of L or an MBIST run
+the solver therefore never sees a partial window, whose noise would otherwise set
+a random skew that the significance test then keeps.
+
+L is programmed from 1 to 128 blocks and is 128 after reset. A new L travels with
+the block-end strobe. At that block end every slice clears its window sums and
+fill counter and starts the new window with the record just closed.
+
+While MBIST is selected the moment logic stays off the SRAMs, and the window sums
+and fill counter are held at zero. The block accumulation goes on, and the first
+block end after the BIST starts a new window.
+
+Solver and broadcast
+--------------------
+
+The top adds the eight moment streams in a pipelined adder chain along the south
+band and hands the nine totals and the window's L to the solver in the west
+column. The solver computes gain, then phase, then skew on one shared divider,
+square root and multiplier, looks up the fractional-delay taps for half the skew
+in each direction, and builds the nine coefficients. It finishes within 180 cycles,
+well inside one block. ``solver.rst`` gives the estimator, its significance
+threshold and every guarded case. In each guarded case the last good set stays in
+force and a flag is raised.
+
+A set solved from the window that ends with block b is broadcast to the slices'
+shadow sets and committed with the first vector of block b+2. A manual set written
+by packet is broadcast when COMMIT is written and committed with the first vector
+of the next block that starts after its broadcast ends. Commits therefore come at
+most once a block, every 256 cycles or more.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==============================  ==============================================
+mode        clocks                          case analysis
+==========  ==============================  ==============================================
+func        clk (889 ps), tck (20 ns)       test_mode 0, scan_en 0, MBIST select 0
+mbist       clk, tck                        test_mode 0, scan_en 0, MBIST select 1
+shift       scan_clk0 to scan_clk3, tck     test_mode 1, scan_en 1
+capture     scan_clk0 to scan_clk3, tck     test_mode 1, scan_en 0
+==========  ==============================  ==============================================
+
+The scan clocks have a 4 ns period. ``scan_clkN`` rises at N ns. The slices form four
+phase groups: group 0 is the top and slices 0 and 1, group 1 slices 2 and 3,
+group 2 slices 4 and 5 and group 3 slices 6 and 7. Four clock muxes beside the
+``clk`` pin pass ``clk`` or the group's scan clock, selected by ``test_mode``. Each
+mux output roots one tree, which serves the group's slices, the group's lockup
+latches and, for group 0, the top's own registers. The same tree serves a group
+in every mode, and in ``func`` and ``mbist`` the four trees are balanced to one
+insertion delay. ``test_mode`` changes only with the clocks stopped.
+
+``tck`` runs the TAP in every mode. It is asynchronous to ``clk``. The MBIST select
+and start bits cross to ``clk`` through two-flop synchronisers, and the done bit
+crosses back the same way. The sixteen fail flags are final before done rises and
+are read as static.
+
+``rst_n`` is asserted asynchronously and released through a synchroniser in the
+west column, which ``test_mode`` bypasses. The released reset reaches the top's
+registers and every slice through the same number of stages. The input capture
+takes no vector until the first one it takes reaches every slice after that
+slice's reset has ended. A core reset clears the pipeline valids, the halo, the
+moments, the window sums and fill counters and the block count, loads the reset
+coefficient set, holds ``pkt_in_ready`` low and leaves the TAP alone. ``trst_n``
+resets the TAP alone. A TAP reset aborts a running BIST and clears its results
+without touching the data path.
+
+Test
+----
+
+Scan
+~~~~
+
+Every register except the TAP's and the synchronisers' is on a scan chain. ASAP7
+scan flops have no asynchronous reset, so the RTL uses synchronous resets
+elsewhere. Clock gates take ``scan_en`` on their test enable. In test mode the SRAM
+wrapper passes its write data to its read data and keeps the macro's clock off, so
+no unknown value reaches a scan flop and the SRAMs draw nothing in shift.
+
+Each slice has four chains, ordered by placement and balanced within 5%. The top
+has four chains of its own, balanced within 5%. Top-level chain c runs from
+``scan_in[c]`` through top chain c and then chain c of slices 0 to 7 to
+``scan_out[c]``. It crosses phase groups only from an earlier phase to a later
+one, between slices 1 and 2, 3 and 4, and 5 and 6, and ``scan_out`` is timed
+against ``scan_clk3``.
+
+At each of the twelve crossings the top places a lockup latch (DLLx1) clocked from
+the launching group's tree and transparent while that clock is low. Take group g,
+whose clock rises at g ns:
+
+- The last flop of group g launches at g ns. The latch is closed until the falling
+  edge at g+2 ns, so its output changes at g+2 ns.
+- The first flop of group g+1 captures at g+1 ns and g+5 ns. At g+1 ns it must take
+  the old bit, which the latch holds until g+2 ns, so the hold margin is about
+  1 ns. At g+5 ns it takes the new bit, with 3 ns of setup.
+- Into the latch the check is a same-edge hold of a few tens of picoseconds, from
+  the rising edge at g ns to the latch closing on that edge. Hold repair in
+  ``shift`` at the fast corner closes it.
+
+Without the latch the flop of group g+1 would take the new bit at g+1 ns and drop
+one bit. A crossing from a later phase to an earlier one would need no latch, and
+a latch there would add a bit, so the chain order avoids it.
+
+In ``capture`` the scan clocks pulse in group order 0 to 3. A path from an earlier
+group to a later one then carries the earlier group's new value. Timing analysis
+checks these paths as 1 to 3 ns setup paths, and the test description for ATPG
+states the pulse order.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each slice has one BIST engine for its two SRAMs, run on ``clk`` at speed and
+started through the TAP. It runs March C- with solid backgrounds, then the
+address-decoder open test. For every address A and every address bit b it writes
+A with data D, writes A with bit b inverted with the complement of D, and reads A
+in the next cycle, for D of all ones and all zeros. An open in a decoder gate
+keeps the old row selected during the second write, which then overwrites A, so
+the read fails ("Targeting SoC address decoder faults using functional patterns",
+section "An algorithm for catching address decoder faults"). Testing one pair per
+address bit would reach only the rows that the pairs use, so the test covers every
+address. Each SRAM has one fail flag.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register: BYPASS, IDCODE
+(selected after reset), MBIST_CTRL and MBIST_STATUS. The block has no pads and no
+boundary register, so the SAMPLE/PRELOAD and EXTEST codes select BYPASS.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. Its size follows from the slice:
+
+- A slice of 24,000 instances at about 0.13 um² a cell has about 3,100 um² of
+  standard cells, taps, buffers and clock tree included.
+- The two SRAMs measure 33.25 by 46.8 um each and are stacked in the slice's
+  south-east corner with their pin edge facing west into the logic. With their
+  halos they take about 3,800 um².
+- At 52% utilization by our measure (standard-cell area over the core less the
+  SRAMs and halos) the slice core is about 3,100 / 0.52 + 3,800 = 9,800 um², or
+  52 by 188 um. The sign-off measure counts the SRAMs as well and reads about
+  (3,100 + 3,100) / 9,800 = 64% for the same slice. Reports give both.
+- Eight slices of 52 um with seven channels of 5 um take 451 um, and a west column
+  of 25 um brings the width to 480 um. A north band of 30 um and a south band of
+  20 um bring the height to 240 um.
+
+The eight slices stand in one row, slice 0 at the west, with channels of about
+5 um and never over 12 um. The north band holds the input capture, distribution,
+return and output registers. The south band holds the moment adder chain, the
+coefficient broadcast pipeline, the BIST distribution and the lockup latches. The
+west column holds the packet interface, the TAP, the reset synchroniser, the solver
+and the coefficient table, beside their pins.
+
+Pins
+~~~~
+
+Both sample buses use the long north edge, interleaved by bit plane. From west to
+east the edge holds the two valids, then for each bit plane b from 0 to 7 the
+input plane b (I and Q of samples 0 to 31, alternating, absent for b = 7) followed
+by the output plane b. That gives 2 + 7 x 64 + 8 x 64 = 962 pins on 480 um, a pitch
+of 0.5 um. The order is generated as a table, read by the pin script and shipped
+as a hand-off view. The packet, scan, test and TAP pins sit on the west edge, and
+``clk`` at the centre of the south edge.
+
+Each slice has its sample pins on its north edge above the FIR bank. The moment,
+coefficient, block-end, BIST, scan, clock and reset pins sit on its south edge.
+
+North-band routing
+~~~~~~~~~~~~~~~~~~
+
+The bit-plane order spreads every slice's bits along the whole edge, so the sample
+buses run east and west over the narrow channels. A slice takes 98 input and 64
+output bits. At the busiest cut of the north band about 520 nets cross, against
+about 625 M4 tracks (0.048 um pitch) and 470 M6 tracks (0.064 um pitch) in 30 um,
+1,090 in all, so the band is about half full. The longest run, from a west pin to
+slice 7, is about 420 um, and takes 300 to 450 ps buffered at the slow corner,
+which fits the one cycle that the capture and distribution stages give it.
+
+Layers
+~~~~~~
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+
+Power grid and IR drop
+----------------------
+
+A slice has M1 and M2 rails, M5 straps over the whole slice that meet the rails and
+the SRAMs' M4 pins, and M6 straps that are its supply pins. The top adds M7 straps
+over the die, which meet the slices' M6 straps, and a full M8 and M9 mesh. Supply
+bumps sit at (25 + 50i, 25 + 50j) um from the die's south-west corner, VDD where
+i + j is even and VSS where it is odd. Each bump feeds the M9 straps of its own net
+under its 16 um pad, and those points are the top's sources.
+
+The requirement is at most 19 mV of static drop per rail at 1.25 times each of two
+loads, the functional peak and shift with random data. The drop is linear in the
+load, so we hold it to 19 / 1.25 = 15.2 mV at the simulated load. Sign-off computes
+power at the typical corner, 0.70 V, where 15.2 mV is 2.17%. The levels' drops add.
+A slice fed over its own M6 straps drops little, so the slice gets 0.3% and the top
+1.85%, 2.15% together.
+
+Each SRAM counts 0.4 mW in ``func`` and nothing in ``shift``. The kit's view
+charges 2.7 pJ a cycle and 0.13 mW of leakage, about 3 mW if clocked every cycle,
+so the SRAM wrapper gates the macro's clock to its access cycles. In ``shift`` only
+the view's leakage remains, which errs on the safe side.
+
+Timing budgets
+--------------
+
+==================  ===============================================
+item                value
+==================  ===============================================
+clk                 889 ps at SS (0.63 V, 100 C), hold also at FF
+setup uncertainty   27 ps on clk, 120 ps on the scan clocks and tck
+hold uncertainty    8 ps
+in_*                400 ps after the clock
+out_*               360 ps before the clock
+pkt_*               490 ps on both sides
+TAP ports           5 ns of the 20 ns tck period
+shift and capture   1 ns of the 4 ns period outside, every port
+drivers and loads   BUFx4_ASAP7_75t_R, 4 fF
+OCV                 5% early and late
+==================  ===============================================
+
+Port budgets count from the mean clock arrival at the registers. Slice inputs and
+outputs are registered at the slice edge, so each top-to-slice cycle is split
+between two short wires. The slices' timing views are written from an SDC in which
+``scan_en`` and ``test_mode`` are free, so that the top sees scan and functional arcs
+in every mode.
+
+Size
+----
+
+A slice is estimated at 24,000 instances and the top at 16,000, 208,000 in all
+with 16 SRAMs. SLVT cells are at most 32% of the cells at each level. The tap count
+T was kept at 4 after the first synthesis; ``runs/`` records the counts.
+
+Verification
+------------
+
+The Python reference model in ``model/`` is bit-exact with the RTL. A seeded
+generator writes the vectors in ``tests/cases/`` and the top-level testbench reads
+them and checks every output sample, the moment totals, the solved coefficients,
+the flags and the latency. One run is the sustained full-scale workload, which
+prints ``FIGURE samples_per_cycle`` and ``FIGURE latency_cycles`` and gives the
+activity for power. Another shifts random data in ``shift`` mode and gives the shift
+power. The project's own scripts run the scan shift simulation through every chain
+on the final netlist, MBIST on the final netlist with each SRAM's result read
+through the TAP, the BIST against SRAM models with stuck-at and decoder-open faults,
+a four-state reset simulation, flat timing, SLVT share, utilization and the
+floorplan and scan targets.
