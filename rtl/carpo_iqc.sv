@@ -235,12 +235,17 @@ module carpo_iqc
   logic [7:0]  read_address;
   logic [31:0] read_data;
   logic        packet_error;
+  logic        packet_ready;
+
+  // The asynchronous reset drops ready at once, before the synchronous
+  // reset reaches the packet interface two edges later.
+  assign pkt_in_ready = packet_ready & rst_sync_n;
 
   iqc_packet u_packet (
     .clk           (clk_group0),
     .rst_n         (top_rst_n),
     .pkt_in_valid  (pkt_in_valid),
-    .pkt_in_ready  (pkt_in_ready),
+    .pkt_in_ready  (packet_ready),
     .pkt_in_last   (pkt_in_last),
     .pkt_in_data   (pkt_in_data),
     .pkt_out_valid (pkt_out_valid),

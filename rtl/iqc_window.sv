@@ -91,8 +91,6 @@ module iqc_window
   logic signed [BLOCK_W-1:0]     arriving_word [MOMENTS];
   logic signed [BLOCK_W-1:0]     leaving_word [MOMENTS];
   logic signed [SLICE_SUM_W-1:0] window_sum [MOMENTS];
-  logic signed [SLICE_SUM_W-1:0] leaving [MOMENTS];
-  logic signed [SLICE_SUM_W-1:0] arriving [MOMENTS];
   logic [WINDOW_W-1:0]           fill;
   logic                          full;
   logic                          filled;
@@ -104,8 +102,6 @@ module iqc_window
     for (int i = 0; i < MOMENTS; i++) begin
       arriving_word[i] = block_sum[BLOCK_W*i +: BLOCK_W];
       leaving_word[i] = leaving_record[BLOCK_W*i +: BLOCK_W];
-      arriving[i] = SLICE_SUM_W'(arriving_word[i]);
-      leaving[i] = full ? SLICE_SUM_W'(leaving_word[i]) : '0;
     end
   end
 
@@ -119,12 +115,31 @@ module iqc_window
     end
   end
 
+  // The change of each sum is registered first, so the SRAM read and the
+  // 29-bit accumulate fall in separate cycles.
+  logic signed [BLOCK_W:0] change [MOMENTS];
+  logic                    change_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_mode || restart) begin
+      change_step <= 1'b0;
+    end else begin
+      change_step <= update_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MOMENTS; i++) begin
+      change[i] <= (BLOCK_W+1)'(arriving_word[i]) - (full ? (BLOCK_W+1)'(leaving_word[i]) : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < MOMENTS; i++) begin
       if (!rst_n || bist_mode || restart) begin
         window_sum[i] <= '0;
-      end else if (update_step) begin
-        window_sum[i] <= window_sum[i] + arriving[i] - leaving[i];
+      end else if (change_step) begin
+        window_sum[i] <= window_sum[i] + SLICE_SUM_W'(change[i]);
       end
     end
   end
@@ -151,7 +166,7 @@ module iqc_window
       mom_valid <= 1'b0;
       mom_index <= '0;
     end else begin
-      send <= update_step && !bist_mode && filled;
+      send <= change_step && !bist_mode && full;
       mom_valid <= !bist_mode && (send || (mom_valid && mom_index != 4'(LAST)));
       if (send || mom_valid) begin
         mom_index <= next_index;
