@@ -1,0 +1,176 @@
+# MODE
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+if {$mode ni {func shift capture mbist}} {
+  error "SIGNOFF_MODE is $mode, and must be func, shift, capture or mbist"
+}
+
+# The layout flow may leave test_mode and scan_en free, so that one run
+# repairs the functional paths and the shift paths through the lockups.
+set test_pins_free 0
+if {[info exists ::env(IQC_TEST_PINS_FREE)]} {
+  set test_pins_free $::env(IQC_TEST_PINS_FREE)
+}
+if {[info exists ::IQC_TEST_PINS_FREE]} {
+  set test_pins_free $::IQC_TEST_PINS_FREE
+}
+set scan_clocks [expr {$test_pins_free || $mode in {shift capture}}]
+set core_clocks [expr {$test_pins_free || $mode in {func mbist}}]
+
+# CLOCKS
+if {$core_clocks} {
+  create_clock -name clk -period 889 [get_ports clk]
+  set_clock_uncertainty -setup 27 [get_clocks clk]
+  set_clock_uncertainty -hold 8 [get_clocks clk]
+}
+
+# The four scan clocks are staggered by 1 ns so that each phase group
+# switches on its own edge. Through the group clock muxes each one reaches
+# the same tree that carries clk in the other modes.
+if {$scan_clocks} {
+  foreach group {0 1 2 3} {
+    set rise [expr {1000 * $group}]
+    create_clock -name scan_clk$group -period 4000 -waveform [list $rise [expr {$rise + 2000}]] [get_ports scan_clk$group]
+  }
+  set_clock_uncertainty -setup 120 [get_clocks scan_clk*]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
+}
+
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 120 [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks tck]
+
+if {$test_pins_free} {
+  # Each group mux passes either clk or its scan clock, never both at once
+  set_clock_groups -physically_exclusive -group [get_clocks clk] -group [get_clocks scan_clk*]
+}
+
+# CASE ANALYSIS
+if {!$test_pins_free && $scan_clocks} {
+  # Test mode selects the scan clocks in every group mux, so clk reaches no register
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports clk]
+  if {$mode eq "shift"} {
+    # Scan enable high holds every flop on its chain for shifting
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    # Scan enable low lets the flops capture functional data
+    set_case_analysis 0 [get_ports scan_en]
+  }
+} elseif {!$test_pins_free} {
+  # The group muxes pass clk and scan is idle, so the scan clocks reach nothing
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+  # Scan data is ignored while scan enable is low
+  set_case_analysis 0 [get_ports scan_in*]
+  # The slices' MBIST select is static for a whole session, low in func and high in mbist
+  set_case_analysis [expr {$mode eq "mbist"}] [get_pins u_slice*/bist_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+set sample_inputs [get_ports {in_valid in_i[*] in_q[*]}]
+set sample_outputs [get_ports {out_valid out_i[*] out_q[*]}]
+set packet_inputs [get_ports {pkt_in_valid pkt_in_last pkt_in_data[*] pkt_out_ready}]
+set packet_outputs [get_ports {pkt_in_ready pkt_out_valid pkt_out_last pkt_out_data[*]}]
+
+set tap [at_mean_arrival tck]
+set_input_delay {*}$tap -max 5000 [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap -max 5000 [get_ports tdo]
+set_output_delay {*}$tap -min 0 [get_ports tdo]
+
+if {$core_clocks} {
+  set core [at_mean_arrival clk]
+  set_input_delay {*}$core -max 400 $sample_inputs
+  set_input_delay {*}$core -min 0 $sample_inputs
+  set_output_delay {*}$core -max 360 $sample_outputs
+  set_output_delay {*}$core -min 0 $sample_outputs
+  set_input_delay {*}$core -max 490 $packet_inputs
+  set_input_delay {*}$core -min 0 $packet_inputs
+  set_output_delay {*}$core -max 490 $packet_outputs
+  set_output_delay {*}$core -min 0 $packet_outputs
+}
+
+# In test mode every port gets a quarter of the scan period outside. The
+# chains end in group 3, so scan_out counts from scan_clk3 and everything
+# else from the group 0 clock of the top's own registers.
+if {$scan_clocks} {
+  set first_group [at_mean_arrival scan_clk0]
+  if {$test_pins_free} {
+    set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+  } else {
+    set test_inputs [get_ports {rst_n scan_in[*]}]
+  }
+  foreach ports [list $sample_inputs $packet_inputs $test_inputs] {
+    set_input_delay {*}$first_group -max 1000 -add_delay $ports
+    set_input_delay {*}$first_group -min 0 -add_delay $ports
+  }
+  foreach ports [list $sample_outputs $packet_outputs] {
+    set_output_delay {*}$first_group -max 1000 -add_delay $ports
+    set_output_delay {*}$first_group -min 0 -add_delay $ports
+  }
+  set last_group [at_mean_arrival scan_clk3]
+  set_output_delay {*}$last_group -max 1000 [get_ports scan_out*]
+  set_output_delay {*}$last_group -min 0 [get_ports scan_out*]
+} else {
+  # The chain outputs are only read while shifting, and scan enable is low
+  # here. They are constrained to the core clock and then cut.
+  set_output_delay {*}$core -max 360 [get_ports scan_out*]
+  set_output_delay {*}$core -min 0 [get_ports scan_out*]
+  set_false_path -to [get_ports scan_out*]
+}
+
+# TAP CROSSINGS
+set tap_peers {}
+if {$core_clocks} {
+  lappend tap_peers clk
+}
+if {$scan_clocks} {
+  lappend tap_peers scan_clk0
+}
+
+# tck is asynchronous to the core clock. MBIST select and start enter the
+# core through two-flop synchronisers, and done returns through one on tck,
+# while the fail flags are read only after done. Each crossing is bounded to
+# one core period so that the two control bits land within one sampling cycle.
+# In test mode the same registers run on scan_clk0.
+foreach peer $tap_peers {
+  set_max_delay 889 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $peer]
+  set_max_delay 889 -ignore_clock_latency -from [get_clocks $peer] -to [get_clocks tck]
+  # No hold check across the asynchronous boundary, since the synchronisers accept any arrival
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks $peer]
+  set_false_path -hold -from [get_clocks $peer] -to [get_clocks tck]
+}
+
+# RESETS
+# trst_n clears every TAP register asynchronously in every mode. Its wire is
+# bounded, and removal is not checked because TMS is held high at its release,
+# where every TAP register reloads its reset value.
+set_max_delay 889 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# Outside test mode rst_n clears the core's reset synchroniser asynchronously,
+# so it is bounded in the same way. In test mode the synchroniser is bypassed
+# and rst_n is timed above as a clocked input.
+if {$core_clocks} {
+  set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}

@@ -1,0 +1,9 @@
+# Layout flow: test_mode and scan_en stay free so that shift paths get hold repair.
+# The flow copies this file into its results, so the main file is also looked
+# for under the project's constraints folder.
+set ::IQC_TEST_PINS_FREE 1
+set constraints [file dirname [file normalize [info script]]]
+if {![file exists $constraints/iqc_slice.sdc] && [info exists ::env(PROJECT_DIR)]} {
+  set constraints $::env(PROJECT_DIR)/constraints
+}
+source $constraints/iqc_slice.sdc

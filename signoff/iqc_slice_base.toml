@@ -1,0 +1,55 @@
+design = "designs/iqc_slice.json"
+
+[files]
+synth = "build/iqc_slice/synth.v"
+def = "build/iqc_slice/final.def"
+gds = "build/iqc_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/iqc_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/iqc_slice.sdc"]
+
+# PORT BUDGETS
+# The split of each top-to-slice cycle is derived in the slice's SDC. Drivers
+# and loads follow the top's ports.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# TEST LOGIC
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four chains are stitched by placement after synthesis, and scan_out is tied low in the RTL"
