@@ -1,0 +1,44 @@
+#!/bin/sh
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+
+build=${BENCH_BUILD:-build/bench/verilator}
+jobs=${BENCH_JOBS:-3}
+period_ns=${BENCH_PERIOD_NS:-0.889}
+runs=${*:-workload shift commit solver zerophase dc window packet reset mbist}
+
+mkdir -p "$build"
+echo "building the testbench in $build"
+if ! verilator --binary --timing -j "$jobs" --top-module carpo_iqc_tb \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -Mdir "$build" -o carpo_iqc_tb -f tb/bench.f >"$build/build.log" 2>&1; then
+  tail -n 30 "$build/build.log"
+  echo "0 passed, 1 failed (build)"
+  exit 1
+fi
+
+passed=0
+failed=0
+for run in $runs; do
+  log="$build/$run.log"
+  start=$(date +%s.%N)
+  "$build/carpo_iqc_tb" "+test=$run" "+period_ns=$period_ns" >"$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    verdict=PASS
+    detail=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | paste -sd ',' -)
+  else
+    failed=$((failed + 1))
+    verdict=FAIL
+    detail=$(grep -m 1 '^ERROR' "$log" || echo "$last")
+  fi
+  printf '%-4s %-10s %6.2f s  %s\n' "$verdict" "$run" "$seconds" "$detail"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
