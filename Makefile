@@ -1,0 +1,286 @@
+include tools/tools.mk
+
+PROJECT_DIR := $(CURDIR)
+THREADS ?= 4
+SLICE := build/iqc_slice
+TOP := build/carpo_iqc
+PLATFORM_RESULTS = results/asap7/$(1)/base
+
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+SLICE_RTL := $(call design_files,designs/iqc_slice.json)
+TOP_RTL := $(call design_files,design.json)
+
+SLICE_SDC := constraints/iqc_slice.sdc
+SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
+TOP_SDC := constraints/carpo_iqc.sdc
+TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
+
+.PHONY: all ci unit function layout synth-slice place-slice views-slice equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+all: place-slice floorplan-top place-top
+
+# HASH STAMPS
+# A stamp holds the hash of its stage's input files and command, and is only
+# rewritten when that hash changes, so a stage reruns on new content and
+# never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ cat $(1) | sha256sum; echo '$(subst ',,$(2))' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SLICE SYNTHESIS
+SLICE_SYNTH_CMD = $(SYNTH) iqc_slice $(SLICE)/synth.v $(SLICE_FLOW_SDC) $(SLICE)/stages $(SLICE)/files.f
+$(SLICE)/synth.stamp: FORCE
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_FLOW_SDC) tools/synth.tcl designs/iqc_slice.json,$(SLICE_SYNTH_CMD))
+
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	printf '%s\n' $(SLICE_RTL) > $(SLICE)/files.f
+	rm -rf $(SLICE)/stages
+	$(SLICE_SYNTH_CMD) > $(SLICE)/synth.log 2>&1 || { tail -20 $(SLICE)/synth.log; exit 1; }
+	grep -E '^(wns|tns)' $(SLICE)/synth.log
+
+synth-slice: $(SLICE)/synth.v
+
+# SLICE PLACEMENT
+# The stock flow runs from the netlist through the floorplan, pins, grid, scan
+# swap, global placement and scan stitching, and starts afresh each time. The
+# repair stage (resizing, detailed placement and setup repair with ideal
+# clocks) restarts from the saved global placement when only its own files
+# change.
+SLICE_GP_FILES = flow/iqc_slice/config.mk flow/floorplan_slice.tcl flow/pdn_slice.tcl \
+	flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+SLICE_REPAIR_FILES = flow/repair_place.tcl flow/report_place.tcl
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/iqc_slice/config.mk \
+	WORK_HOME=$(abspath $(SLICE)/orfs) PROJECT_DIR=$(PROJECT_DIR) \
+	SDC_FILE=$(PROJECT_DIR)/$(SLICE_FLOW_SDC) 'DONT_USE_CELLS=$$(SLICE_DONT_USE_CELLS)'
+SLICE_RESULTS = $(abspath $(SLICE)/orfs)/$(call PLATFORM_RESULTS,iqc_slice)
+SLICE_GP = $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_PLACE = $(SLICE_RESULTS)/3_place.odb
+SLICE_LOGS = $(SLICE)/orfs/logs/asap7/iqc_slice/base
+
+$(SLICE)/gp.stamp: $(SLICE)/synth.v FORCE
+	$(call stamp,$(SLICE)/synth.v $(SLICE_GP_FILES) $(SLICE_SDC) $(SLICE_FLOW_SDC),$(SLICE_ORFS))
+
+$(SLICE)/gp.done: $(SLICE)/gp.stamp
+	rm -rf $(SLICE)/orfs
+	$(SLICE_ORFS) $(SLICE_GP) > $(SLICE)/gp_flow.log 2>&1 || { tail -30 $(SLICE)/gp_flow.log; exit 1; }
+	cp $< $@
+
+$(SLICE)/place.stamp: $(SLICE)/gp.done FORCE
+	$(call stamp,$(SLICE)/gp.done $(SLICE_REPAIR_FILES),$(SLICE_ORFS))
+
+# The netlist and SDC copies are marked old, so that the stock flow starts
+# from the saved global placement.
+$(SLICE)/place.def: $(SLICE)/place.stamp
+	rm -f $(SLICE_RESULTS)/3_4_* $(SLICE_RESULTS)/3_5_* $(SLICE_RESULTS)/3_place.*
+	$(SLICE_ORFS) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_PLACE) \
+	  > $(SLICE)/place_flow.log 2>&1 || { tail -30 $(SLICE)/place_flow.log; exit 1; }
+	PLACE_ODB=$(SLICE_PLACE) PLACE_SDC=$(SLICE_FLOW_SDC) PLACE_DEF=$(SLICE)/place.def.new \
+	PLACE_NETLIST=$(SLICE)/place.v $(ROUTER) flow/report_place.tcl > $(SLICE)/place_report.txt 2>&1 \
+	  || { grep -E 'FLW|Error' $(SLICE)/place_report.txt; exit 1; }
+	! grep -hE 'STA-[0-9]+.*(not found|does nothing)|unconstrained endpoint' $(SLICE_LOGS)/*.log $(SLICE)/place_report.txt
+	grep -E '^(wns|tns)|^Design area' $(SLICE)/place_report.txt
+	mv $(SLICE)/place.def.new $(SLICE)/place.def
+
+place-slice: $(SLICE)/place.def
+
+# SLICE EQUIVALENCE
+$(SLICE)/equiv.stamp: $(SLICE)/place.def FORCE
+	$(call stamp,$(SLICE)/place.v $(SLICE)/synth.v $(SLICE_RTL) $(EQUIV),$(EQUIV))
+
+$(SLICE)/equiv.pass: $(SLICE)/equiv.stamp
+	rm -f $@
+	THREADS=$(THREADS) $(EQUIV) iqc_slice $(SLICE)/files.f $(SLICE)/place.v $(SLICE)/stages $(SLICE)/equiv \
+	  > $(SLICE)/equiv.log 2>&1 || { tail -8 $(SLICE)/equiv.log; exit 1; }
+	tail -1 $(SLICE)/equiv.log > $@
+
+equiv-slice: $(SLICE)/equiv.pass
+
+# TOP SYNTHESIS
+# Each slice stays a box of its own at the top, to be placed as a macro.
+TOP_SYNTH_CMD = $(SYNTH) carpo_iqc $(TOP)/synth.v $(TOP_SDC) $(TOP)/stages $(TOP)/files.f iqc_slice
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl design.json,$(TOP_SYNTH_CMD))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	printf '%s\n' $(TOP_RTL) > $(TOP)/files.f
+	rm -rf $(TOP)/stages
+	$(TOP_SYNTH_CMD) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+	grep -E '^(wns|tns)' $(TOP)/synth.log
+
+synth-top: $(TOP)/synth.v
+
+# SLICE VIEWS
+# Until the slice is routed, its outline, pins and timing come from its placed
+# database, with ideal clocks. Each corner's view is written in a session of
+# its own.
+SLICE_VIEW = VIEW_SDC=constraints/iqc_slice_view.sdc ABSTRACT_ODB=$(SLICE_PLACE)
+$(SLICE)/iqc_slice.lef $(SLICE)/iqc_slice_slow.lib: $(SLICE)/place.def flow/abstract_slice.tcl constraints/iqc_slice_view.sdc
+	$(SLICE_VIEW) VIEW_CORNER=SS VIEW_LIBRARY=iqc_slice_slow VIEW_LIB=$(SLICE)/iqc_slice_slow.lib \
+	ABSTRACT_LEF=$(SLICE)/iqc_slice.lef $(ROUTER) flow/abstract_slice.tcl > $(SLICE)/abstract.log 2>&1 \
+	  || { tail -5 $(SLICE)/abstract.log; exit 1; }
+
+$(SLICE)/iqc_slice_%.lib: $(SLICE)/place.def flow/abstract_slice.tcl constraints/iqc_slice_view.sdc
+	$(SLICE_VIEW) VIEW_CORNER=$(if $(filter fast,$*),FF,TT) VIEW_LIBRARY=iqc_slice_$* VIEW_LIB=$@ \
+	  $(ROUTER) flow/abstract_slice.tcl > $(SLICE)/view_$*.log 2>&1 || { tail -5 $(SLICE)/view_$*.log; exit 1; }
+
+SLICE_VIEWS = $(SLICE)/iqc_slice.lef $(SLICE)/iqc_slice_slow.lib $(SLICE)/iqc_slice_fast.lib
+views-slice: $(SLICE_VIEWS) $(SLICE)/iqc_slice_typical.lib
+
+# TOP FLOORPLAN
+TOP_FLOW_FILES = flow/carpo_iqc/config.mk flow/floorplan_top.tcl flow/pdn_top.tcl flow/bumps_top.tcl \
+	flow/pin_order.csv flow/write_def.tcl flow/scan_swap.tcl
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/config.mk \
+	WORK_HOME=$(abspath $(TOP)/orfs) PROJECT_DIR=$(PROJECT_DIR) \
+	SDC_FILE=$(PROJECT_DIR)/$(TOP_FLOW_SDC) 'DONT_USE_CELLS=$$(TOP_DONT_USE_CELLS)'
+TOP_RESULTS = $(abspath $(TOP)/orfs)/$(call PLATFORM_RESULTS,carpo_iqc)
+TOP_FP = $(TOP_RESULTS)/2_floorplan.odb
+TOP_PLACE = $(TOP_RESULTS)/3_place.odb
+TOP_LOGS = $(TOP)/orfs/logs/asap7/carpo_iqc/base
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE_VIEWS) FORCE
+	$(call stamp,$(TOP)/synth.v $(SLICE_VIEWS) $(TOP_FLOW_FILES) $(TOP_SDC) $(TOP_FLOW_SDC),$(TOP_ORFS))
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.stamp
+	python3 flow/gen_pin_order.py | cmp - flow/pin_order.csv
+	rm -rf $(TOP)/orfs
+	$(TOP_ORFS) $(TOP_FP) > $(TOP)/floorplan_flow.log 2>&1 || { tail -30 $(TOP)/floorplan_flow.log; exit 1; }
+	grep -h FLW-0042 $(TOP_LOGS)/2_1_floorplan.log
+	grep -h FLW-0011 $(TOP_LOGS)/2_1_floorplan.log
+	DEF_ODB=$(TOP_FP) DEF_OUT=$@ $(ROUTER) flow/write_def.tcl > $(TOP)/floorplan_def.log 2>&1
+
+floorplan-top: $(TOP)/floorplan.def
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/floorplan.def --config flow/carpo_iqc/config.mk \
+	  --lef $(SLICE)/iqc_slice.lef --pin-order flow/pin_order.csv
+
+# TOP PLACEMENT
+# Global placement, scan stitching, resizing, detailed placement and setup
+# repair with ideal clocks start from the saved floorplan. The report times
+# the functional mode alone.
+TOP_PLACE_FILES = flow/scan_stitch_top.tcl flow/scan_enable_tree.tcl flow/repair_place.tcl flow/report_place.tcl
+
+$(TOP)/place.stamp: $(TOP)/floorplan.def FORCE
+	$(call stamp,$(TOP)/floorplan.stamp $(TOP_PLACE_FILES),$(TOP_ORFS))
+
+$(TOP)/place.def: $(TOP)/place.stamp
+	rm -f $(TOP_RESULTS)/3_*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PLACE) \
+	  > $(TOP)/place_flow.log 2>&1 || { tail -30 $(TOP)/place_flow.log; exit 1; }
+	grep -h FLW-0072 $(TOP_LOGS)/3_3_place_gp.log
+	PLACE_ODB=$(TOP_PLACE) PLACE_SDC=$(TOP_SDC) PLACE_DEF=$(TOP)/place.def.new PLACE_NETLIST=$(TOP)/place.v \
+	PLACE_LIBS=$(abspath $(SLICE)/iqc_slice_slow.lib) $(ROUTER) flow/report_place.tcl > $(TOP)/place_report.txt 2>&1 \
+	  || { grep -E 'FLW|Error' $(TOP)/place_report.txt; exit 1; }
+	grep -E '^(wns|tns)|^Design area' $(TOP)/place_report.txt
+	python3 scripts/check_floorplan.py --level top --chains --def $(TOP)/place.def.new --config flow/carpo_iqc/config.mk \
+	  --lef $(SLICE)/iqc_slice.lef --pin-order flow/pin_order.csv
+	mv $(TOP)/place.def.new $(TOP)/place.def
+
+place-top: $(TOP)/place.def
+
+# STATIC IR
+# No workload has run yet, so power is taken at the typical corner with an
+# assumed activity: 0.25 transitions a cycle on every pin but the clocks and
+# 0.5 on the inputs. Each SRAM counts 0.4 mW and each slice the power of the
+# slice's own run. The limits are each level's share of the drop at 0.70 V:
+# 0.3% for the slice, fed over its M6 straps, and 1.85% for the top, fed at its
+# bumps.
+IR_LOAD = IR_ACTIVITY=0.25 IR_INPUT_ACTIVITY=0.5
+config_value = $(shell awk '$$2 == "$(2)" {print $$4}' $(1))
+TOP_BUMP_PITCH := $(call config_value,flow/carpo_iqc/config.mk,TOP_BUMP_PITCH)
+TOP_BUMP_PAD := $(call config_value,flow/carpo_iqc/config.mk,TOP_BUMP_PAD)
+
+$(SLICE)/ir/report.txt: $(SLICE)/place.def flow/ir.tcl
+	mkdir -p $(@D)
+	IR_ODB=$(SLICE_PLACE) IR_SDC=$(SLICE_SDC) IR_OUT=$(@D) IR_LIMIT_MV=2.1 \
+	IR_MACRO_POWER='u_sram?.u_macro 0.0004' $(IR_LOAD) $(ROUTER) flow/ir.tcl > $@.new 2>&1 \
+	  || { grep -E 'FLW|Error' $@.new; exit 1; }
+	grep -E 'FLW-008[012]' $@.new
+	mv $@.new $@
+
+$(TOP)/ir/report.txt: $(TOP)/place.def $(SLICE)/ir/report.txt $(SLICE)/iqc_slice_typical.lib flow/ir.tcl
+	mkdir -p $(@D)
+	IR_ODB=$(TOP_PLACE) IR_SDC=$(TOP_SDC) IR_OUT=$(@D) IR_LIMIT_MV=12.95 \
+	IR_LIBS=$(SLICE)/iqc_slice_typical.lib IR_BUMP_PITCH=$(TOP_BUMP_PITCH) IR_BUMP_PAD=$(TOP_BUMP_PAD) \
+	IR_MACRO_POWER="u_slice? $$(awk '{print $$1 / 1000}' $(SLICE)/ir/power_mw.txt)" $(IR_LOAD) \
+	  $(ROUTER) flow/ir.tcl > $@.new 2>&1 || { grep -E 'FLW|Error' $@.new; exit 1; }
+	grep -E 'FLW-008[012]' $@.new
+	mv $@.new $@
+
+ir: $(SLICE)/ir/report.txt $(TOP)/ir/report.txt
+
+# PICTURES
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+$(SLICE)/place.png: $(SLICE)/place.def
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 $(PICTURE) > $(SLICE)/picture.log 2>&1
+
+$(TOP)/floorplan.png: $(TOP)/floorplan.def $(SLICE)/iqc_slice.lef
+	PICTURE_LEFS=$(abspath $(SLICE)/iqc_slice.lef) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	  PICTURE_RESOLUTION=0.6 $(PICTURE) > $(TOP)/picture.log 2>&1
+
+$(TOP)/place.png: $(TOP)/place.def $(SLICE)/iqc_slice.lef
+	PICTURE_LEFS=$(abspath $(SLICE)/iqc_slice.lef) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	  PICTURE_RESOLUTION=0.6 $(PICTURE) > $(TOP)/picture_place.log 2>&1
+
+pictures: $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png
+
+# EARLY SIGN-OFF
+# Constraints and taps in every mode, on the slice's placed DEF and on the
+# top's netlist.
+early: $(SLICE)/place.def $(TOP)/synth.v
+	signoff run signoff/iqc_slice.toml --early $(SLICE)/place.def --out $(SLICE)/early -j $(THREADS)
+	signoff run signoff/carpo_iqc.toml --early $(TOP)/synth.v --out $(TOP)/early -j $(THREADS)
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(SLICE)/place.def
+	python3 scripts/check_floorplan.py --def $(SLICE)/place.def --config flow/iqc_slice/config.mk \
+	  --report $(SLICE)/place_report.txt
+
+# CONTINUOUS INTEGRATION
+# Every step runs and reports, and any failure fails the whole, so that a red
+# testbench does not land.
+# UNIT TESTS
+unit:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+	sh tests/solver/run.sh
+	OUT=build/unit/bist bash tests/bist/run.sh
+
+# FUNCTION
+# The testbench and its mutants at both levels; the slice is tested where it
+# stands in the top's bench.
+function:
+	@status=0; \
+	signoff run signoff/iqc_slice.toml --only lock,design,bench,mutants --out $(SLICE)/ci -j $(FUNCTION_THREADS) || status=1; \
+	signoff run signoff/carpo_iqc.toml --only lock,design,bench,mutants --out $(TOP)/ci -j $(FUNCTION_THREADS) || status=1; \
+	exit $$status
+
+# LAYOUT
+# Synthesis, the slice through placement and repair, its equivalence, the top
+# through placement, IR at placement, early sign-off and the layout targets.
+layout:
+	@status=0; \
+	$(MAKE) -k place-slice synth-top || status=1; \
+	$(MAKE) -k equiv-slice early check-floorplan place-top ir || status=1; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The function checks and the layout run side by side, and every step runs
+# and reports before any failure fails the whole.
+FUNCTION_THREADS ?= 6
+ci:
+	@status=0; \
+	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory unit || status=1; \
+	$(MAKE) --no-print-directory layout || status=1; \
+	wait $$function_pid || status=1; \
+	cat build/ci_function.log; \
+	exit $$status
+
+# FULL FLOW
+signoff:
+	@echo "The flow after global placement is not written yet."
+	@exit 1
+
+clean:
+	rm -rf $(SLICE) $(TOP)
+
+FORCE:

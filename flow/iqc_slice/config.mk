@@ -1,0 +1,45 @@
+export PLATFORM = asap7
+export DESIGN_NAME = iqc_slice
+export DESIGN_NICKNAME = iqc_slice
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/iqc_slice/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/iqc_slice_flow.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# The platform sets DONT_USE_CELLS after this file, so the project's Makefile
+# passes this list on the command line.
+export SLICE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# FLOORPLAN
+export SLICE_UTILIZATION = 52
+export SLICE_AREA_GROWTH = 1.25
+export SLICE_ASPECT = 3.615
+# A first outline for the stock step, which floorplan_slice.tcl replaces.
+export CORE_UTILIZATION = 40
+export CORE_ASPECT_RATIO = 3.6
+export CORE_MARGIN = 1
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan_slice.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn_slice.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
