@@ -93,7 +93,8 @@ First review
        over the SRAMs leaves the cells' rails floating.
      - M5 straps over the whole slice meet the rails, the SRAMs' M4 pins and the M6
        straps.
-     - Sign-off grid check at the slice (not run yet); slice IR at floorplan.
+     - Slice IR at placement, 0.23% against 0.3% at an assumed activity
+       (``runs/004``); sign-off's grid check at the slice (not run yet).
    * - DR-10
      - serious
      - Clocked every cycle, each SRAM's view draws about 3.2 mW, 57 mW for sixteen
@@ -108,7 +109,9 @@ First review
      - The slice gets 0.3% and the top 1.85%. The top has a full M8 and M9 mesh.
        Power is estimated at the first synthesis and the top's IR is run at
        floorplan with the bumps as sources.
-     - Top IR at floorplan, then sign-off ``ir`` under both loads (not run yet).
+     - Top IR at placement with the bumps as sources, 1.27% against 1.85% at
+       an assumed activity (``runs/004``); sign-off ``ir`` under both loads
+       (not run yet).
    * - DR-12
      - minor
      - Done and the fail flags crossing separately can show done without a fail

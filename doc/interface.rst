@@ -310,7 +310,25 @@ Fail flag bit 1 + 2k + m belongs to SRAM m of slice k. The sequence is: shift
 MBIST_CTRL with 01 to select, then 11 to start, poll MBIST_STATUS until done,
 read the fail flags, and shift MBIST_CTRL with 00. The fail flags are final
 before done rises and are read as static. Clearing start clears done and the
-flags. A BIST of the 64 words takes about 3,000 ``clk`` cycles.
+flags.
+
+A BIST runs for exactly 2,951 ``clk`` cycles in the slice, counted from the
+edge that takes the start bit at the slice's pin to the edge that raises done:
+
+===========================================================================  ======
+part                                                                         cycles
+===========================================================================  ======
+start registers in the slice and the engine, one idle cycle                  3
+March C-, ten operations a word                                              640
+decoder test, three operations for each of 384 address and bit pairs, twice  2,304
+drain to done                                                                4
+===========================================================================  ======
+
+The start bit reaches the slices four ``clk`` cycles after MBIST_CTRL is
+updated, and done reaches MBIST_STATUS through one ``clk`` register and the two
+``tck`` flops of its synchroniser. A testbench can therefore predict when done
+is seen to within about two ``tck`` cycles. Because done is the AND of the
+eight slices, only a slice that runs long shows in the timing.
 
 While select is high the moment logic stays off the SRAMs, the window sums and
 fill counters are held at zero and no window is sent. Samples keep flowing and
