@@ -14,20 +14,18 @@ each follows from the RTL and the layout scripts. Only the pin order exists
 today (``flow/pin_order.csv``, written by ``flow/gen_pin_order.py``). The others
 come with the routed layout, which is not built yet.
 
-=========================  ====================================================
-view                       contents
-=========================  ====================================================
-``pin_order.csv``          the north-edge bit-plane order, west to east
-``carpo_iqc.gds``          merged layout, slices and SRAMs included
-``carpo_iqc.lef``          block abstract, pins on M4 to M7, obstructions
-``carpo_iqc_<corner>.lib`` timing model for SS and FF, one session a corner
-``carpo_iqc.v``            final netlist, with ``iqc_slice`` as a module
-``carpo_iqc.spef``         parasitics of the top, and one file for the slice
-``carpo_iqc_<mode>.sdc``   constraints for ``func``, ``shift``, ``capture``,
-                           ``mbist``
-``scan_chains.rst``        chain lengths, order of groups, capture pulse order
-``mbist.rst``              TAP instructions and the BIST procedure
-=========================  ====================================================
+============================  =================================================
+view                          contents
+============================  =================================================
+``pin_order.csv``             the north-edge bit-plane order, west to east
+``carpo_iqc.gds``             merged layout, slices and SRAMs included
+``carpo_iqc.lef``             block abstract, pins on M4 to M7, obstructions
+``carpo_iqc_<corner>.lib``    timing model for SS and FF, one session a corner
+``carpo_iqc.v``               final netlist, with ``iqc_slice`` as a module
+``carpo_iqc.spef``            parasitics of the top, and one file for the slice
+``carpo_iqc_<mode>.sdc``      constraints of each of the four modes
+``doc/test.rst``              chains, capture pulse order and BIST procedure
+============================  =================================================
 
 Clocks and modes
 ----------------
