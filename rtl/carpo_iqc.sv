@@ -565,7 +565,11 @@ module carpo_iqc
   assign slice_scan_in[3] = slice_scan_out[2];
   assign slice_scan_in[5] = slice_scan_out[4];
   assign slice_scan_in[7] = slice_scan_out[6];
-  assign scan_out = slice_scan_out[7];
+
+  // The last flop of a chain can be one without a reset, so scan_out would
+  // stay unknown in functional mode until the data path fills it. Gating
+  // with test_mode holds it low outside test.
+  assign scan_out = slice_scan_out[7] & {SCAN_CHAINS{test_mode}};
 
   iqc_lockup u_lockup_c0_g1 (
     .clk (clk_group0),
