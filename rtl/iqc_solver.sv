@@ -55,6 +55,7 @@ module iqc_solver
     M_CARRIER_SQUARE,
     M_NOISE,
     M_THRESHOLD,
+    M_COMPARE,
     M_WAIT_BUILD,
     M_TAP,
     M_TAP_ROUND
@@ -276,6 +277,7 @@ module iqc_solver
   logic               tap_pending;
   logic signed [15:0] tap_rounded;
   logic signed [61:0] threshold_product;
+  logic signed [61:0] threshold;           // registered ahead of the wide compare
 
   // Clamp the row index so that no read can pass the end of the table.
   always_comb begin
@@ -452,10 +454,14 @@ module iqc_solver
         end
         M_THRESHOLD: begin
           if (multiply_done) begin
-            significant <= 64'(threshold_product) > {2'b00, noise};
-            fit_ready <= 1'b1;
-            multiply_state <= M_WAIT_BUILD;
+            threshold <= threshold_product;
+            multiply_state <= M_COMPARE;
           end
+        end
+        M_COMPARE: begin
+          significant <= 64'(threshold) > {2'b00, noise};
+          fit_ready <= 1'b1;
+          multiply_state <= M_WAIT_BUILD;
         end
         M_WAIT_BUILD: begin
           if (build_go) begin
