@@ -8,9 +8,17 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model import iqc_model as iqc
-from model.iqc_model import (ACTIVE_COEF, BLOCK_COUNT, BLOCK_LEN, COMMIT, COMMIT_BLOCK, COMMIT_COUNT,
-                             CTRL, FLAGS, ID, MANUAL_COEF, MOMENT, OP_MBIST, OP_READ, OP_RESET,
+from model.iqc_model import (ACTIVE_COEF, BLOCK_COUNT, BLOCK_LEN, COEFS, COMMIT, COMMIT_BLOCK, COMMIT_COUNT,
+                             CTRL, FLAGS, ID, MANUAL_COEF, MOMENT, MOMENTS, OP_MBIST, OP_READ, OP_RESET,
                              OP_TAP_RESET, OP_WRITE, SAMPLES, SOLVE_COUNT, STATUS)
+
+# testbench codes beyond the model's own
+OP_MBIST_LIVE = 6
+OP_SOLVE_TIME = 7
+
+# A solve that updates skew keeps the solver busy for 137 cycles. The
+# testbench polls STATUS every few cycles, which adds to the span it sees.
+SOLVE_BUSY_LIMIT = 150
 
 ROOT = Path(__file__).resolve().parents[1]
 SEED = 0x1C1A
@@ -21,6 +29,20 @@ SOLVE_SETTLE = 250
 OPERATION_SPAN = 64
 STROBE_MARGIN = 64
 COMMIT_MARGIN = 160
+
+# Input lines from an MBIST_LIVE operation to MBIST select at the slices, and
+# from its end line to select low again. Each covers two TAP scans with room
+# to spare, and the testbench checks that its own scans finish within them.
+SELECT_RISE = 450
+SELECT_FALL = 450
+
+# Lines from an MBIST_LIVE operation to its end line, enough for the select
+# and start scans, the 2,951-cycle BIST and the status reads.
+LIVE_SPAN = 5300
+
+# Lines offered after a core reset that the input capture must drop: the
+# first vector it takes is the one sampled at the fifth rising edge.
+RESET_DROPPED = 4
 
 
 def ctrl_word(adapt, manual, length):
@@ -70,6 +92,7 @@ class Stream:
     def __init__(self, rng):
         self.rng = rng
         self.valid = []
+        self.offered = []
         self.i_lines = []
         self.q_lines = []
         self.segment_vectors = 0
@@ -83,10 +106,16 @@ class Stream:
         for _ in range(count):
             self._junk()
 
-    def _junk(self):
+    def _junk(self, offered=False):
         self.valid.append(False)
+        self.offered.append(offered)
         self.i_lines.append(self.rng.integers(-64, 64, size=SAMPLES))
         self.q_lines.append(self.rng.integers(-64, 64, size=SAMPLES))
+
+    def dropped(self, count):
+        """Lines with in_valid high that the core must ignore."""
+        for _ in range(count):
+            self._junk(offered=True)
 
     def vectors(self, i_samples, q_samples, gaps=0.0):
         # Gaps stay away from block edges, so a solved set is ready during
@@ -98,6 +127,7 @@ class Stream:
             if position == 0:
                 self.block_starts.append(self.line)
             self.valid.append(True)
+            self.offered.append(False)
             self.i_lines.append(i_samples[v])
             self.q_lines.append(q_samples[v])
             self.segment_vectors += 1
@@ -106,8 +136,8 @@ class Stream:
         self.segment_vectors = 0
 
     def arrays(self):
-        return (np.array(self.valid, dtype=bool), np.array(self.i_lines, dtype=np.int64),
-                np.array(self.q_lines, dtype=np.int64))
+        return (np.array(self.valid, dtype=bool), np.array(self.offered, dtype=bool),
+                np.array(self.i_lines, dtype=np.int64), np.array(self.q_lines, dtype=np.int64))
 
 
 class Case:
@@ -140,7 +170,7 @@ def check_timing(case, events):
 
     starts = case.stream.block_starts
     for line, code, address, _ in case.operations:
-        if line == 0 or code in (OP_RESET, OP_TAP_RESET) or line in resets:
+        if line == 0 or code in (OP_RESET, OP_TAP_RESET, OP_SOLVE_TIME) or line in resets:
             continue
         ends = since_reset(line, ("block_end",))
         solves = since_reset(line, ("solve",))
@@ -153,6 +183,92 @@ def check_timing(case, events):
         if code == OP_WRITE and address == COMMIT:
             later = [start for start in starts if start > line]
             assert not later or later[0] - line >= COMMIT_MARGIN, (case.name, "COMMIT late", line)
+        if code == OP_MBIST_LIVE:
+            rising = [end for end in ends if -OPERATION_SPAN <= end - line <= SELECT_RISE]
+            falling = [end for end in ends if -OPERATION_SPAN <= end - address <= SELECT_FALL]
+            inside = [end for end in ends if line + SELECT_RISE < end < address]
+            assert not rising and not falling, (case.name, "block end near an MBIST select edge", line)
+            assert inside, (case.name, "no block end while MBIST is selected", line)
+
+
+# MODEL WITH MBIST BESIDE THE TRAFFIC
+class HeldWindow(iqc.Window):
+    """Window that leaves the ring and the sums alone while MBIST is selected."""
+
+    def __init__(self):
+        super().__init__()
+        self.held = False
+
+    def block_end(self, block_sums, length):
+        if self.held:
+            self.length = length
+            return None
+        return super().block_end(block_sums, length)
+
+
+class LiveCarpo(iqc.Carpo):
+    def reset(self):
+        super().reset()
+        self.window = HeldWindow()
+
+    def select(self, high):
+        if high:
+            self.window.bist()
+        self.window.held = high
+
+
+def run_model(valid, lines_i, lines_q, operations):
+    """iqc_model.run_case with MBIST_LIVE, whose select spans from the operation's
+    line to SELECT_FALL lines after its end line."""
+    model = LiveCarpo()
+    steps = []
+    for order, (line, code, address, value) in enumerate(operations):
+        steps.append((line, order, code, address, value))
+        if code == OP_MBIST_LIVE:
+            steps.append((address + SELECT_FALL, order, -OP_MBIST_LIVE, 0, 0))
+    steps.sort(key=lambda step: (step[0], step[1], step[2] < 0))
+
+    outputs_i, outputs_q, reads, events, vector_lines = [], [], [], [], []
+    cursor = 0
+
+    def advance(limit):
+        nonlocal cursor
+        if limit > cursor:
+            mask = valid[cursor:limit]
+            vector_lines.extend(np.flatnonzero(mask) + cursor)
+            out_i, out_q = model.feed(lines_i[cursor:limit][mask], lines_q[cursor:limit][mask])
+            outputs_i.append(out_i)
+            outputs_q.append(out_q)
+            cursor = limit
+
+    def collect():
+        for kind, vector in model.events:
+            line = vector_lines[vector] if vector < len(vector_lines) else cursor
+            events.append((kind, int(line)))
+        model.events = []
+
+    for line, _, code, address, value in steps:
+        advance(line)
+        if code == OP_WRITE:
+            model.write(address, value)
+        elif code == OP_READ:
+            reads.append(model.read(address))
+        elif code == OP_RESET:
+            collect()
+            vector_lines = []
+            model.reset()
+        elif code == OP_MBIST:
+            model.bist()
+        elif code == OP_MBIST_LIVE:
+            model.select(True)
+        elif code == -OP_MBIST_LIVE:
+            model.select(False)
+    advance(len(valid))
+    collect()
+
+    out_i = np.concatenate(outputs_i) if outputs_i else np.zeros((0, SAMPLES), dtype=np.int64)
+    out_q = np.concatenate(outputs_q) if outputs_q else np.zeros((0, SAMPLES), dtype=np.int64)
+    return out_i, out_q, model, reads, events
 
 
 # CASES
@@ -193,8 +309,22 @@ def case_commit():
 
 def case_solver():
     case = Case("solver", ctrl_word(1, 0, 1))
-    case.stream.vectors(*received(case.rng, 3 * BLOCK_LEN + 64, gain=1.15, phase_deg=10.0, skew=0.5,
-                                  offset=0.002), gaps=0.08)
+    i_samples, q_samples = received(case.rng, 3 * BLOCK_LEN + 64, gain=1.15, phase_deg=10.0, skew=0.5,
+                                    offset=0.002)
+    split = 2 * BLOCK_LEN - 40
+    case.stream.vectors(i_samples[:split], q_samples[:split], gaps=0.08)
+    case.op(OP_SOLVE_TIME, 0, SOLVE_BUSY_LIMIT)
+    case.stream.vectors(i_samples[split:], q_samples[split:], gaps=0.08)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    for address in (iqc.GAIN, iqc.PHASE, iqc.SKEW):
+        case.read(address)
+    for index in range(COEFS):
+        case.read(ACTIVE_COEF + index)
+
+    # A negative skew near the table's edge and a large phase error, so that
+    # the sign and high bits of the skew index and every root bit change.
+    case.stream.vectors(*received(case.rng, 3 * BLOCK_LEN - 32, gain=0.8, phase_deg=-27.0, skew=-0.42,
+                                  offset=0.001, rms=20.0), gaps=0.08)
     return case
 
 
@@ -248,33 +378,69 @@ def case_packet():
 
 def case_reset():
     case = Case("reset", ctrl_word(1, 0, 1))
-    i_samples, q_samples = received(case.rng, 3 * BLOCK_LEN + 48, gain=1.2, phase_deg=4.0, skew=0.15)
+    i_samples, q_samples = received(case.rng, 4 * BLOCK_LEN + 48, gain=1.2, phase_deg=4.0, skew=0.15)
     split = BLOCK_LEN + 16
     case.stream.vectors(i_samples[:split], q_samples[:split], gaps=0.1)
     case.stream.idle(SOLVE_SETTLE + 10)
     case.read(BLOCK_COUNT)
     case.read(MOMENT + 0)
     case.stream.idle(16)
+
+    # in_valid stays high through the reset and the release, and the vectors
+    # offered before the fifth rising edge are dropped.
     case.op(OP_RESET)
     case.write(CTRL, ctrl_word(1, 0, 1))
     case.read(BLOCK_COUNT)
     case.read(MOMENT + 0)
-    case.stream.idle(32)
+    case.stream.dropped(RESET_DROPPED)
     case.stream.restart()
-    middle = split + 150
+    middle = split + BLOCK_LEN + 16
     case.stream.vectors(i_samples[split:middle], q_samples[split:middle], gaps=0.1)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    for index in range(MOMENTS):
+        case.read(MOMENT + index)
+    case.read(BLOCK_COUNT)
+    later = middle + 134
+    case.stream.vectors(i_samples[middle:later], q_samples[middle:later], gaps=0.1)
     case.op(OP_TAP_RESET)
-    case.stream.vectors(i_samples[middle:], q_samples[middle:], gaps=0.1)
+    case.stream.vectors(i_samples[later:], q_samples[later:], gaps=0.1)
     return case
 
 
 def case_mbist():
     case = Case("mbist", ctrl_word(1, 0, 2))
-    i_samples, q_samples = received(case.rng, 3 * BLOCK_LEN + 32, gain=1.1, phase_deg=5.0, skew=0.2)
-    split = BLOCK_LEN + 128
-    case.stream.vectors(i_samples[:split], q_samples[:split], gaps=0.05)
+    i_samples, q_samples = received(case.rng, 30 * BLOCK_LEN, gain=1.1, phase_deg=5.0, skew=0.2)
+    taken = 0
+
+    def take(count, gaps):
+        nonlocal taken
+        case.stream.vectors(i_samples[taken:taken + count], q_samples[taken:taken + count], gaps=gaps)
+        taken += count
+
+    # BIST with the traffic held
+    take(BLOCK_LEN + 128, 0.05)
     case.op(OP_MBIST, 0, 0x00000001)
-    case.stream.vectors(i_samples[split:], q_samples[split:], gaps=0.05)
+    take(2 * BLOCK_LEN - 96, 0.05)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    for index in range(MOMENTS):
+        case.read(MOMENT + index)
+
+    # BIST beside the traffic. Sparse vectors keep the block ends clear of the
+    # select edges, and dense ones put many block ends inside the BIST.
+    take(48, 1.0)
+    start = case.stream.line
+    case.op(OP_MBIST_LIVE, 0, 0x00000001)
+    live = len(case.operations) - 1
+    take(BLOCK_LEN - taken % BLOCK_LEN, 1.0)
+    while case.stream.line < start + LIVE_SPAN:
+        take(BLOCK_LEN, 0.05)
+    take(OPERATION_SPAN + 8, 0.0)
+    end = case.stream.line
+    case.operations[live] = (start, OP_MBIST_LIVE, end, 0x00000001)
+    take(BLOCK_LEN - taken % BLOCK_LEN, 1.0)
+
+    # refill the window and solve
+    take(2 * BLOCK_LEN + 32, 0.05)
     return case
 
 
@@ -300,13 +466,13 @@ def sample_bits(samples, width):
 
 
 def build(case):
-    valid, lines_i, lines_q = case.stream.arrays()
+    valid, offered, lines_i, lines_q = case.stream.arrays()
 
     setup = [(0, OP_WRITE, CTRL, case.ctrl)]
     if case.manual is not None:
         setup += [(0, OP_WRITE, MANUAL_COEF + k, c & 0xFFFFFFFF) for k, c in enumerate(case.manual)]
         setup += [(0, OP_WRITE, COMMIT, 1)]
-    out_i, out_q, model, reads, events = iqc.run_case(valid, lines_i, lines_q, setup + case.operations)
+    out_i, out_q, model, reads, events = run_model(valid, lines_i, lines_q, setup + case.operations)
     check_timing(case, events)
 
     operations = []
@@ -318,6 +484,7 @@ def build(case):
 
     valid_bits = np.zeros((len(valid), 4), dtype=np.uint8)
     valid_bits[:, 3] = valid
+    valid_bits[:, 2] = offered
     in_bits = np.concatenate([valid_bits, sample_bits(lines_q, 7), sample_bits(lines_i, 7)], axis=1)
     out_bits = np.concatenate([sample_bits(out_q, 8), sample_bits(out_i, 8)], axis=1)
 

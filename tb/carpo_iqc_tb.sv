@@ -53,6 +53,26 @@ module carpo_iqc_tb;
   localparam int OP_RESET     = 3;
   localparam int OP_TAP_RESET = 4;
   localparam int OP_MBIST     = 5;
+  localparam int OP_MBIST_LIVE = 6;
+  localparam int OP_SOLVE_TIME = 7;
+
+  // MBIST TIMING
+  // A BIST takes BIST_CYCLES clk cycles at the slice from start to done. The
+  // start and the done travel through SYNC_CYCLES clk registers on their way,
+  // and the done crosses back to tck through two flops. Status is captured
+  // EARLY_TCK tck cycles before the expected done, where it must still be 0,
+  // and LATE_TCK after it, where done must be 1.
+  localparam int BIST_CYCLES = 2951;
+  localparam int SYNC_CYCLES = 5;
+  localparam int EARLY_TCK   = 4;
+  localparam int LATE_TCK    = 4;
+  localparam real TCK_NS     = 20.0;
+
+  // Lines of a case from an MBIST_LIVE operation to select at the slices, and
+  // from its end line to select low again (SELECT_RISE and SELECT_FALL of the
+  // generator), less the synchroniser and distribution cycles.
+  localparam int SELECT_RISE = 450 - 8;
+  localparam int SELECT_FALL = 450 - 8;
 
   // PINS
   logic         clk = 1'b0;
@@ -162,7 +182,6 @@ module carpo_iqc_tb;
   int           resume_line = -1;         // line that a paused stream may drive
   int           operation_start = 0;
   int           vector_target = 0;
-  bit           force_valid = 1'b0;       // drive the next line as valid, for the core to drop
   bit           zero_traffic = 1'b0;
   int           vectors_driven = 0;       // since the last core reset
   longint       input_cycle [$];          // drive cycle of every vector the core must take
@@ -279,7 +298,7 @@ module carpo_iqc_tb;
     if (output_vectors > 0)
       $readmemh({case_dir, "/out.hex"}, expected, 0, output_vectors - 1);
     for (int k = 0; k < input_lines; k++)
-      if ($isunknown(stimulus[k]) || stimulus[k][451:449] != 3'd0) begin
+      if ($isunknown(stimulus[k]) || stimulus[k][451:450] != 2'd0 || stimulus[k][449:448] == 2'b11) begin
         fail($sformatf("case %s: in.hex line %0d missing or unreadable", name, k + 1));
         finish_run();
       end
@@ -322,11 +341,12 @@ module carpo_iqc_tb;
     in_valid = word[448];
     in_q = word[447:224];
     in_i = word[223:0];
+    // A dropped line is offered with in_valid high while the core must still
+    // refuse it.
     if (word[448])
       push_vector();
-    else if (force_valid)
+    else if (word[449])
       in_valid = 1'b1;
-    force_valid = 1'b0;
   endtask
 
   task automatic idle_input();
@@ -598,28 +618,113 @@ module carpo_iqc_tb;
     status = out[16:0];
   endtask
 
-  task automatic run_mbist(input logic [16:0] want);
+  // Captures MBIST_STATUS as close before the given time as the tck grid
+  // allows and shifts out done alone, so that the next capture can follow
+  // within a few tck cycles. The scan captures on its third rising tck edge.
+  task automatic done_at(input realtime when, output logic done);
+    logic [63:0] out;
+    int cycles;
+    cycles = int'($floor((when - $realtime) / TCK_NS)) - 3;
+    if (cycles > 0)
+      tap.idle(cycles);
+    tap.shift_dr(1, 64'd0, out);
+    done = out[0];
+  endtask
+
+  // Starts the BIST with select already high and checks its run length and
+  // its final status. MBIST_STATUS must be selected afterwards.
+  task automatic bist_run(input logic [16:0] want);
     logic [16:0] status;
+    logic done;
+    realtime started;
+    realtime expected;
     int polls;
+    mbist_control(1'b1, 1'b1);
+
+    // The control register takes the word on the falling tck edge in
+    // Update-DR, half a tck before the scan returns. Done is seen two tck
+    // edges after it rises.
+    started = $realtime - 0.5 * TCK_NS;
+    expected = started + (BIST_CYCLES + SYNC_CYCLES) * period_ns + 2.0 * TCK_NS;
+    tap_instruction(IR_MBIST_STATUS);
+    done_at(expected - EARLY_TCK * TCK_NS, done);
+    if (done !== 1'b0)
+      fail($sformatf("MBIST done %0d tck cycles before the expected end of the BIST", EARLY_TCK));
+    done_at(expected + LATE_TCK * TCK_NS, done);
+    if (done !== 1'b1)
+      fail($sformatf("MBIST not done %0d tck cycles after the expected end of the BIST", LATE_TCK));
+    mbist_status(status);
+    polls = 1;
+    while (status[0] !== 1'b1 && polls < 200) begin
+      mbist_status(status);
+      polls++;
+    end
+    if (status !== want)
+      fail($sformatf("MBIST_STATUS after %0d reads: expected %h, got %h", polls, want, status));
+    else
+      $display("MBIST done after %0d status reads, status %h, %0.0f ns after start",
+               polls, status, $realtime - started);
+  endtask
+
+  task automatic run_mbist(input logic [16:0] want);
     if (!tap.at_reset)
       tap_instruction(IR_IDCODE);
     check_idcode();
     mbist_control(1'b1, 1'b0);
     tap.idle(10);
-    mbist_control(1'b1, 1'b1);
-    tap_instruction(IR_MBIST_STATUS);
-    polls = 0;
-    do begin
-      mbist_status(status);
-      polls++;
-    end while (status[0] !== 1'b1 && polls < 200);
-    if (status !== want)
-      fail($sformatf("MBIST_STATUS after %0d reads: expected %h, got %h", polls, want, status));
-    else
-      $display("MBIST done after %0d status reads, status %h", polls, status);
+    bist_run(want);
     mbist_control(1'b0, 1'b0);
     repeat (64)
       @(negedge clk);
+  endtask
+
+  // BIST while the stream runs on. Select must reach the slices within
+  // SELECT_RISE lines of the operation and fall within SELECT_FALL lines of
+  // its end line, because the case expects every block end in between and
+  // none near the edges to be held off the window.
+  task automatic run_mbist_live(input int index);
+    int start_line;
+    int end_line;
+    start_line = operation_line(index);
+    end_line = operation_address(index);
+    mbist_control(1'b1, 1'b0);
+    if (line_driven > start_line + SELECT_RISE)
+      fail($sformatf("MBIST select set at line %0d, after line %0d", line_driven, start_line + SELECT_RISE));
+    tap.idle(10);
+    bist_run(17'(operation_data(index)));
+    if (line_driven >= end_line)
+      fail($sformatf("MBIST finished at line %0d, after its end line %0d", line_driven, end_line));
+    wait (line_driven >= end_line || line >= input_lines);
+    mbist_control(1'b0, 1'b0);
+    if (line_driven > end_line + SELECT_FALL)
+      fail($sformatf("MBIST select cleared at line %0d, after line %0d", line_driven, end_line + SELECT_FALL));
+  endtask
+
+  // Polls STATUS across the next solve and checks how long the solver stays
+  // busy. Each read adds a few cycles of uncertainty at both ends.
+  task automatic solve_time(input int limit);
+    logic [31:0] data [$];
+    longint busy_from;
+    longint started;
+    int span;
+    busy_from = -1;
+    started = cycle;
+    forever begin
+      read_regs(REG_STATUS, 1, data);
+      if (data[0][0] === 1'b1 && busy_from < 0)
+        busy_from = cycle;
+      if (data[0][0] === 1'b0 && busy_from >= 0)
+        break;
+      if (cycle - started > 2000) begin
+        fail($sformatf("solver not busy and done within 2000 cycles (busy since %0d)", busy_from));
+        return;
+      end
+    end
+    span = int'(cycle - busy_from);
+    if (span > limit)
+      fail($sformatf("solver busy for %0d cycles, at most %0d expected", span, limit));
+    else
+      $display("solver busy for %0d cycles", span);
   endtask
 
   // OPERATIONS
@@ -639,8 +744,8 @@ module carpo_iqc_tb;
                          index, operation_line(index), address, value, data[0]));
       end
       OP_RESET: begin
-        // in_valid stays high with random samples through the reset and in the
-        // first cycle after it, where the core is still in reset and must drop them.
+        // in_valid stays high with random samples through the reset. The lines
+        // after it that the core must still drop come from the case.
         wait (stream_paused);
         in_valid = 1'b1;
         rst_n = 1'b0;
@@ -651,7 +756,6 @@ module carpo_iqc_tb;
         rst_n = 1'b1;
         vectors_driven = 0;
         packet.received.delete();
-        force_valid = 1'b1;
         resume_line = line;
         packet.start_now = 1'b1;
       end
@@ -664,6 +768,10 @@ module carpo_iqc_tb;
         run_mbist(17'(value));
         resume_line = line;
       end
+      OP_MBIST_LIVE:
+        run_mbist_live(index);
+      OP_SOLVE_TIME:
+        solve_time(int'(value));
       default:
         fail($sformatf("operation %0d: unknown code %0d", index, operation_code(index)));
     endcase
@@ -992,6 +1100,65 @@ module carpo_iqc_tb;
     abort_mbist();
   endtask
 
+  // SRAM faults injected by the SRAM model from +sram_fault, each of which
+  // must raise exactly its own SRAM's fail flag. Every scan takes a detour
+  // through Pause-IR or Pause-DR.
+  task automatic run_mbist_fault();
+    string text;
+    string piece;
+    logic [16:0] want;
+    logic [16:0] status;
+    int slice;
+    int sram;
+    want = 17'd1;
+    if (!$value$plusargs("sram_fault=%s", text))
+      text = "";
+    piece = "";
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        slice = -1;
+        sram = -1;
+        for (int c = 0; c + 7 < piece.len(); c++)
+          if (piece.substr(c, c + 6) == "u_slice" && piece[c + 7] >= 8'h30 && piece[c + 7] <= 8'h37)
+            slice = int'(piece[c + 7]) - 8'h30;
+        for (int c = 0; c + 6 < piece.len(); c++)
+          if (piece.substr(c, c + 5) == "u_sram" && piece[c + 6] >= 8'h30 && piece[c + 6] <= 8'h31)
+            sram = int'(piece[c + 6]) - 8'h30;
+        if (slice < 0 || sram < 0)
+          fail($sformatf("SRAM fault '%s' names no SRAM of a slice", piece));
+        else
+          want[1 + 2 * slice + sram] = 1'b1;
+        piece = "";
+      end
+      else
+        piece = {piece, string'(text[k])};
+    end
+    if (want == 17'd1)
+      fail("no SRAM fault given");
+
+    start_core();
+    tap.pause_after = 1;
+    tap_instruction(IR_IDCODE);
+    check_idcode();
+    mbist_control(1'b1, 1'b0);
+    tap.idle(10);
+    bist_run(want);
+
+    // A capture with no shift must leave the TAP in step.
+    tap.capture_update();
+    mbist_status(status);
+    if (status !== want)
+      fail($sformatf("MBIST_STATUS %h after a capture without shift, expected %h", status, want));
+    mbist_control(1'b0, 1'b0);
+    tap_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status !== 17'd0)
+      fail($sformatf("MBIST_STATUS %h after start was cleared, expected 0", status));
+    tap.pause_after = -1;
+    tap.reset_by_tms();
+    check_idcode();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -1016,6 +1183,7 @@ module carpo_iqc_tb;
       "shift":     run_shift();
       "packet":    run_packet();
       "reset":     run_reset();
+      "mbist_fault": run_mbist_fault();
       "commit", "solver", "zerophase", "dc", "window", "mbist":
         run_generic(test_name);
       default:

@@ -11,6 +11,8 @@ module iqc_tap_bfm (
   localparam real HALF_PERIOD_NS = 10.0;
 
   bit at_reset = 0;   // IDCODE still selected since the last TAP reset
+  int pause_after = -1;  // bits shifted before a detour through Pause, -1 for none
+  int pause_cycles = 3;
 
   initial begin
     tck    = 1'b0;
@@ -75,8 +77,28 @@ module iqc_tap_bfm (
       step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
-    for (int k = 0; k < length; k++)
-      step(k == length - 1, data_in[k], data_out[k]);
+    for (int k = 0; k < length; k++) begin
+      if (k == pause_after - 1 && k < length - 1) begin
+        // Exit1, Pause, Exit2 and back to Shift, which shifts nothing
+        step(1'b1, data_in[k], data_out[k]);
+        repeat (pause_cycles)
+          step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+      end
+      else
+        step(k == length - 1, data_in[k], data_out[k]);
+    end
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR, with nothing shifted
+  task automatic capture_update();
+    logic unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
   endtask

@@ -7,7 +7,12 @@ cd "$root" || exit 1
 build=${BENCH_BUILD:-build/bench/verilator}
 jobs=${BENCH_JOBS:-3}
 period_ns=${BENCH_PERIOD_NS:-0.889}
-runs=${*:-workload shift commit solver zerophase dc window packet reset mbist}
+runs=${*:-workload shift commit solver zerophase dc window packet reset mbist mbist_fault}
+
+# Decoder opens that only the decoder test finds, and stuck-at cells of both values
+sram_faults=u_slice1.u_sram0.u_macro:open:37:2,u_slice5.u_sram1.u_macro:open:26:3,\
+u_slice7.u_sram0.u_macro:open:9:4,u_slice2.u_sram1.u_macro:stuck1:20:200,\
+u_slice6.u_sram0.u_macro:stuck0:50:3
 
 mkdir -p "$build"
 echo "building the testbench in $build"
@@ -24,7 +29,9 @@ failed=0
 for run in $runs; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  "$build/carpo_iqc_tb" "+test=$run" "+period_ns=$period_ns" >"$log" 2>&1
+  extra=
+  [ "$run" = mbist_fault ] && extra="+sram_fault=$sram_faults"
+  "$build/carpo_iqc_tb" "+test=$run" $extra "+period_ns=$period_ns" >"$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)

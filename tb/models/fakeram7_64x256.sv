@@ -20,6 +20,12 @@ module fakeram7_64x256 #(
   reg         last_valid;
   reg [31:0]  read_count;
 
+  int         stuck_addr = STUCK_ADDR;
+  int         stuck_bit = STUCK_BIT;
+  bit         stuck_value = STUCK_VALUE;
+  int         open_row = OPEN_ROW;
+  int         open_bit = OPEN_BIT;
+
   wire        open_hit;
   wire        stuck_hit;
   wire        late_hit;
@@ -33,19 +39,103 @@ module fakeram7_64x256 #(
     read_count = 32'd0;
   end
 
+  // FAULT FROM THE COMMAND LINE
+  // +sram_fault=SUFFIX:KIND:ROW:BIT[,...] overrides the parameters of the
+  // instance whose path ends in SUFFIX. KIND is stuck0, stuck1 or open. Paths
+  // are compared without escapes and with '/' read as '.', so that flattened
+  // netlists match as well.
+  function automatic string plain_path(input string path);
+    string result;
+    result = "";
+    for (int k = 0; k < path.len(); k++) begin
+      if (path[k] == "/")
+        result = {result, "."};
+      else if (path[k] != "\\" && path[k] != " ")
+        result = {result, string'(path[k])};
+    end
+    return result;
+  endfunction
+
+  function automatic bit ends_with(input string path, input string suffix);
+    int start;
+    start = path.len() - suffix.len();
+    if (suffix.len() == 0 || start < 0)
+      return 0;
+    if (path.substr(start, path.len() - 1) != suffix)
+      return 0;
+    return start == 0 || path[start - 1] == ".";
+  endfunction
+
+  task automatic apply_fault(input string path, input string text);
+    string fields [$];
+    string piece;
+    int row;
+    int column;
+    piece = "";
+    for (int k = 0; k < text.len(); k++) begin
+      if (text[k] == ":") begin
+        fields.push_back(piece);
+        piece = "";
+      end else
+        piece = {piece, string'(text[k])};
+    end
+    fields.push_back(piece);
+    if (fields.size() != 4) begin
+      $display("ERROR: SRAM fault '%s' is not SUFFIX:KIND:ROW:BIT", text);
+      return;
+    end
+    if (!ends_with(plain_path(path), plain_path(fields[0])))
+      return;
+    row = fields[2].atoi();
+    column = fields[3].atoi();
+    case (fields[1])
+      "stuck0", "stuck1": begin
+        stuck_addr = row;
+        stuck_bit = column;
+        stuck_value = fields[1] == "stuck1";
+      end
+      "open": begin
+        open_row = row;
+        open_bit = column;
+      end
+      default:
+        $display("ERROR: SRAM fault kind '%s' unknown", fields[1]);
+    endcase
+    $display("SRAM fault %s row %0d bit %0d in %s", fields[1], row, column, path);
+  endtask
+
+  // The path is taken at module level, because %m in a task or in a block
+  // with declarations names that scope instead.
+  string path = $sformatf("%m");
+
+  initial begin
+    string text;
+    string piece;
+    if ($value$plusargs("sram_fault=%s", text)) begin
+      piece = "";
+      for (int k = 0; k <= text.len(); k++) begin
+        if (k == text.len() || text[k] == ",") begin
+          apply_fault(path, piece);
+          piece = "";
+        end else
+          piece = {piece, string'(text[k])};
+      end
+    end
+  end
+
   // DECODER OPEN
   // The open row keeps its word line up when the next access goes to the
   // row one address bit away, so a write there also lands in the open row
   // (see "Targeting SoC address decoder faults using functional patterns",
   // section "What ASOF Faults?").
-  assign open_hit = (OPEN_ROW >= 0) && last_valid && (last_addr == OPEN_ROW[5:0])
-                    && (addr_in == (OPEN_ROW[5:0] ^ (6'd1 << OPEN_BIT)));
+  assign open_hit = (open_row >= 0) && last_valid && (last_addr == open_row[5:0])
+                    && (addr_in == (open_row[5:0] ^ (6'd1 << open_bit)));
 
   // READ FAULTS
-  assign stuck_hit = (STUCK_ADDR >= 0) && (addr_in == STUCK_ADDR[5:0]);
+  assign stuck_hit = (stuck_addr >= 0) && (addr_in == stuck_addr[5:0]);
   assign late_hit = (FAULT_READ > 0) && (read_count + 32'd1 == FAULT_READ);
   assign stored = memory[addr_in];
-  assign stuck_word = stuck_hit ? ((stored & ~(256'd1 << STUCK_BIT)) | ({255'd0, STUCK_VALUE} << STUCK_BIT)) : stored;
+  assign stuck_word = stuck_hit ? ((stored & ~(256'd1 << stuck_bit)) | ({255'd0, stuck_value} << stuck_bit)) : stored;
   assign late_word = late_hit ? (stuck_word ^ 256'd1) : stuck_word;
 
   // ACCESS
@@ -56,7 +146,7 @@ module fakeram7_64x256 #(
       if (we_in) begin
         memory[addr_in] <= wd_in;
         if (open_hit) begin
-          memory[OPEN_ROW[5:0]] <= wd_in;
+          memory[open_row[5:0]] <= wd_in;
         end
       end else begin
         rd_out <= late_word;
