@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tests/tests.mk
 
 PROJECT_DIR := $(CURDIR)
 THREADS ?= 4
@@ -255,11 +256,13 @@ function:
 
 # LAYOUT
 # Synthesis, the slice through placement and repair, its equivalence, the top
-# through placement, IR at placement, early sign-off and the layout targets.
+# through placement, IR at placement, early sign-off, the layout targets, and
+# the scan, reset and MBIST simulations on the placed netlists.
 layout:
 	@status=0; \
 	$(MAKE) -k place-slice synth-top || status=1; \
 	$(MAKE) -k equiv-slice early check-floorplan place-top ir || status=1; \
+	$(MAKE) -k scan-sim reset-sim reset-sim-netlist mbist-sim || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
