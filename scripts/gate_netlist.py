@@ -331,6 +331,19 @@ def clock_group(graph, net):
     return None
 
 
+def from_port(graph, net, port):
+    """True when net is the port itself, or the port through buffers."""
+    for _ in range(64):
+        kind, name, _ = graph.source(net)
+        if kind == "port":
+            return name == port
+        cell, pins = graph.pins[name]
+        if not base_of(cell).startswith(("BUF", "HB")):
+            return False
+        net = pins["A"]
+    return False
+
+
 def trace_segment(graph, net, stop_port, on_slice):
     """Walks backward from net to an input port whose name starts with stop_port.
 
@@ -358,6 +371,11 @@ def trace_segment(graph, net, stop_port, on_slice):
         elif base.startswith("DLL"):
             steps.append(("lockup", name, pins["CLK"]))
             net = pins["D"]
+        elif base.startswith("AND2") and from_port(graph, pins["B"], "test_mode"):
+            # test_mode gates scan_out, and passes the chain in test
+            net = pins["A"]
+        elif base.startswith("AND2") and from_port(graph, pins["A"], "test_mode"):
+            net = pins["B"]
         elif cell == SLICE_MODULE:
             step, net = on_slice(name, pin, pins)
             steps.append(step)
