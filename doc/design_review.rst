@@ -36,8 +36,9 @@ First review
        four-state simulation.
      - A core reset clears the halo and the tap history; the stream restarts from
        zero samples.
-     - Bench run ``reset``; four-state reset simulation; gate-level runs from random
-       and all-ones starts (sign-off ``gatesim``).
+     - Bench run ``reset``; four-state reset simulation (``make reset-sim`` and
+       ``reset-sim-netlist``, passing); gate-level runs from random and all-ones
+       starts (sign-off ``gatesim``, not run yet).
    * - DR-3
      - serious
      - A short window in a 128-record ring subtracts a record 128 blocks old, and a
@@ -71,14 +72,17 @@ First review
      - Chains run from ``scan_in`` through the top chain and slices 0 to 7 to
        ``scan_out``, so every crossing goes from an earlier phase to a later one,
        with the latch on the launching group's clock.
-     - Scan shift simulation on the final netlist (not run yet).
+     - Scan shift simulation (``make scan-sim``), passing on the placed
+       netlists with every chain's length and bit checked, and failing with a
+       lockup on the later group's clock; on the final netlist not run yet.
    * - DR-7
      - serious
      - After MBIST every word is zero, later block ends subtract zero, and the old
        records stay in the window sums until I² overflows.
      - While MBIST is selected the moment logic stays off the SRAMs and the sums
        and fill counter are cleared, so the window restarts after the BIST.
-     - Bench run ``mbist`` with the BIST in mid-traffic.
+     - Bench run ``mbist``, with a BIST in mid-traffic over 18 block ends and
+       the moment totals checked after the window restarts.
    * - DR-8
      - serious
      - The TAP has no clock in the scan modes and lockups clocked straight from the
@@ -117,7 +121,9 @@ First review
      - Done and the fail flags crossing separately can show done without a fail
        for one ``tck`` when the fault is found on the last read.
      - The fail flags are final before done rises; only done is synchronised.
-     - BIST unit test against an SRAM model whose fault shows on the last read.
+     - BIST unit test against an SRAM model whose fault shows on the last read;
+       bench run ``mbist_fault`` and ``make mbist-sim`` read the flags through
+       the TAP.
    * - DR-13
      - minor
      - A DC input gives 1 - rho² = 0 exactly and the phase correction divides by

@@ -22,7 +22,7 @@ The design is **not signed off**. The RTL of both levels, the reference model,
 the testbench, the constraints of every mode and the flow through placement and
 setup repair of both levels are in. Clock trees, hold repair, routing, GDS,
 hand-off views and the full sign-off run are open, and so are the scan shift
-and MBIST simulations on the netlist. Figures come from commit `9e2b396`. Every
+and MBIST simulations on the netlist. Figures come from a clean CI run of commit `434ee62` unless a row names another run. Every
 layout figure is taken with ideal clocks before routing, and rests on the
 typical-only SRAM view and, at the top, on slice views written from the placed
 slice, so all of them are estimates.
@@ -31,18 +31,21 @@ slice, so all of them are estimates.
 |---|---|---|---|
 | throughput | 32 samples/cycle | 32 | bench `workload` |
 | latency | at most 12 cycles, constant | 10 on every vector | bench `workload` |
-| bench runs | all pass | 10 of 10 | sign-off `bench`, both levels |
-| mutants caught | 26 of 30 and 14 of 20 | 24 of 30 and 16 of 20 at each level | sign-off `mutants` |
+| bench runs | all pass | 11 of 11 | sign-off `bench`, both levels |
+| mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | sign-off `mutants` |
 | slice cells | about 24,000 | 22,658 with taps (20,900 logic) | `runs/001` |
-| top cells (own) | about 16,000 | 35,479 placed, 23,064 synthesized | `runs/003` |
+| top cells (own) | about 16,000 | 35,398 placed, of which 12,000 are buffers | `runs/007` |
 | slice WNS at SS, placed | -45 ps or better | +32 ps | `runs/001` |
-| top WNS at SS, placed | -45 ps or better | -22 ps (one endpoint) | `runs/003` |
+| top WNS at SS, placed | -45 ps or better | +42.6 ps worst slack | `runs/007` |
 | hold at FF, placed | no miss after repair | -9 ps slice, -7 ps top, before the tree | `runs/001`, `runs/003` |
 | slice utilization | 52% (plan's measure) | 46.8% (sign-off's 62.4%) | `runs/001` |
-| SLVT share | at most 32% | 14% slice, 3% top | `runs/001`, `runs/003` |
-| chain balance | within 5% | slice 663 to 664, top 1,534 to 1,535 | `runs/001`, `runs/003` |
+| SLVT share | at most 32% | 14% slice, 4.6% top | `runs/001`, `runs/007` |
+| chain balance | within 5% | slice 663 to 664, top 1,551 to 1,552 | `runs/001`, `runs/007` |
 | static IR, slice | 0.3% | 0.23% at assumed activity | `runs/004` |
-| static IR, top | 1.85% | 1.27% at assumed activity | `runs/004` |
+| static IR, top | 1.85% | 1.29% at assumed activity | `runs/007` |
+| scan shift, netlist | every chain, every bit | 4 of 4 chains, 6,855 to 6,863 bits | `make scan-sim`, placed |
+| reset, four states | no control output unknown | pass on RTL and netlists | `make reset-sim`, placed |
+| MBIST on the netlist | 16 flags read through the TAP | 5 of 5 cases | `make mbist-sim`, placed |
 | sign-off | SIGNOFF PASS at both levels | not run past lock, design, bench, mutants, early | |
 
 Open items with their figures stand in `signoff/pending`. The run table is
