@@ -56,14 +56,44 @@ module fakeram7_64x256 #(
     return result;
   endfunction
 
-  function automatic bit ends_with(input string path, input string suffix);
+  // A netlist may prefix a flattened instance name (u_u_sram0 for u_sram0),
+  // so each name of the suffix also matches a name that ends in _NAME.
+  function automatic bit same_name(input string name, input string wanted);
     int start;
-    start = path.len() - suffix.len();
-    if (suffix.len() == 0 || start < 0)
+    if (name == wanted)
+      return 1;
+    start = name.len() - wanted.len();
+    if (start < 1)
       return 0;
-    if (path.substr(start, path.len() - 1) != suffix)
+    return name.substr(start, name.len() - 1) == wanted && name[start - 1] == "_";
+  endfunction
+
+  function automatic bit ends_with(input string path, input string suffix);
+    string names [$];
+    string wanted [$];
+    string piece;
+    piece = "";
+    for (int k = 0; k <= path.len(); k++) begin
+      if (k == path.len() || path[k] == ".") begin
+        names.push_back(piece);
+        piece = "";
+      end else
+        piece = {piece, string'(path[k])};
+    end
+    for (int k = 0; k <= suffix.len(); k++) begin
+      if (k == suffix.len() || suffix[k] == ".") begin
+        wanted.push_back(piece);
+        piece = "";
+      end else
+        piece = {piece, string'(suffix[k])};
+    end
+    if (suffix.len() == 0 || wanted.size() > names.size())
       return 0;
-    return start == 0 || path[start - 1] == ".";
+    for (int k = 1; k <= wanted.size(); k++) begin
+      if (!same_name(names[names.size() - k], wanted[wanted.size() - k]))
+        return 0;
+    end
+    return 1;
   endfunction
 
   task automatic apply_fault(input string path, input string text);
