@@ -9,6 +9,11 @@ ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 # The stock flow, run on the router.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
 
+# The router's tree builder spends skew on timing unless a bound stops it, and
+# aims the slew at the registers' clock pins by an option of its own.
+# $(call TREE_LIMITS,SKEW_PS,SINK_SLEW_PS)
+TREE_LIMITS = -max_skew $(1) -max_sink_slew $(2)
+
 # SIMULATION
 SIMULATOR = poppy
 
