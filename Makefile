@@ -16,7 +16,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout synth-slice place-slice views-slice equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -84,6 +84,68 @@ $(SLICE)/place.def: $(SLICE)/place.stamp
 	mv $(SLICE)/place.def.new $(SLICE)/place.def
 
 place-slice: $(SLICE)/place.def
+
+# SLICE CLOCK TREE AND ROUTING
+# These stages go on from the repaired placement in the same work folder, with
+# the routing settings in a file of their own so that the placement's hashes
+# stay as they are. Each stage restarts from the saved database before it.
+# The thread count stays out of these stages' hashes, so that a run with more
+# threads does not redo them.
+# The tree's skew bound keeps it from spending skew on timing, and its sink
+# slew aim stays under the 60 ps that sign-off allows at the clock pins at TT.
+ROUTE_THREADS ?= $(THREADS)
+SLICE_ROUTE_SETTINGS = DESIGN_CONFIG=$(PROJECT_DIR)/flow/iqc_slice/route.mk \
+	WORK_HOME=$(abspath $(SLICE)/orfs) PROJECT_DIR=$(PROJECT_DIR) \
+	REPAIR_SDC=$(PROJECT_DIR)/$(SLICE_FLOW_SDC) 'DONT_USE_CELLS=$$(SLICE_DONT_USE_CELLS)' \
+	'CTS_ARGS=-sink_clustering_enable -repair_clock_nets $(call TREE_LIMITS,25,70)'
+SLICE_ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(SLICE_ROUTE_SETTINGS)
+SLICE_OLD = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc 3_place.odb,-o $(SLICE_RESULTS)/$(file))
+SLICE_CTS_FILES = flow/iqc_slice/route.mk flow/cts_slice.tcl flow/repair_cts_slice.tcl
+SLICE_CTS = $(SLICE_RESULTS)/4_cts.odb
+SLICE_GRT = $(SLICE_RESULTS)/5_1_grt.odb
+SLICE_ROUTE = $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE)/cts.stamp: $(SLICE)/place.def FORCE
+	$(call stamp,$(SLICE)/place.stamp $(SLICE_CTS_FILES) $(SLICE_SDC) $(SLICE_FLOW_SDC),$(SLICE_ROUTE_SETTINGS))
+
+$(SLICE)/cts.done: $(SLICE)/cts.stamp
+	rm -f $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
+	$(SLICE_ROUTE_ORFS) $(SLICE_OLD) $(SLICE_CTS) > $(SLICE)/cts_flow.log 2>&1 || { tail -30 $(SLICE)/cts_flow.log; exit 1; }
+	grep -hE 'FLW-009[0-8]' $(SLICE_LOGS)/4_1_cts.log
+	cp $< $@
+
+cts-slice: $(SLICE)/cts.done
+
+# Global routing is judged by its congestion report, which the router prints
+# and writes to the stage's reports, and the detailed router must end with no
+# violation.
+$(SLICE)/route.stamp: $(SLICE)/cts.done FORCE
+	$(call stamp,$(SLICE)/cts.done flow/iqc_slice/route.mk,$(SLICE_ROUTE_SETTINGS))
+
+$(SLICE)/route.done: $(SLICE)/route.stamp
+	rm -f $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
+	$(SLICE_ROUTE_ORFS) $(SLICE_OLD) -o $(SLICE_CTS) -o $(SLICE_RESULTS)/4_cts.sdc $(SLICE_GRT) \
+	  > $(SLICE)/grt_flow.log 2>&1 || { tail -30 $(SLICE)/grt_flow.log; exit 1; }
+	grep -h -A12 'Final congestion report' $(SLICE_LOGS)/5_1_grt.log
+	$(SLICE_ROUTE_ORFS) $(SLICE_OLD) -o $(SLICE_CTS) -o $(SLICE_RESULTS)/4_cts.sdc -o $(SLICE_GRT) \
+	  -o $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_ROUTE) $(SLICE_RESULTS)/5_route.sdc > $(SLICE)/route_flow.log 2>&1 || { tail -30 $(SLICE)/route_flow.log; exit 1; }
+	grep -h 'Number of violations' $(SLICE_LOGS)/5_2_route.log | tail -1 | grep 'violations = 0\.'
+	cp $< $@
+
+route-slice: $(SLICE)/route.done
+
+# The kit has no metal fill rules, so the fill step copies the routed database,
+# which holds the filler cells. The final step reports and merges the GDS,
+# which sign-off reads with the DEF.
+$(SLICE)/final.def $(SLICE)/final.gds &: $(SLICE)/route.done
+	rm -f $(SLICE_RESULTS)/6_*
+	$(SLICE_ROUTE_ORFS) $(SLICE_OLD) -o $(SLICE_CTS) -o $(SLICE_RESULTS)/4_cts.sdc -o $(SLICE_GRT) \
+	  -o $(SLICE_RESULTS)/5_1_grt.sdc -o $(SLICE_ROUTE) -o $(SLICE_RESULTS)/5_route.sdc \
+	  $(SLICE_RESULTS)/6_final.gds > $(SLICE)/final_flow.log 2>&1 || { tail -30 $(SLICE)/final_flow.log; exit 1; }
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final.gds
+
+final-slice: $(SLICE)/final.def $(SLICE)/final.gds
 
 # SLICE EQUIVALENCE
 $(SLICE)/equiv.stamp: $(SLICE)/place.def FORCE
@@ -178,6 +240,55 @@ $(TOP)/place.def: $(TOP)/place.stamp
 
 place-top: $(TOP)/place.def
 
+# ROUTED SLICE VIEWS
+# The same views as above, from the routed slice on its extracted wires, with
+# its tree's latency in every arc.
+SLICE_FINAL_VIEWS = $(SLICE)/final_views
+SLICE_FINAL_VIEW = VIEW_SDC=constraints/iqc_slice_view.sdc ABSTRACT_ODB=$(SLICE_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef
+$(SLICE_FINAL_VIEWS)/iqc_slice.lef $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib &: $(SLICE)/final.def flow/abstract_slice.tcl constraints/iqc_slice_view.sdc
+	mkdir -p $(@D)
+	$(SLICE_FINAL_VIEW) VIEW_CORNER=SS VIEW_LIBRARY=iqc_slice_slow VIEW_LIB=$(@D)/iqc_slice_slow.lib \
+	ABSTRACT_LEF=$(@D)/iqc_slice.lef $(ROUTER) flow/abstract_slice.tcl > $(@D)/view_slow.log 2>&1 \
+	  || { tail -5 $(@D)/view_slow.log; exit 1; }
+
+$(SLICE_FINAL_VIEWS)/iqc_slice_%.lib: $(SLICE)/final.def flow/abstract_slice.tcl constraints/iqc_slice_view.sdc
+	mkdir -p $(@D)
+	$(SLICE_FINAL_VIEW) VIEW_CORNER=$(if $(filter fast,$*),FF,TT) VIEW_LIBRARY=iqc_slice_$* VIEW_LIB=$@ \
+	  $(ROUTER) flow/abstract_slice.tcl > $(@D)/view_$*.log 2>&1 || { tail -5 $(@D)/view_$*.log; exit 1; }
+
+views-final-slice: $(SLICE_FINAL_VIEWS)/iqc_slice.lef $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \
+	$(SLICE_FINAL_VIEWS)/iqc_slice_fast.lib $(SLICE_FINAL_VIEWS)/iqc_slice_typical.lib
+
+# TOP CLOCK TREES
+# The trees are built on the placed top, with the routed slice's views, and
+# reported without repair or routing.
+TOP_ROUTE_SETTINGS = DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/route.mk \
+	WORK_HOME=$(abspath $(TOP)/orfs) PROJECT_DIR=$(PROJECT_DIR) \
+	REPAIR_SDC=$(PROJECT_DIR)/$(TOP_FLOW_SDC) 'DONT_USE_CELLS=$$(TOP_DONT_USE_CELLS)' \
+	'CTS_ARGS=$(call TREE_LIMITS,30,70)'
+TOP_ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(TOP_ROUTE_SETTINGS)
+TOP_OLD = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc 3_place.odb,-o $(TOP_RESULTS)/$(file))
+TOP_CTS_FILES = flow/carpo_iqc/route.mk flow/cts_top.tcl flow/balance_cts_top.tcl
+
+$(TOP)/cts.stamp: $(TOP)/place.def $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib $(SLICE_FINAL_VIEWS)/iqc_slice_fast.lib FORCE
+	$(call stamp,$(TOP)/place.stamp $(TOP_CTS_FILES) $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \
+	  $(SLICE_FINAL_VIEWS)/iqc_slice_fast.lib $(TOP_SDC) $(TOP_FLOW_SDC),$(TOP_ROUTE_SETTINGS))
+
+$(TOP)/cts.done: $(TOP)/cts.stamp
+	rm -f $(TOP_RESULTS)/4_*
+	$(TOP_ROUTE_ORFS) $(TOP_OLD) $(TOP_RESULTS)/4_cts.odb > $(TOP)/cts_flow.log 2>&1 || { tail -30 $(TOP)/cts_flow.log; exit 1; }
+	grep -hE 'FLW-010[05]' $(TOP_LOGS)/4_1_cts.log
+	for corner in SS:slow FF:fast; do \
+	  TREE_CORNER=$${corner%%:*} TREE_SLICE_LIB=$(SLICE_FINAL_VIEWS)/iqc_slice_$${corner##*:}.lib \
+	  TREE_ODB=$(TOP_RESULTS)/4_cts.odb TREE_SDC=$(TOP_SDC) $(ROUTER) flow/report_tree_top.tcl \
+	    > $(TOP)/cts_tree_$${corner%%:*}.txt 2>&1 || exit 1; \
+	  grep -h 'FLW-010[23]' $(TOP)/cts_tree_$${corner%%:*}.txt; \
+	done
+	cp $< $@
+
+cts-top: views-final-slice $(TOP)/cts.done
+
 # STATIC IR
 # No workload has run yet, so power is taken at the typical corner with an
 # assumed activity: 0.25 transitions a cycle on every pin but the clocks and
@@ -221,6 +332,9 @@ $(TOP)/floorplan.png: $(TOP)/floorplan.def $(SLICE)/iqc_slice.lef
 $(TOP)/place.png: $(TOP)/place.def $(SLICE)/iqc_slice.lef
 	PICTURE_LEFS=$(abspath $(SLICE)/iqc_slice.lef) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
 	  PICTURE_RESOLUTION=0.6 $(PICTURE) > $(TOP)/picture_place.log 2>&1
+
+$(SLICE)/final.png: $(SLICE)/final.def
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 $(PICTURE) > $(SLICE)/picture_final.log 2>&1
 
 pictures: $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png
 

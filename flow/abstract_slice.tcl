@@ -16,11 +16,17 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_db $::env(ABSTRACT_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
 # TIMING VIEW
-# The slice is placed with ideal clocks, so the view has no tree latency yet.
-set_clock_latency -source 0 [all_clocks]
+# A placed slice has ideal clocks, so its view has no tree latency yet. A
+# routed slice is timed on its extracted wires through its own tree.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
 
 # ABSTRACT

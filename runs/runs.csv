@@ -8,3 +8,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 003,2026-12-20,35e45f1+,carpo_iqc,3_place,-143.9,-4597.9,,,,,5338,slice port drivers HB1xp67 (dont_use not applied)
 003,2026-12-20,35e45f1+,carpo_iqc,3_place,-22.2,-22.2,-6.5,,,50653,5367,one end pkt_in_ready; hold at FF ideal clocks (input capture); chains 1535/1534/1534/1534
 004,2026-12-20,35e45f1+,carpo_iqc,ir_place,,,,,,50653,5367,8.91 mV (1.27%) vs 12.95 mV at 131.2 mW; bumps as sources; assumed activity
+005,2026-12-20,51f8688+,iqc_slice,4_cts,0.0,0.0,14.8,,,,,SRAM gates ICGx2 plus BUFx12f one level above the leaf; 105 clock buffers; 581 hold buffers; slow and fast corners placement estimate
+005,2026-12-20,51f8688+,iqc_slice,5_1_grt,,,,9,,,,9 edges one track over adjusted capacity (M3 5 M5 4) all with free tracks; 13 after repair
+005,2026-12-20,51f8688+,iqc_slice,5_2_route,,,,,0,,,detailed route ended with 0 violations
+005,2026-12-20,51f8688+,iqc_slice,signoff,22.5,0.0,10.1,,0,21626,3042.7,first full sign-off build/route/signoff_slice; FAIL electrical port_buffers gatesim mbist_fault mutants pending row record
+005,2026-12-20,51f8688+,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,port buffers kept; signoff_slice_ports and signoff_slice_rest pass every check but record (open)
+006,2026-12-20,51f8688+,carpo_iqc,4_cts,,,,,,,,group trees at SS: slice pins 534-542 ps and group 0 registers 784-805 ps; slice view latency 238-295 ps; 3 1 0 delay buffers in groups 1 2 3
+007,2026-12-20,434ee62,carpo_iqc,3_place,0.0,0.0,,,,35398,,worst slack +42.6 after the solver compare stage; chains 1552/1551/1551/1551; IR 9.02 mV (1.29%) assumed activity
+007,2026-12-20,434ee62,iqc_slice,3_place,0.0,0.0,,,,22658,2963,worst slack +32.2 unchanged
