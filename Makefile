@@ -393,8 +393,14 @@ ci:
 	exit $$status
 
 # FULL FLOW
+# The slice is rebuilt to GDS and signed off whole. The top's trees are built,
+# but its repair, routing and GDS are not written yet, so the target fails
+# after the slice's run and says so.
 signoff:
-	@echo "The flow after global placement is not written yet."
+	$(MAKE) final-slice ROUTE_THREADS=8
+	signoff run signoff/iqc_slice.toml -j 8
+	$(MAKE) cts-top ROUTE_THREADS=8
+	@echo "The top's routing and sign-off are not written yet."
 	@exit 1
 
 clean:
