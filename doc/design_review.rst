@@ -98,7 +98,8 @@ First review
      - M5 straps over the whole slice meet the rails, the SRAMs' M4 pins and the M6
        straps.
      - Slice IR at placement, 0.23% against 0.3% at an assumed activity
-       (``runs/004``); sign-off's grid check at the slice (not run yet).
+       (``runs/004``); sign-off's grid and IR checks pass on the routed slice
+       (``runs/008``).
    * - DR-10
      - serious
      - Clocked every cycle, each SRAM's view draws about 3.2 mW, 57 mW for sixteen

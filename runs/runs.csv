@@ -16,3 +16,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 006,2026-12-20,51f8688+,carpo_iqc,4_cts,,,,,,,,group trees at SS: slice pins 534-542 ps and group 0 registers 784-805 ps; slice view latency 238-295 ps; 3 1 0 delay buffers in groups 1 2 3
 007,2026-12-20,434ee62,carpo_iqc,3_place,0.0,0.0,,,,35398,,worst slack +42.6 after the solver compare stage; chains 1552/1551/1551/1551; IR 9.02 mV (1.29%) assumed activity
 007,2026-12-20,434ee62,iqc_slice,3_place,0.0,0.0,,,,22658,2963,worst slack +32.2 unchanged
+008,2026-12-20,5c8c45f,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (second whole run); power 10.2 mW IR 0.20%

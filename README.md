@@ -11,44 +11,48 @@ coefficients so that all 32 lanes switch on one vector. The block has full scan
 with four staggered shift phases, memory BIST through an IEEE 1149.1 TAP, and is
 built in ASAP7.
 
-<img src="runs/img/top_place.png" alt="Placed top" width="430">
+<img src="runs/img/top_place.png" alt="Placed top" width="430"> <img src="runs/img/slice_route.png" alt="Routed slice" height="215">
 
-*The top after placement: eight slices in a row, the north band with the
-sample registers under the bit-plane pins, the south band and the west column.*
+*The top after placement (left): eight slices in a row, the north band with
+the sample registers under the bit-plane pins, the south band and the west
+column. The routed slice (right), with its two SRAMs in the south-east corner.*
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels, the reference model,
-the testbench, the constraints of every mode and the flow through placement and
-setup repair of both levels are in. Clock trees, hold repair, routing, GDS,
-hand-off views and the full sign-off run are open, and so are the scan shift
-and MBIST simulations on the netlist. Figures come from a clean CI run of commit `434ee62` unless a row names another run. Every
-layout figure is taken with ideal clocks before routing, and rests on the
-typical-only SRAM view and, at the top, on slice views written from the placed
-slice, so all of them are estimates.
+The design is **not signed off**. The slice `iqc_slice` is routed to GDS and
+its whole sign-off run says SIGNOFF PASS (`runs/008`). The top is placed and has
+its four group clock trees, but its repair after the trees, routing, GDS,
+hand-off views and sign-off run are open, and so are flat timing across the
+levels and IR under the shift load. Slice figures come from that sign-off run
+on commit `5c8c45f`; top figures come from a clean CI run of commit `434ee62`
+with ideal clocks and slice views written from the placed slice, so they are
+estimates. Paths through the SRAMs rest on their typical-only view and are
+estimates too.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 32 samples/cycle | 32 | bench `workload` |
 | latency | at most 12 cycles, constant | 10 on every vector | bench `workload` |
-| bench runs | all pass | 11 of 11 | sign-off `bench`, both levels |
+| bench runs | all pass | 11 of 11, and on the slice's netlists from random starts | sign-off `bench`, `gatesim` |
 | mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | sign-off `mutants` |
-| slice cells | about 24,000 | 22,658 with taps (20,900 logic) | `runs/001` |
+| coverage | 90% of lines and branches | passes at the slice | sign-off `coverage`, `runs/008` |
+| slice cells | about 24,000 | 21,546 routed (19,310 synthesized) | `runs/005` |
 | top cells (own) | about 16,000 | 35,398 placed, of which 12,000 are buffers | `runs/007` |
-| slice WNS at SS, placed | -45 ps or better | +32 ps | `runs/001` |
+| slice setup, routed | no negative slack | +19.4 ps at SS, every mode | `runs/008` |
+| slice hold, routed | no negative slack | +11.5 ps at FF, every mode | `runs/008` |
 | top WNS at SS, placed | -45 ps or better | +42.6 ps worst slack | `runs/007` |
-| hold at FF, placed | no miss after repair | -9 ps slice, -7 ps top, before the tree | `runs/001`, `runs/003` |
-| slice utilization | 52% (plan's measure) | 46.8% (sign-off's 62.4%) | `runs/001` |
+| slice utilization | 52% (plan's measure) | 46.8% placed (sign-off's 63.2% routed) | `runs/001`, `runs/005` |
 | SLVT share | at most 32% | 14% slice, 4.6% top | `runs/001`, `runs/007` |
 | chain balance | within 5% | slice 663 to 664, top 1,551 to 1,552 | `runs/001`, `runs/007` |
-| static IR, slice | 0.3% | 0.23% at assumed activity | `runs/004` |
+| static IR, slice | 0.3% | 0.20% at the workload's power (10.2 mW) | `runs/008` |
 | static IR, top | 1.85% | 1.29% at assumed activity | `runs/007` |
 | scan shift, netlist | every chain, every bit | 4 of 4 chains, 6,855 to 6,863 bits | `make scan-sim`, placed |
 | reset, four states | no control output unknown | pass on RTL and netlists | `make reset-sim`, placed |
 | MBIST on the netlist | 16 flags read through the TAP | 5 of 5 cases | `make mbist-sim`, placed |
-| sign-off | SIGNOFF PASS at both levels | not run past lock, design, bench, mutants, early | |
+| sign-off | SIGNOFF PASS at both levels | slice PASS; top not run | `runs/008` |
 
-Open items with their figures stand in `signoff/pending`. The run table is
+Open items with their figures stand in `signoff/pending`, which is empty
+because the top has not reached a sign-off run. The run table is
 `runs/runs.csv`.
 
 ## Using it
@@ -59,7 +63,9 @@ OpenROAD-flow-scripts with its ASAP7 platform, Verilator and Python 3.
 
     make ci                 # the test command: what CI runs
     tests/run_bench.sh      # the top-level testbench in Verilator
-    make place-slice        # slice synthesis through global placement
+    make place-slice        # slice synthesis through placement and repair
+    make final-slice        # slice clock tree, routing and GDS
+    make signoff            # the slice to GDS and its sign-off; the top is open
     make floorplan-top      # top synthesis and floorplan
     make early              # constraints of both levels in every mode
 
