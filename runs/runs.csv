@@ -17,3 +17,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 007,2026-12-20,434ee62,carpo_iqc,3_place,0.0,0.0,,,,35398,,worst slack +42.6 after the solver compare stage; chains 1552/1551/1551/1551; IR 9.02 mV (1.29%) assumed activity
 007,2026-12-20,434ee62,iqc_slice,3_place,0.0,0.0,,,,22658,2963,worst slack +32.2 unchanged
 008,2026-12-20,5c8c45f,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (second whole run); power 10.2 mW IR 0.20%
+009,2026-12-20,5c8c45f,iqc_slice,synth,-103.5,-5660.0,,,,19312,5689.6,first-synthesis count with T = 4 taps (plan about 24000 per slice with taps and tree); T kept at 4; area includes the two SRAMs
+009,2026-12-20,5c8c45f,carpo_iqc,synth,-51.0,-1878.7,,,,23330,3448.3,top own logic with slices as boxes (plan about 16000); the solver takes about 12000 of it; T does not change the top
