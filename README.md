@@ -55,6 +55,21 @@ Open items with their figures stand in `signoff/pending`, which is empty
 because the top has not reached a sign-off run. The run table is
 `runs/runs.csv`.
 
+## Known open points
+
+- The top's flow SDC leaves three ends unmet at placement: the `test_mode` and
+  `scan_en` budgets into groups 1 to 3, the `rst_n` path into `pkt_in_ready`
+  against the 1 ns test output budget (-265 ps) and a gating check at
+  `u_clock_mux1` (-157 ps). The sign-off modes have not been timed at the top.
+- The top's own logic synthesizes to 23,330 cells against the plan's 16,000,
+  because the solver takes about 12,000. The locked size limit is met.
+- The skew estimator assumes a flat signal band of 0.8 of the sample rate, and
+  a narrower spectrum biases it (`doc/solver.rst`).
+- The remaining mutant survivors are argued as unobservable at the ports in
+  the mutation records, and are not covered by a test.
+- Flat timing across the levels, IR under the shift load and the SRAM power
+  per instance have not been run.
+
 ## Using it
 
 The tools the project needs are the `signoff` command, the synthesis, router,
