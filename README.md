@@ -66,7 +66,7 @@ because the top has not reached a sign-off run. The run table is
 - The skew estimator assumes a flat signal band of 0.8 of the sample rate, and
   a narrower spectrum biases it (`doc/solver.rst`).
 - The remaining mutant survivors are argued as unobservable at the ports in
-  the mutation records, and are not covered by a test.
+  `runs/010_mutants.rst`, and are not covered by a test.
 - Flat timing across the levels, IR under the shift load and the SRAM power
   per instance have not been run.
 
