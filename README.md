@@ -67,8 +67,12 @@ because the top has not reached a sign-off run. The run table is
   a narrower spectrum biases it (`doc/solver.rst`).
 - The remaining mutant survivors are argued as unobservable at the ports in
   `runs/010_mutants.rst`, and are not covered by a test.
-- Flat timing across the levels, IR under the shift load and the SRAM power
-  per instance have not been run.
+- Flat timing across the levels and IR under the shift load have not been
+  run.
+- In the slice's sign-off run the SRAMs draw 0.142 and 0.131 mW by their view,
+  plus the 0.25 mW added to each, so 0.39 and 0.38 mW against the 0.4 mW that
+  the requirements take. The added power should rise to 0.27 mW at the next
+  sign-off run of the slice.
 
 ## Using it
 
