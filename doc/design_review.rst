@@ -106,9 +106,9 @@ First review
        against 6.4 mW specified.
      - The SRAM wrapper gates the macro clock to access cycles; the added macro
        power brings each SRAM to 0.4 mW in ``func``.
-     - Power report's instance list of the slice's sign-off run: 0.39 and
-       0.38 mW per SRAM with 0.25 mW added, short of 0.4 mW, so the added power
-       must rise (open); IR under the shift load (not run yet).
+     - Power report's instance list of the slice's sign-off run: 0.41 and
+       0.40 mW per SRAM with 0.27 mW added (``runs/008``); IR under the shift
+       load (not run yet).
    * - DR-11
      - serious
      - With alternating bumps each rail has one bump for 5,000 um², and the top

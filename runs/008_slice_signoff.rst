@@ -46,6 +46,21 @@ timed endpoints          22,703, none excepted
 run time                 18 minutes with 10 threads
 =======================  ==============================================
 
+Third whole run
+---------------
+
+The power report's instance list of the second run gave the SRAMs 0.142 and
+0.131 mW by their view, which with the 0.25 mW added made 0.39 and 0.38 mW,
+short of the 0.4 mW each that the requirements take. The added power is now
+0.27 mW (commit ``bbab01a``), and a third whole run gave::
+
+   PASS  power        3 of 3 items passed, 876 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iqc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with 0.812 mW over the two SRAMs (0.41 and 0.40 mW), 10.3 mW in all, and the
+same slack and IR as the second run.
+
 Notes and what went unchecked
 -----------------------------
 
@@ -57,6 +72,5 @@ Notes and what went unchecked
 - DRC judges the rules that a stock ASAP7 block passes. 19,636 markers lie in
   11 rules that stock blocks break too, and are not judged.
 - The shift-load variant (``signoff/iqc_slice_shift.toml``) was not run, so IR
-  under the shift load is open. The SRAM power in ``func`` was not checked
-  against 0.4 mW per instance from the power report.
+  under the shift load is open.
 - The slice is not yet timed flat inside the top.

@@ -20,3 +20,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 009,2026-12-20,5c8c45f,iqc_slice,synth,-103.5,-5660.0,,,,19312,5689.6,first-synthesis count with T = 4 taps (plan about 24000 per slice with taps and tree); T kept at 4; area includes the two SRAMs
 009,2026-12-20,5c8c45f,carpo_iqc,synth,-51.0,-1878.7,,,,23330,3448.3,top own logic with slices as boxes (plan about 16000); the solver takes about 12000 of it; T does not change the top
 010,2026-12-20,434ee62,both,mutants,,,,,,,,slice 27/30 17/20; top 28/30 18/20 after the bench additions (were 24/30 16/20 at both)
+008,2026-12-20,bbab01a,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (third whole run); SRAM 0.41/0.40 mW with 0.27 mW added; power 10.3 mW IR 0.20%

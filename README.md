@@ -20,11 +20,11 @@ column. The routed slice (right), with its two SRAMs in the south-east corner.*
 ## Status
 
 The design is **not signed off**. The slice `iqc_slice` is routed to GDS and
-its whole sign-off run says SIGNOFF PASS (`runs/008`). The top is placed and has
+its whole sign-off run says SIGNOFF PASS (`runs/008`, third run). The top is placed and has
 its four group clock trees, but its repair after the trees, routing, GDS,
 hand-off views and sign-off run are open, and so are flat timing across the
 levels and IR under the shift load. Slice figures come from that sign-off run
-on commit `5c8c45f`; top figures come from a clean CI run of commit `434ee62`
+on commit `bbab01a`; top figures come from a clean CI run of commit `434ee62`
 with ideal clocks and slice views written from the placed slice, so they are
 estimates. Paths through the SRAMs rest on their typical-only view and are
 estimates too.
@@ -44,7 +44,8 @@ estimates too.
 | slice utilization | 52% (plan's measure) | 46.8% placed (sign-off's 63.2% routed) | `runs/001`, `runs/005` |
 | SLVT share | at most 32% | 14% slice, 4.6% top | `runs/001`, `runs/007` |
 | chain balance | within 5% | slice 663 to 664, top 1,551 to 1,552 | `runs/001`, `runs/007` |
-| static IR, slice | 0.3% | 0.20% at the workload's power (10.2 mW) | `runs/008` |
+| static IR, slice | 0.3% | 0.20% at the workload's power (10.3 mW) | `runs/008` |
+| SRAM power in func | 0.4 mW each | 0.41 and 0.40 mW | `runs/008` |
 | static IR, top | 1.85% | 1.29% at assumed activity | `runs/007` |
 | scan shift, netlist | every chain, every bit | 4 of 4 chains, 6,855 to 6,863 bits | `make scan-sim`, placed |
 | reset, four states | no control output unknown | pass on RTL and netlists | `make reset-sim`, placed |
@@ -69,10 +70,6 @@ because the top has not reached a sign-off run. The run table is
   `runs/010_mutants.rst`, and are not covered by a test.
 - Flat timing across the levels and IR under the shift load have not been
   run.
-- In the slice's sign-off run the SRAMs draw 0.142 and 0.131 mW by their view,
-  plus the 0.25 mW added to each, so 0.39 and 0.38 mW against the 0.4 mW that
-  the requirements take. The added power should rise to 0.27 mW at the next
-  sign-off run of the slice.
 
 ## Using it
 
