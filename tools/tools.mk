@@ -6,8 +6,8 @@ SYNTH = gatesyn tools/synth.tcl
 ROUTER_EXE = $(shell command -v laypnr)
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 
-# The stock flow, run on the router.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
+# The stock flow, run on the router. Each stage names its own thread count.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(ROUTER_EXE)
 
 # The router's tree builder spends skew on timing unless a bound stops it, and
 # aims the slew at the registers' clock pins by an option of its own.
