@@ -3,6 +3,11 @@ include tests/tests.mk
 
 PROJECT_DIR := $(CURDIR)
 THREADS ?= 4
+# Placement and routing run on a fixed number of threads, whatever THREADS
+# says, so that a stage gives the same result on every run, and the stage
+# hashes hold that number.
+PLACE_THREADS := 4
+ROUTE_THREADS := 8
 SLICE := build/iqc_slice
 TOP := build/carpo_iqc
 PLATFORM_RESULTS = results/asap7/$(1)/base
@@ -51,7 +56,7 @@ synth-slice: $(SLICE)/synth.v
 SLICE_GP_FILES = flow/iqc_slice/config.mk flow/floorplan_slice.tcl flow/pdn_slice.tcl \
 	flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 SLICE_REPAIR_FILES = flow/repair_place.tcl flow/report_place.tcl
-SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/iqc_slice/config.mk \
+SLICE_ORFS = $(ORFS) NUM_CORES=$(PLACE_THREADS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/iqc_slice/config.mk \
 	WORK_HOME=$(abspath $(SLICE)/orfs) PROJECT_DIR=$(PROJECT_DIR) \
 	SDC_FILE=$(PROJECT_DIR)/$(SLICE_FLOW_SDC) 'DONT_USE_CELLS=$$(SLICE_DONT_USE_CELLS)'
 SLICE_RESULTS = $(abspath $(SLICE)/orfs)/$(call PLATFORM_RESULTS,iqc_slice)
@@ -89,11 +94,8 @@ place-slice: $(SLICE)/place.def
 # These stages go on from the repaired placement in the same work folder, with
 # the routing settings in a file of their own so that the placement's hashes
 # stay as they are. Each stage restarts from the saved database before it.
-# The thread count stays out of these stages' hashes, so that a run with more
-# threads does not redo them.
 # The tree's skew bound keeps it from spending skew on timing, and its sink
 # slew aim stays under the 60 ps that sign-off allows at the clock pins at TT.
-ROUTE_THREADS ?= $(THREADS)
 SLICE_ROUTE_SETTINGS = DESIGN_CONFIG=$(PROJECT_DIR)/flow/iqc_slice/route.mk \
 	WORK_HOME=$(abspath $(SLICE)/orfs) PROJECT_DIR=$(PROJECT_DIR) \
 	REPAIR_SDC=$(PROJECT_DIR)/$(SLICE_FLOW_SDC) 'DONT_USE_CELLS=$$(SLICE_DONT_USE_CELLS)' \
@@ -193,7 +195,7 @@ views-slice: $(SLICE_VIEWS) $(SLICE)/iqc_slice_typical.lib
 # TOP FLOORPLAN
 TOP_FLOW_FILES = flow/carpo_iqc/config.mk flow/floorplan_top.tcl flow/pdn_top.tcl flow/bumps_top.tcl \
 	flow/pin_order.csv flow/write_def.tcl flow/scan_swap.tcl
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/config.mk \
+TOP_ORFS = $(ORFS) NUM_CORES=$(PLACE_THREADS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/config.mk \
 	WORK_HOME=$(abspath $(TOP)/orfs) PROJECT_DIR=$(PROJECT_DIR) \
 	SDC_FILE=$(PROJECT_DIR)/$(TOP_FLOW_SDC) 'DONT_USE_CELLS=$$(TOP_DONT_USE_CELLS)'
 TOP_RESULTS = $(abspath $(TOP)/orfs)/$(call PLATFORM_RESULTS,carpo_iqc)
@@ -397,9 +399,9 @@ ci:
 # but its repair, routing and GDS are not written yet, so the target fails
 # after the slice's run and says so.
 signoff:
-	$(MAKE) final-slice ROUTE_THREADS=8
+	$(MAKE) final-slice
 	signoff run signoff/iqc_slice.toml -j 8
-	$(MAKE) cts-top ROUTE_THREADS=8
+	$(MAKE) cts-top
 	@echo "The top's routing and sign-off are not written yet."
 	@exit 1
 
