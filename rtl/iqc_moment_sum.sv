@@ -18,6 +18,26 @@ module iqc_moment_sum
   // Every slice sends on the same cycle, so the valids are joined with an AND
   // and only slice 0's index is carried on.
 
+  // SLICE CAPTURE
+  // The slices' words are registered beside them before the first add,
+  // because the wire from a slice and a 32-bit add missed the period at SS.
+  logic [SLICES-1:0]              slice_valid;
+  logic [3:0]                     slice_index;
+  logic [SLICES-1:0][TOTAL_W-1:0] slice_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_valid <= '0;
+    end else begin
+      slice_valid <= mom_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_index <= mom_index[0];
+    slice_data <= mom_data;
+  end
+
   // PAIR SUMS BESIDE THE SLICES
   logic [3:0]              pair_valid;
   logic [3:0]              pair_index;
@@ -28,15 +48,15 @@ module iqc_moment_sum
       pair_valid <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        pair_valid[p] <= mom_valid[2*p] & mom_valid[2*p+1];
+        pair_valid[p] <= slice_valid[2*p] & slice_valid[2*p+1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_index <= mom_index[0];
+    pair_index <= slice_index;
     for (int p = 0; p < 4; p++) begin
-      pair_sum[p] <= mom_data[2*p] + mom_data[2*p+1];
+      pair_sum[p] <= slice_data[2*p] + slice_data[2*p+1];
     end
   end
 
