@@ -115,7 +115,7 @@ if {$core_clocks} {
 if {$scan_clocks} {
   set first_group [at_mean_arrival scan_clk0]
   if {$test_pins_free} {
-    set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+    set test_inputs [get_ports {rst_n scan_in[*]}]
   } else {
     set test_inputs [get_ports {rst_n scan_in[*]}]
   }
@@ -136,6 +136,20 @@ if {$scan_clocks} {
   set_output_delay {*}$core -max 360 [get_ports scan_out*]
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
   set_false_path -to [get_ports scan_out*]
+}
+
+# TEST CONTROLS IN THE FLOW
+# Sign-off holds test_mode and scan_en by case analysis in every mode.
+if {$test_pins_free} {
+  # The tester changes test_mode and scan_en only while the scan clocks are
+  # stopped, a scan period or more ahead of the next pulse, so the layout
+  # flow bounds their wires to half that period instead of timing them to
+  # one group's edge
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+  # No hold check on them, for the same reason
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
+  # The group muxes' select is test_mode, which never switches under a running clock
+  set_disable_inferred_clock_gating [get_cells u_clock_mux*.u_cell]
 }
 
 # TAP CROSSINGS
@@ -170,7 +184,12 @@ set_false_path -hold -from [get_ports trst_n]
 # Outside test mode rst_n clears the core's reset synchroniser asynchronously,
 # so it is bounded in the same way. In test mode the synchroniser is bypassed
 # and rst_n is timed above as a clocked input.
-if {$core_clocks} {
+if {$core_clocks && $test_pins_free} {
+  # In the layout flow the same bound and cut apply towards clk alone, so
+  # that the test-mode timing of rst_n on the scan clocks is repaired too
+  set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+  set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
+} elseif {$core_clocks} {
   set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }
