@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top final-top check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -271,7 +271,7 @@ TOP_ROUTE_SETTINGS = DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/route.mk \
 	'CTS_ARGS=$(call TREE_LIMITS,30,70)'
 TOP_ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(TOP_ROUTE_SETTINGS)
 TOP_OLD = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc 3_place.odb,-o $(TOP_RESULTS)/$(file))
-TOP_CTS_FILES = flow/carpo_iqc/route.mk flow/cts_top.tcl flow/balance_cts_top.tcl
+TOP_CTS_FILES = flow/carpo_iqc/route.mk flow/cts_top.tcl flow/balance_cts_top.tcl flow/repair_cts_top.tcl
 
 $(TOP)/cts.stamp: $(TOP)/place.def $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib $(SLICE_FINAL_VIEWS)/iqc_slice_fast.lib FORCE
 	$(call stamp,$(TOP)/place.stamp $(TOP_CTS_FILES) $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \
@@ -290,6 +290,39 @@ $(TOP)/cts.done: $(TOP)/cts.stamp
 	cp $< $@
 
 cts-top: views-final-slice $(TOP)/cts.done
+
+# TOP ROUTING AND GDS
+# As for the slice: global routing, judged by its congestion report, then
+# detailed routing, which must end with no violation, then the final report
+# and the GDS, into which the routed slice's GDS is merged.
+TOP_CTS = $(TOP_RESULTS)/4_cts.odb
+TOP_GRT = $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE = $(TOP_RESULTS)/5_route.odb
+
+$(TOP)/route.stamp: $(TOP)/cts.done FORCE
+	$(call stamp,$(TOP)/cts.done flow/final_rc_top.tcl,$(TOP_ROUTE_SETTINGS))
+
+$(TOP)/route.done: $(TOP)/route.stamp
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ROUTE_ORFS) $(TOP_OLD) -o $(TOP_CTS) -o $(TOP_RESULTS)/4_cts.sdc $(TOP_GRT) \
+	  > $(TOP)/grt_flow.log 2>&1 || { tail -30 $(TOP)/grt_flow.log; exit 1; }
+	grep -h -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log
+	$(TOP_ROUTE_ORFS) $(TOP_OLD) -o $(TOP_CTS) -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_GRT) \
+	  -o $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE) $(TOP_RESULTS)/5_route.sdc > $(TOP)/route_flow.log 2>&1 || { tail -30 $(TOP)/route_flow.log; exit 1; }
+	grep -h 'Number of violations' $(TOP_LOGS)/5_2_route.log | tail -1 | grep 'violations = 0\.'
+	cp $< $@
+
+route-top: $(TOP)/route.done
+
+$(TOP)/final.def $(TOP)/final.gds &: $(TOP)/route.done $(SLICE)/final.gds
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ROUTE_ORFS) $(TOP_OLD) -o $(TOP_CTS) -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_GRT) \
+	  -o $(TOP_RESULTS)/5_1_grt.sdc -o $(TOP_ROUTE) -o $(TOP_RESULTS)/5_route.sdc \
+	  $(TOP_RESULTS)/6_final.gds > $(TOP)/final_flow.log 2>&1 || { tail -30 $(TOP)/final_flow.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+
+final-top: $(TOP)/final.def $(TOP)/final.gds
 
 # STATIC IR
 # No workload has run yet, so power is taken at the typical corner with an
@@ -352,12 +385,61 @@ check-floorplan: $(SLICE)/place.def
 	python3 scripts/check_floorplan.py --def $(SLICE)/place.def --config flow/iqc_slice/config.mk \
 	  --report $(SLICE)/place_report.txt
 
+# FLAT TIMING
+# The top's final netlist with each slice linked as its own gate netlist, on
+# each level's extracted wires from its sign-off run, in every mode at SS and
+# FF, one session a mode and corner. The inputs are copied first, since a
+# later sign-off run empties its folder.
+FLAT := build/flat
+FLAT_TOP_NETLIST ?= build/signoff/carpo_iqc/layout/final.v
+FLAT_TOP_SPEF ?= build/signoff/carpo_iqc/parasitics
+FLAT_SLICE_NETLIST ?= build/signoff/iqc_slice/layout/final.v
+FLAT_SLICE_SPEF ?= build/signoff/iqc_slice/parasitics
+FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_ARGS = --router "$(ROUTER)" --sdc $(TOP_SDC) --lib-dir $(FLAT_LIB_DIR) \
+	--sram-lib $(FLAT_LIB_DIR)/fakeram7_64x256.lib --slice-netlist $(FLAT)/inputs/slice.v \
+	--slice-spef SS=$(FLAT)/inputs/slice_SS.spef --slice-spef FF=$(FLAT)/inputs/slice_FF.spef
+flat-timing flat-estimate flat-test: THREADS := 4
+
+flat-inputs:
+	mkdir -p $(FLAT)/inputs
+	cp $(FLAT_SLICE_NETLIST) $(FLAT)/inputs/slice.v
+	cp $(FLAT_SLICE_SPEF)/SS.spef $(FLAT)/inputs/slice_SS.spef
+	cp $(FLAT_SLICE_SPEF)/FF.spef $(FLAT)/inputs/slice_FF.spef
+
+flat-timing: flat-inputs
+	cp $(FLAT_TOP_NETLIST) $(FLAT)/inputs/top.v
+	cp $(FLAT_TOP_SPEF)/SS.spef $(FLAT)/inputs/top_SS.spef
+	cp $(FLAT_TOP_SPEF)/FF.spef $(FLAT)/inputs/top_FF.spef
+	python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT)/inputs/top.v \
+	  --top-spef SS=$(FLAT)/inputs/top_SS.spef --top-spef FF=$(FLAT)/inputs/top_FF.spef --out $(FLAT)
+
+# Before the top's sign-off run, the placed top without its wires gives an
+# estimate, which is never a pass.
+flat-estimate: flat-inputs
+	cp $(TOP)/place.v $(FLAT)/inputs/top_place.v
+	python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT)/inputs/top_place.v --no-top-spef \
+	  --out $(FLAT)/estimate
+
+# The script must fail on each of the test's bad inputs.
+flat-test: flat-inputs
+	cp $(TOP)/place.v $(FLAT)/inputs/top_place.v
+	ROUTER="$(ROUTER)" tests/flat_timing/run.sh $(FLAT)/inputs/top_place.v $(FLAT)/inputs/slice.v \
+	  $(FLAT)/inputs/slice_SS.spef $(FLAT)/test
+
+# RESULT CHECKS
+# SLVT share, slice utilization, SRAM power and IR of both levels under both
+# loads, read from the final layouts and the sign-off runs.
+check-results:
+	python3 scripts/check_results.py --out build/checks/results.txt all
+
 # CONTINUOUS INTEGRATION
 # Every step runs and reports, and any failure fails the whole, so that a red
 # testbench does not land.
 # UNIT TESTS
 unit:
 	python3 -m pytest -q -p no:cacheprovider tests/model
+	python3 -m pytest -q -p no:cacheprovider tests/check_results
 	sh tests/solver/run.sh
 	OUT=build/unit/bist bash tests/bist/run.sh
 

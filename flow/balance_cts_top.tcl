@@ -6,10 +6,11 @@ estimate_parasitics -placement
 
 # GROUP BALANCE
 # The tree builder balances each group's tree on its own, with each slice's
-# clock pin early by the slice's own latency, but the trees of the small
-# groups end earlier than group 0's. Buffers are added at the root of each of
-# them until its slices' clock pins arrive within 10 ps of group 0's, by the
-# latest arrivals at the slow corner.
+# clock pin early by the slice's own latency, so the four trees end at
+# different times. Buffers are added at the root of each early group until
+# its slices' clock pins arrive within 10 ps of the latest group's, by the
+# latest arrivals at the slow corner. Group 0's buffers delay the top's own
+# registers with its slices.
 proc latest_rise {pin} {
   with_output_to_variable text {report_arrival -scene slow [get_pins $pin]}
   if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
@@ -26,8 +27,11 @@ proc group_arrival {group} {
 
 set block [ord::get_db_block]
 set delay_master BUFx4_ASAP7_75t_R
-set reference [group_arrival 0]
-foreach group {1 2 3} {
+set reference 0.0
+foreach group {0 1 2 3} {
+  set reference [expr {max($reference, [group_arrival $group])}]
+}
+foreach group {0 1 2 3} {
   set mux [$block findInst u_clock_mux$group.u_cell]
   lassign [$mux getLocation] x y
   set dbu [$block getDbUnitsPerMicron]

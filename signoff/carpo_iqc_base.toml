@@ -4,7 +4,7 @@ design = "design.json"
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [vars]
-slice_views = "build/iqc_slice"                # the slice's LEF, GDS and Liberty views
+slice_views = "build/iqc_slice/final_views"    # the routed slice's LEF and Liberty views, one corner a session
 
 [files]
 synth = "build/carpo_iqc/synth.v"
@@ -36,7 +36,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "iqc_slice"
 lef = "$slice_views/iqc_slice.lef"
-gds = "$slice_views/final.gds"
+gds = "build/iqc_slice/final.gds"
 lib = { slow = "$slice_views/iqc_slice_slow.lib", typical = "$slice_views/iqc_slice_typical.lib", fast = "$slice_views/iqc_slice_fast.lib" }
 
 # CROSSINGS

@@ -8,7 +8,16 @@ export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/iqc_slice/final_views/iqc_slice_sl
 
 # CLOCK TREE
 # The first hook names the nets to build trees on, and the second balances
-# the group trees against each other. Timing is not repaired yet.
+# the group trees against each other and then repairs timing, once the port
+# budgets count from the trees' mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_top.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/balance_cts_top.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair_cts_top.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# FINAL
+# The platform gives M8 and M9 no resistance, which the final report's grid
+# analysis needs; the hook sets the extraction rules' values. The GDS takes
+# the routed slice's own.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc_top.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/iqc_slice/final.gds
