@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import hashlib
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+MODES = ("func", "shift", "capture", "mbist")
+CORNERS = ("SS", "FF")
+SIDES = ("setup", "hold")
+
+
+class Failure(Exception):
+    pass
+
+
+def corner_files(values, option):
+    files = {}
+    for value in values:
+        corner, separator, path = value.partition("=")
+        if not separator or corner not in CORNERS:
+            raise Failure(f"{option} takes CORNER=PATH with CORNER one of {', '.join(CORNERS)}, not {value}")
+        files[corner] = Path(path)
+    return files
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()[:12]
+
+
+# REPORT PARSING
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise Failure(f"{where}: {text!r} is not a number") from None
+
+
+def parse_result(path, mode):
+    if not path.is_file():
+        raise Failure(f"{path} was not written")
+    result = {"black_boxes": [], "worst": {}, "violators": {}, "crossings": []}
+    lines = path.read_text().splitlines()
+    for count, line in enumerate(lines, 1):
+        where = f"{path}:{count}"
+        fields = line.split("\t")
+        kind = fields[0]
+        if kind == "black_box" and len(fields) == 4:
+            result["black_boxes"].append(fields[1:])
+        elif kind in ("empty_boxes", "slices", "lockups") and len(fields) == 2:
+            result[kind] = int(number(fields[1], where))
+        elif kind == "registers" and len(fields) == 3:
+            result["registers"] = (int(number(fields[1], where)), int(number(fields[2], where)))
+        elif kind == "worst" and fields[1:2] and fields[1] in SIDES:
+            result["worst"][fields[1]] = path_fields(fields[2:], where)
+        elif kind == "violators" and len(fields) == 3 and fields[1] in SIDES:
+            result["violators"][fields[1]] = int(number(fields[2], where))
+        elif kind == "crossing" and len(fields) >= 4 and fields[1] in SIDES:
+            result["crossings"].append((fields[2], fields[1], path_fields(fields[3:], where)))
+        elif kind == "done" and len(fields) == 1 and count == len(lines):
+            result["done"] = True
+        else:
+            raise Failure(f"{where}: cannot read {line!r}")
+
+    for key in ("done", "empty_boxes", "slices"):
+        if key not in result:
+            raise Failure(f"{path}: no {key} line, so the session stopped early")
+    for side in SIDES:
+        if side not in result["worst"] or side not in result["violators"]:
+            raise Failure(f"{path}: no worst {side} or violator count")
+    if mode in ("shift", "capture"):
+        pairs = {f"scan_clk{a}>scan_clk{b}" for a in range(4) for b in range(4) if a != b}
+        pairs |= {"registers>lockups", "lockups>registers"}
+        if "lockups" not in result:
+            raise Failure(f"{path}: no lockup count")
+    else:
+        pairs = {"top>slice", "slice>top"}
+        if "registers" not in result:
+            raise Failure(f"{path}: no register counts")
+    found = collections.Counter(label for label, side, _ in result["crossings"])
+    if set(found) != pairs or set(found.values()) != {2}:
+        raise Failure(f"{path}: crossing table has {sorted(found)}, expected {sorted(pairs)}")
+    return result
+
+
+def path_fields(fields, where):
+    if fields == ["none"]:
+        return None
+    if len(fields) != 3:
+        raise Failure(f"{where}: a path needs slack, start and end")
+    return (number(fields[0], where), fields[1], fields[2])
+
+
+def report_slacks(path):
+    if not path.is_file():
+        raise Failure(f"{path} was not written")
+    slacks = []
+    for line in path.read_text().splitlines():
+        match = re.fullmatch(r"\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", line)
+        if match:
+            slack = number(match.group(1), path)
+            if (slack < 0) != (match.group(2) == "VIOLATED") and slack != 0:
+                raise Failure(f"{path}: slack {slack} is marked {match.group(2)}")
+            slacks.append(slack)
+        elif "slack" in line and "(" in line:
+            raise Failure(f"{path}: cannot read {line!r}")
+    return slacks
+
+
+def parse_annotation(path):
+    if not path.is_file():
+        raise Failure(f"{path} was not written")
+    text = path.read_text()
+    counts = {}
+    for key, pattern in (("none", r"^Found (\d+) unannotated drivers\.$"),
+                         ("partial", r"^Found (\d+) partially unannotated drivers\.$")):
+        match = re.search(pattern, text, re.M)
+        if not match:
+            raise Failure(f"{path}: no count of {key} annotated drivers")
+        counts[key] = int(match.group(1))
+    return counts
+
+
+def parse_unconstrained(path):
+    if not path.is_file():
+        raise Failure(f"{path} was not written")
+    lines = [line for line in path.read_text().splitlines() if line.strip()]
+    if not lines:
+        return []
+    match = re.fullmatch(r"Warning: There (?:are|is) (\d+) unconstrained endpoints?\.", lines[0])
+    if not match:
+        raise Failure(f"{path}: cannot read {lines[0]!r}")
+    names = [line.strip() for line in lines[1:]]
+    if len(names) != int(match.group(1)):
+        raise Failure(f"{path}: counts {match.group(1)} endpoints and lists {len(names)}")
+    return names
+
+
+def endpoint_kind(name):
+    level = re.match(r"(u_slice\d+)/", name)
+    pin = re.sub(r"\[\d+\]$", "[*]", name.rsplit("/", 1)[-1])
+    return ("slices" if level else "top", pin if "/" in name else f"port {pin}")
+
+
+# SESSIONS
+def run_session(args, mode, corner, inputs, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    for stale in folder.glob("*"):
+        if stale.is_file():
+            stale.unlink()
+    environment = dict(os.environ,
+                       FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder.resolve()),
+                       FLAT_LIB_DIR=str(inputs["lib_dir"].resolve()),
+                       FLAT_SRAM_LIB=str(inputs["sram_lib"].resolve()),
+                       FLAT_TOP_NETLIST=str(inputs["top_netlist"].resolve()),
+                       FLAT_SLICE_NETLIST=str(inputs["slice_netlist"].resolve()),
+                       FLAT_SLICE_SPEF=str(inputs["slice_spef"][corner].resolve()),
+                       FLAT_TOP_SPEF=str(inputs["top_spef"][corner].resolve()) if inputs["top_spef"] else "",
+                       FLAT_SDC=str(inputs["sdc"].resolve()))
+    command = shlex.split(args.router) + [str(args.script.resolve())]
+    start = time.monotonic()
+    log = folder / "session.log"
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            raise Failure(f"session timed out after {args.timeout} s, see {log}") from None
+    seconds = time.monotonic() - start
+    if status != 0:
+        tail = "\n".join(log.read_text().splitlines()[-5:])
+        raise Failure(f"session ended with status {status}, see {log}\n{tail}")
+    errors = [line for line in log.read_text().splitlines() if re.search(r"\[ERROR|^Error", line)]
+    if errors:
+        raise Failure(errors[0])
+
+    result = parse_result(folder / "result.tsv", mode)
+    result["seconds"] = seconds
+    result["annotation"] = parse_annotation(folder / "annotation.rpt")
+    result["unconstrained"] = parse_unconstrained(folder / "unconstrained.rpt")
+    for side in SIDES:
+        slacks = report_slacks(folder / f"{side}.rpt")
+        worst = result["worst"][side]
+        if worst is None and slacks:
+            raise Failure(f"{side}.rpt has paths but no worst {side} path was found")
+        if worst is not None and (not slacks or abs(min(slacks) - worst[0]) > 0.11):
+            raise Failure(f"worst {side} slack {worst[0]} is not the worst in {side}.rpt")
+    return result
+
+
+def judge(mode, corner, result):
+    problems = []
+    if result["slices"] != 8:
+        problems.append(f"{result['slices']} slices linked, not 8")
+    for instance, cell, pins in result["black_boxes"]:
+        problems.append(f"black box {instance} ({cell}) with {pins} connected pins")
+    for side in SIDES:
+        worst = result["worst"][side]
+        if worst is None:
+            problems.append(f"no {side} path was timed")
+        elif worst[0] < 0:
+            problems.append(f"{side} slack {worst[0]:.1f} ps, {result['violators'][side]} endpoints")
+    for label, side, path in result["crossings"]:
+        if path is not None and path[0] < 0:
+            problems.append(f"{label} {side} slack {path[0]:.1f} ps")
+    return [f"{mode} {corner}: {problem}" for problem in problems]
+
+
+# SUMMARY
+def cell(path):
+    return "-" if path is None else f"{path[0]:.1f}"
+
+
+def write_summary(out, inputs, estimate, results, problems, failures):
+    lines = ["Flat timing of carpo_iqc with every slice linked as its gate netlist", ""]
+    if estimate:
+        lines += ["ESTIMATE: the top's wires were not extracted (no top SPEF), so top nets",
+                  "carry pin loads only. This run is no sign-off pass.", ""]
+    lines += ["Inputs:"]
+    for key in ("top_netlist", "slice_netlist", "sdc", "sram_lib"):
+        lines.append(f"  {key}: {inputs[key]} ({digest(inputs[key])})")
+    for key in ("slice_spef", "top_spef"):
+        for corner, path in sorted(inputs[key].items()):
+            lines.append(f"  {key} {corner}: {path} ({digest(path)})")
+    lines += ["  SRAM paths use the typical-only fakeram7_64x256 view at every corner,",
+              "  derated 0.90 early and 1.10 late as in the slice's sign-off.", ""]
+
+    lines.append(f"{'mode':8} {'corner':6} {'setup ps':>9} {'viol':>5} {'hold ps':>9} {'viol':>5} "
+                 f"{'unconstr':>8} {'no RC':>6} {'time s':>6}")
+    for (mode, corner), result in results.items():
+        lines.append(f"{mode:8} {corner:6} {cell(result['worst']['setup']):>9} {result['violators']['setup']:>5} "
+                     f"{cell(result['worst']['hold']):>9} {result['violators']['hold']:>5} "
+                     f"{len(result['unconstrained']):>8} {result['annotation']['none']:>6} {result['seconds']:>6.0f}")
+    for (mode, corner), message in failures.items():
+        lines.append(f"{mode:8} {corner:6} FAILED: {message.splitlines()[0]}")
+    lines.append("")
+
+    for (mode, corner), result in results.items():
+        lines.append(f"{mode} {corner}")
+        for side in SIDES:
+            path = result["worst"][side]
+            if path:
+                lines.append(f"  worst {side:5} {path[0]:9.1f}  {path[1]} -> {path[2]}")
+        lines.append(f"  {'crossing':22} {'setup ps':>9} {'hold ps':>9}  worst setup path")
+        rows = collections.OrderedDict()
+        for label, side, path in result["crossings"]:
+            rows.setdefault(label, {})[side] = path
+        for label, sides in rows.items():
+            setup = sides["setup"]
+            where = f"{setup[1]} -> {setup[2]}" if setup else "no path"
+            lines.append(f"  {label:22} {cell(setup):>9} {cell(sides['hold']):>9}  {where}")
+        for label, sides in rows.items():
+            hold = sides["hold"]
+            if hold:
+                lines.append(f"  hold {label:17} {hold[1]} -> {hold[2]}")
+        kinds = collections.Counter(endpoint_kind(name) for name in result["unconstrained"])
+        lines.append(f"  unconstrained endpoints: {len(result['unconstrained'])} "
+                     f"(listed in {out / f'{mode}_{corner}' / 'unconstrained.rpt'})")
+        for (level, pin), count in sorted(kinds.items(), key=lambda item: (-item[1], item[0])):
+            lines.append(f"    {count:6}  {level} {pin}")
+        lines.append(f"  drivers without parasitics: {result['annotation']['none']}, "
+                     f"in part: {result['annotation']['partial']}; empty boxes: {result['empty_boxes']}")
+        lines.append("")
+
+    if problems or failures:
+        lines.append("FAIL")
+        lines += [f"  {problem}" for problem in problems]
+        lines += [f"  {mode} {corner}: {message.splitlines()[0]}" for (mode, corner), message in failures.items()]
+    elif estimate:
+        lines.append("ESTIMATE: no negative slack, top wires not extracted")
+    else:
+        lines.append("PASS")
+    (out / "summary.txt").write_text("\n".join(lines) + "\n")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing of the top with every slice linked as gates.")
+    parser.add_argument("--router", default=os.environ.get("ROUTER"), help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--script", type=Path, default=Path(__file__).with_name("flat_timing.tcl"))
+    parser.add_argument("--top-netlist", type=Path, required=True)
+    parser.add_argument("--top-spef", action="append", default=[], metavar="CORNER=PATH")
+    parser.add_argument("--no-top-spef", action="store_true", help="development only: the top's wires are not extracted")
+    parser.add_argument("--slice-netlist", type=Path, required=True)
+    parser.add_argument("--slice-spef", action="append", default=[], metavar="CORNER=PATH")
+    parser.add_argument("--sdc", type=Path, required=True)
+    parser.add_argument("--lib-dir", type=Path, required=True)
+    parser.add_argument("--sram-lib", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--modes", default=",".join(MODES))
+    parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--timeout", type=int, default=600, help="seconds per session")
+    args = parser.parse_args()
+
+    try:
+        if not args.router:
+            raise Failure("no router command: give --router or set ROUTER")
+        modes = args.modes.split(",")
+        corners = args.corners.split(",")
+        if set(modes) - set(MODES) or set(corners) - set(CORNERS):
+            raise Failure(f"modes must be among {MODES} and corners among {CORNERS}")
+        inputs = {"top_netlist": args.top_netlist, "slice_netlist": args.slice_netlist, "sdc": args.sdc,
+                  "sram_lib": args.sram_lib, "lib_dir": args.lib_dir,
+                  "slice_spef": corner_files(args.slice_spef, "--slice-spef"),
+                  "top_spef": corner_files(args.top_spef, "--top-spef")}
+        if args.no_top_spef and inputs["top_spef"]:
+            raise Failure("--no-top-spef and --top-spef exclude each other")
+        files = [inputs[key] for key in ("top_netlist", "slice_netlist", "sdc", "sram_lib")] + [args.script]
+        missing = [str(path) for path in files if not path.is_file()]
+        if not args.lib_dir.is_dir():
+            missing.append(str(args.lib_dir))
+        for key, option in (("slice_spef", "--slice-spef"), ("top_spef", "--top-spef")):
+            if key == "top_spef" and args.no_top_spef:
+                continue
+            for corner in corners:
+                path = inputs[key].get(corner)
+                if path is None:
+                    missing.append(f"{option} {corner}=...")
+                elif not path.is_file():
+                    missing.append(str(path))
+        if missing:
+            raise Failure("missing input: " + ", ".join(missing))
+    except Failure as failure:
+        print(f"flat timing: FAIL: {failure}", file=sys.stderr)
+        return 1
+
+    if args.no_top_spef:
+        print("flat timing: the top's wires were not extracted, so every result is an estimate")
+    args.out.mkdir(parents=True, exist_ok=True)
+    results, failures, problems = {}, {}, []
+    for mode in modes:
+        for corner in corners:
+            try:
+                result = run_session(args, mode, corner, inputs, args.out / f"{mode}_{corner}")
+            except Failure as failure:
+                failures[(mode, corner)] = str(failure)
+                print(f"flat timing: {mode} {corner}: FAILED: {failure}", file=sys.stderr)
+                continue
+            results[(mode, corner)] = result
+            problems += judge(mode, corner, result)
+            print(f"flat timing: {mode} {corner}: setup {cell(result['worst']['setup'])} ps, "
+                  f"hold {cell(result['worst']['hold'])} ps, {result['seconds']:.0f} s", flush=True)
+
+    lines = write_summary(args.out, inputs, args.no_top_spef, results, problems, failures)
+    print("\n".join(lines))
+    return 1 if problems or failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
