@@ -32,4 +32,13 @@ module iqc_reset_sync (
   // TEST BYPASS
   assign rst_n_sync = test_mode ? rst_n_async : stage2;
 
+  // UNOBSERVED STAGES
+  // The test-mode constraints cut the stages' release against the scan
+  // clock, which holds only while neither stage reaches the output.
+  always_comb begin
+    if (test_mode) begin
+      assert (rst_n_sync == rst_n_async);
+    end
+  end
+
 endmodule
