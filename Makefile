@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top final-top check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top final-top views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -371,7 +371,11 @@ $(TOP)/place.png: $(TOP)/place.def $(SLICE)/iqc_slice.lef
 $(SLICE)/final.png: $(SLICE)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 $(PICTURE) > $(SLICE)/picture_final.log 2>&1
 
-pictures: $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png
+$(TOP)/final.png: $(TOP)/final.def $(SLICE_FINAL_VIEWS)/iqc_slice.lef
+	PICTURE_LEFS=$(abspath $(SLICE_FINAL_VIEWS)/iqc_slice.lef) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	  PICTURE_RESOLUTION=0.6 $(PICTURE) > $(TOP)/picture_final.log 2>&1
+
+pictures: $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png $(SLICE)/final.png $(TOP)/final.png
 
 # EARLY SIGN-OFF
 # Constraints and taps in every mode, on the slice's placed DEF and on the
@@ -384,6 +388,65 @@ early: $(SLICE)/place.def $(TOP)/synth.v
 check-floorplan: $(SLICE)/place.def
 	python3 scripts/check_floorplan.py --def $(SLICE)/place.def --config flow/iqc_slice/config.mk \
 	  --report $(SLICE)/place_report.txt
+
+# TOP VIEWS
+# The routed top's LEF and one Liberty view a corner, each written in a
+# session of its own with the slices' view of that corner, from an SDC
+# without the inputs' driving cell.
+TOP_VIEWS = $(TOP)/views
+TOP_VIEW = VIEW_SDC=constraints/carpo_iqc_view.sdc ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(TOP_RESULTS)/6_final.spef
+$(TOP_VIEWS)/carpo_iqc.lef $(TOP_VIEWS)/carpo_iqc_slow.lib &: $(TOP)/final.def flow/abstract_top.tcl constraints/carpo_iqc_view.sdc
+	mkdir -p $(@D)
+	$(TOP_VIEW) VIEW_CORNER=SS VIEW_LIBRARY=carpo_iqc_slow VIEW_LIB=$(@D)/carpo_iqc_slow.lib \
+	VIEW_SLICE_LIB=$(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib ABSTRACT_LEF=$(@D)/carpo_iqc.lef \
+	  $(ROUTER) flow/abstract_top.tcl > $(@D)/view_slow.log 2>&1 || { tail -5 $(@D)/view_slow.log; exit 1; }
+
+$(TOP_VIEWS)/carpo_iqc_%.lib: $(TOP)/final.def flow/abstract_top.tcl constraints/carpo_iqc_view.sdc
+	mkdir -p $(@D)
+	$(TOP_VIEW) VIEW_CORNER=$(if $(filter fast,$*),FF,TT) VIEW_LIBRARY=carpo_iqc_$* VIEW_LIB=$@ \
+	VIEW_SLICE_LIB=$(SLICE_FINAL_VIEWS)/iqc_slice_$*.lib \
+	  $(ROUTER) flow/abstract_top.tcl > $(@D)/view_$*.log 2>&1 || { tail -5 $(@D)/view_$*.log; exit 1; }
+
+views-top: $(TOP_VIEWS)/carpo_iqc.lef $(TOP_VIEWS)/carpo_iqc_slow.lib $(TOP_VIEWS)/carpo_iqc_typical.lib \
+	$(TOP_VIEWS)/carpo_iqc_fast.lib
+
+# HAND-OFF
+# Each level's GDS, LEF, Liberty a corner, netlist, extracted wires a corner
+# and SDC a mode, with the top's pin order, its chain trace and the test
+# description, and a list of their hashes. The netlists and wires are those
+# that each level's sign-off run wrote from its final layout.
+HANDOFF := build/handoff
+HANDOFF_MODES = func shift capture mbist
+handoff_sdc = $(1) HANDOFF_SDC=$(2) HANDOFF_MACRO_LIBS="$(3)" HANDOFF_MODE=$(4) \
+	HANDOFF_OUT=$(5) $(ROUTER) flow/handoff_sdc.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+
+handoff: views-final-slice views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/iqc_slice $(HANDOFF)/carpo_iqc
+	cp $(SLICE)/final.gds $(HANDOFF)/iqc_slice/iqc_slice.gds
+	cp $(SLICE_FINAL_VIEWS)/iqc_slice.lef $(SLICE_FINAL_VIEWS)/iqc_slice_*.lib $(HANDOFF)/iqc_slice/
+	cp build/signoff/iqc_slice/layout/final.v $(HANDOFF)/iqc_slice/iqc_slice.v
+	for corner in SS TT FF; do \
+	  cp build/signoff/iqc_slice/parasitics/$$corner.spef $(HANDOFF)/iqc_slice/iqc_slice_$$corner.spef || exit 1; \
+	done
+	cp $(TOP)/final.gds $(HANDOFF)/carpo_iqc/carpo_iqc.gds
+	cp $(TOP_VIEWS)/carpo_iqc.lef $(TOP_VIEWS)/carpo_iqc_*.lib $(HANDOFF)/carpo_iqc/
+	cp build/signoff/carpo_iqc/layout/final.v $(HANDOFF)/carpo_iqc/carpo_iqc.v
+	for corner in SS TT FF; do \
+	  cp build/signoff/carpo_iqc/parasitics/$$corner.spef $(HANDOFF)/carpo_iqc/carpo_iqc_$$corner.spef || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_sdc,HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(abspath $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib),$$mode,$(HANDOFF)/carpo_iqc/carpo_iqc_$$mode.sdc); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_sdc,HANDOFF_DEF=$(SLICE)/final.def HANDOFF_MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef,$(SLICE_SDC),$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib,$$mode,$(HANDOFF)/iqc_slice/iqc_slice_$$mode.sdc); \
+	done
+	cp flow/pin_order.csv $(HANDOFF)/carpo_iqc/carpo_iqc_pin_order.csv
+	cp build/dft/final/scan/trace.txt $(HANDOFF)/carpo_iqc/carpo_iqc_scan_chains.txt
+	cp doc/test.rst $(HANDOFF)/carpo_iqc/carpo_iqc_test.rst
+	cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS | awk '{print $$2}'
 
 # FLAT TIMING
 # The top's final netlist with each slice linked as its own gate netlist, on
@@ -477,15 +540,26 @@ ci:
 	exit $$status
 
 # FULL FLOW
-# The slice is rebuilt to GDS and signed off whole. The top's trees are built,
-# but its repair, routing and GDS are not written yet, so the target fails
-# after the slice's run and says so.
+# Both levels to GDS and whole sign-off runs, the shift-load runs for IR, the
+# project's own checks on the final netlists, and the hand-off views. Every
+# step runs and reports before any failure fails the whole. Sign-off runs one
+# at a time, since the top's takes most of the memory.
+FINAL_NETLISTS = TEST_TOP_NETLIST=build/signoff/carpo_iqc/layout/final.v \
+	TEST_SLICE_NETLIST=build/signoff/iqc_slice/layout/final.v TEST_OUT=build/dft/final
+SIGNOFF_THREADS ?= 4
+
 signoff:
-	$(MAKE) final-slice
-	signoff run signoff/iqc_slice.toml -j 8
-	$(MAKE) cts-top
-	@echo "The top's routing and sign-off are not written yet."
-	@exit 1
+	@status=0; \
+	$(MAKE) final-slice views-final-slice || exit 1; \
+	signoff run signoff/iqc_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/iqc_slice_shift.toml --only power,ir --out build/signoff/iqc_slice-shift -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) final-top || exit 1; \
+	signoff run signoff/carpo_iqc.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/carpo_iqc_shift.toml --only power,ir --out build/signoff/carpo_iqc-shift -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k flat-timing flat-test check-results || status=1; \
+	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SLICE) $(TOP)
