@@ -127,6 +127,11 @@ if {$scan_clocks} {
     set_output_delay {*}$first_group -max 1000 -add_delay $ports
     set_output_delay {*}$first_group -min 0 -add_delay $ports
   }
+  if {$test_pins_free} {
+    # rst_n keeps its one-period bound in the layout flow, so it gets only
+    # the early end of its test-mode budget, for hold repair on the scan clocks
+    set_input_delay {*}$first_group -min 0 [get_ports rst_n]
+  }
   set last_group [at_mean_arrival scan_clk3]
   set_output_delay {*}$last_group -max 1000 [get_ports scan_out*]
   set_output_delay {*}$last_group -min 0 [get_ports scan_out*]
@@ -186,9 +191,12 @@ set_false_path -hold -from [get_ports trst_n]
 # synchroniser is bypassed and rst_n is timed above as a clocked input.
 if {$core_clocks} {
   set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+}
+if {$core_clocks && !$test_pins_free} {
+  # Its release is taken through the synchroniser, so removal is not checked
   set_false_path -hold -from [get_ports rst_n]
 }
-if {$scan_clocks && !$test_pins_free} {
+if {$scan_clocks} {
   # In test mode the synchroniser's two stages feed only the unselected side
   # of the bypass mux, so their release against scan_clk0 is never observed
   set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.u_stage1/RESETN u_reset_sync.u_stage2/SETN}]

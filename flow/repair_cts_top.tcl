@@ -1,5 +1,42 @@
+# LOCKUP CLOCKS
+# The tree builder clocks the lockups with the top's registers, about 240 ps
+# after the slices' clock pins. In func a lockup's path into the next slice's
+# scan_in is a half cycle, and that skew took it to -35 ps at SS. Each lockup
+# is moved to the clock net of its launching group's first slice, and clock
+# buffers left driving nothing are removed.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lockup_c\d_g(\d)\.u_cell$} [$inst getName] -> group]} {
+    continue
+  }
+  set slice [$block findInst u_slice[expr {2 * ($group - 1)}]]
+  set slice_net [[$slice findITerm clk] getNet]
+  set clock [$inst findITerm CLK]
+  set old_net [$clock getNet]
+  if {$old_net eq $slice_net} {
+    continue
+  }
+  $clock disconnect
+  $clock connect $slice_net
+  incr moved
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [lindex [$old_net getITerms] 0]
+    set buffer [$driver getInst]
+    if {![string match clkbuf* [$buffer getName]]} {
+      break
+    }
+    set upstream [[$buffer findITerm A] getNet]
+    utl::info FLW 110 "[$buffer getName] drives nothing now and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    set old_net $upstream
+  }
+}
+utl::info FLW 111 "lockups moved to their slices' clock nets: $moved"
+
 # GROUP BALANCE
-# The group trees are first brought to group 0's slice arrival.
+# The group trees are then brought to the latest group's slice arrival.
 source $::env(PROJECT_DIR)/flow/balance_cts_top.tcl
 
 # PORT BUFFERS
