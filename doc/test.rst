@@ -70,9 +70,15 @@ A DLLx1 latch ``u_lockup_c<c>_g<g>`` sits on chain c where it enters group g,
 between slices 1 and 2, 3 and 4, and 5 and 6. It is clocked from the launching
 group's tree (group g-1) and is transparent while that clock is low, so the new
 bit reaches group g only after its edge at g ns. The latch adds no bit to the
-chain. Repair has sized three of them to DLLx3 (``c0_g2``, ``c2_g2``,
-``c2_g3``). There is no latch between the top and slice 0, which share group 0,
+chain. There is no latch between the top and slice 0, which share group 0,
 nor at ``scan_out``.
+
+The latches hang on the clock net of their launching group's first slice, not
+among the top's registers. In ``func`` every group runs on ``clk`` and the path
+from a latch into the next slice's ``scan_in`` is a half cycle, which the
+slice's timing view keeps because its ``scan_en`` is free there. Clocked with
+the top's registers, about 240 ps after the slices' pins at SS, that path
+missed by 35 ps.
 
 Inversion
 ~~~~~~~~~
@@ -90,7 +96,9 @@ Capture
 ~~~~~~~
 
 Capture uses the same staggered clocks with ``scan_en`` low, one pulse on each
-scan clock in group order 0 to 3. A path from an earlier group to a later one
+scan clock in group order 0 to 3. The tester changes ``test_mode`` and
+``scan_en`` only while every scan clock is stopped, at least one scan period
+(4 ns) before the next pulse, so timing holds both by case analysis. A path from an earlier group to a later one
 therefore carries the earlier group's new value, and timing analysis checks these
 paths as 1 to 3 ns setup paths. ATPG must be told the pulse order and model a
 later group as capturing after the groups before it.

@@ -5,11 +5,16 @@
 # is moved to the clock net of its launching group's first slice, and clock
 # buffers left driving nothing are removed.
 set block [ord::get_db_block]
-set moved 0
+set lockups {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_lockup_c\d_g(\d)\.u_cell$} [$inst getName] -> group]} {
-    continue
+  if {[regexp {^u_lockup_c\d_g\d\.u_cell$} [$inst getName]]} {
+    lappend lockups [$inst getName]
   }
+}
+set moved 0
+foreach name $lockups {
+  set inst [$block findInst $name]
+  regexp {_g(\d)\.} $name -> group
   set slice [$block findInst u_slice[expr {2 * ($group - 1)}]]
   set slice_net [[$slice findITerm clk] getNet]
   set clock [$inst findITerm CLK]
