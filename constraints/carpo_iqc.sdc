@@ -105,6 +105,12 @@ if {$core_clocks} {
   set_output_delay {*}$core -min 0 $sample_outputs
   set_input_delay {*}$core -max 490 $packet_inputs
   set_input_delay {*}$core -min 0 $packet_inputs
+  if {$test_pins_free} {
+    # The layout flow picks the budgets' reference register on estimated
+    # clock wires, and sign-off's pick on the routed trees launched input
+    # data up to 40 ps earlier, so the flow asks 40 ps more hold of them
+    set_input_delay {*}$core -min -40 [get_ports {in_valid in_i[*] in_q[*] pkt_in_valid pkt_in_last pkt_in_data[*] pkt_out_ready}]
+  }
   set_output_delay {*}$core -max 490 $packet_outputs
   set_output_delay {*}$core -min 0 $packet_outputs
 }
