@@ -300,7 +300,7 @@ TOP_GRT = $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTE = $(TOP_RESULTS)/5_route.odb
 
 $(TOP)/route.stamp: $(TOP)/cts.done FORCE
-	$(call stamp,$(TOP)/cts.done flow/final_rc_top.tcl,$(TOP_ROUTE_SETTINGS))
+	$(call stamp,$(TOP)/cts.done flow/eco_hold_top.tcl flow/final_rc_top.tcl,$(TOP_ROUTE_SETTINGS))
 
 $(TOP)/route.done: $(TOP)/route.stamp
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*

@@ -15,6 +15,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_top.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair_cts_top.tcl
 export HOLD_SLACK_MARGIN = 15
 
+# GLOBAL ROUTE
+# The last hold misses that sign-off reads are mended after global routing.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco_hold_top.tcl
+
 # FINAL
 # The platform gives M8 and M9 no resistance, which the final report's grid
 # analysis needs; the hook sets the extraction rules' values. The GDS takes
