@@ -104,3 +104,9 @@ sources.VSS = [
   ["M9", 325.0, 75.0], ["M9", 325.0, 175.0], ["M9", 375.0, 25.0], ["M9", 375.0, 125.0], ["M9", 375.0, 225.0],
   ["M9", 425.0, 75.0], ["M9", 425.0, 175.0], ["M9", 475.0, 25.0], ["M9", 475.0, 125.0], ["M9", 475.0, 225.0],
 ]
+
+# OUTLINE
+# The die at RTL freeze, from the slices at 52% utilization and the bands
+[[goal]]
+figure = "die_area_um2"
+max = 121300
