@@ -321,6 +321,7 @@ $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/route.done $(SLICE)/final.gds
 	  $(TOP_RESULTS)/6_final.gds > $(TOP)/final_flow.log 2>&1 || { tail -30 $(TOP)/final_flow.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	python3 flow/gen_bump_sources.py $(TOP)/final.def | cmp - signoff/carpo_iqc_bumps.toml
 
 final-top: $(TOP)/final.def $(TOP)/final.gds
 

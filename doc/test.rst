@@ -37,16 +37,17 @@ so that they end beside slice 0.
 =====  ===========  ===========  ===========
 chain  top flops    slice flops  total
 =====  ===========  ===========  ===========
-0      1535         8 x 663      6839
-1      1534         8 x 663      6838
-2      1534         8 x 663      6838
-3      1534         8 x 664      6846
+0      1619         8 x 663      6923
+1      1618         8 x 663      6922
+2      1618         8 x 663      6922
+3      1618         8 x 664      6930
 =====  ===========  ===========  ===========
 
-The top has 6137 scan flops and each slice 2653, 27,361 in all. The 51 TAP and
-reset synchroniser flops and the four MBIST synchroniser flops of the top stay
-off the chains. A full load or unload takes 6846 shift cycles, 27.4 us at
-250 MHz.
+The figures are the chain trace of the final netlists (``make scan-sim`` with
+``TEST_OUT=build/dft/final``). The top has 6473 scan flops and each slice
+2653, 27,697 in all. The TAP and reset synchroniser flops and the MBIST
+synchroniser flops of the top stay off the chains. A full load or unload takes
+6930 shift cycles, 27.7 us at 250 MHz.
 
 Phase groups
 ~~~~~~~~~~~~

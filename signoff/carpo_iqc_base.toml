@@ -81,29 +81,14 @@ stage = "layout"
 reason = "the scan chains, the top's own chains included, are stitched by placement after synthesis"
 
 [[allow]]
+what = "unread_input"
+names = ["pkt_in_data[15]", "pkt_in_data[24]", "pkt_in_data[25]", "pkt_in_data[26]", "pkt_in_data[27]"]
+reason = "request header bits 27 to 24 and 15 are zero by the packet format, and no register holds those bits of a data word"
+
+[[allow]]
 what = "latch"
 names = ["u_lockup_c*"]
 reason = "scan lockup latches between phase groups, transparent while the launching group's clock is low"
-
-# POWER
-# Bumps on a 50 um grid from the die's south-west corner, VDD where the
-# column and row indices add up to an even number. Each feeds the M9 strap
-# of its own net at the bump centre.
-[power]
-sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 25.0, 125.0], ["M9", 25.0, 225.0], ["M9", 75.0, 75.0], ["M9", 75.0, 175.0],
-  ["M9", 125.0, 25.0], ["M9", 125.0, 125.0], ["M9", 125.0, 225.0], ["M9", 175.0, 75.0], ["M9", 175.0, 175.0],
-  ["M9", 225.0, 25.0], ["M9", 225.0, 125.0], ["M9", 225.0, 225.0], ["M9", 275.0, 75.0], ["M9", 275.0, 175.0],
-  ["M9", 325.0, 25.0], ["M9", 325.0, 125.0], ["M9", 325.0, 225.0], ["M9", 375.0, 75.0], ["M9", 375.0, 175.0],
-  ["M9", 425.0, 25.0], ["M9", 425.0, 125.0], ["M9", 425.0, 225.0], ["M9", 475.0, 75.0], ["M9", 475.0, 175.0],
-]
-sources.VSS = [
-  ["M9", 25.0, 75.0], ["M9", 25.0, 175.0], ["M9", 75.0, 25.0], ["M9", 75.0, 125.0], ["M9", 75.0, 225.0],
-  ["M9", 125.0, 75.0], ["M9", 125.0, 175.0], ["M9", 175.0, 25.0], ["M9", 175.0, 125.0], ["M9", 175.0, 225.0],
-  ["M9", 225.0, 75.0], ["M9", 225.0, 175.0], ["M9", 275.0, 25.0], ["M9", 275.0, 125.0], ["M9", 275.0, 225.0],
-  ["M9", 325.0, 75.0], ["M9", 325.0, 175.0], ["M9", 375.0, 25.0], ["M9", 375.0, 125.0], ["M9", 375.0, 225.0],
-  ["M9", 425.0, 75.0], ["M9", 425.0, 175.0], ["M9", 475.0, 25.0], ["M9", 475.0, 125.0], ["M9", 475.0, 225.0],
-]
 
 # OUTLINE
 # The die at RTL freeze, from the slices at 52% utilization and the bands
