@@ -8,6 +8,7 @@
     "rtl/iqc_clock_gate.sv",
     "rtl/iqc_clock_mux.sv",
     "rtl/iqc_lockup.sv",
+    "rtl/iqc_scan_gate.sv",
     "rtl/iqc_sram.sv",
     "rtl/iqc_bist.sv",
     "rtl/iqc_coef_bank.sv",

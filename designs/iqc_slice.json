@@ -33,6 +33,7 @@
       "rtl/iqc_reset_sync.sv",
       "rtl/iqc_clock_mux.sv",
       "rtl/iqc_lockup.sv",
+      "rtl/iqc_scan_gate.sv",
       "rtl/iqc_reset_pipe.sv",
       "rtl/iqc_input_capture.sv",
       "rtl/iqc_distribute.sv",

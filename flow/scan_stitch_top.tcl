@@ -83,11 +83,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order [lindex $loop $index]
   }
 
-  # The scan port reaches slice 0 directly in the RTL: the top's flops go between.
-  set slice_input [[$block findInst u_slice0] findITerm "scan_in\[$chain\]"]
+  # The scan port reaches slice 0 through its entry gate in the RTL: the
+  # top's flops go between the port and the gate.
+  set gate [$block findInst u_scan_gate_c$chain.u_cell]
+  if {$gate eq "NULL"} {
+    utl::error FLW 71 "u_scan_gate_c$chain.u_cell is missing"
+  }
+  set slice_input [$gate findITerm A]
   set previous [$slice_input getNet]
   if {$previous eq "NULL"} {
-    utl::error FLW 71 "u_slice0/scan_in\[$chain\] is unconnected"
+    utl::error FLW 71 "u_scan_gate_c$chain.u_cell/A is unconnected"
   }
   $slice_input disconnect
   foreach inst $order {
@@ -99,7 +104,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [$output getNet]
   }
   $slice_input connect $previous
-  utl::info FLW 72 "top scan chain $chain: [llength $order] flops into u_slice0/scan_in\[$chain\]"
+  utl::info FLW 72 "top scan chain $chain: [llength $order] flops into u_scan_gate_c$chain"
 }
 
 # SCAN ENABLE TREE

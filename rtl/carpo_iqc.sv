@@ -556,11 +556,36 @@ module carpo_iqc
 
   // SCAN CHAINS BETWEEN SLICES
   // Chain c runs from scan_in[c] through slices 0 to 7, and the top's own
-  // chain is stitched in ahead of slice 0 by the flow. Where a chain
-  // enters a later clock group, a lockup latch on the launching group's clock
-  // holds the bit until that clock falls, so the later group's edge 1 ns after
-  // the launch still takes the bit from before it.
-  assign slice_scan_in[0] = scan_in;
+  // chain is stitched in ahead of slice 0's entry gate by the flow. The gate
+  // holds slice 0's scan input low while scan_en is low, so that it reads the
+  // same with or without the top's chain in front. Where a chain enters a
+  // later clock group, a lockup latch on the launching group's clock holds
+  // the bit until that clock falls, so the later group's edge 1 ns after the
+  // launch still takes the bit from before it.
+  iqc_scan_gate u_scan_gate_c0 (
+    .scan_in  (scan_in[0]),
+    .scan_en  (scan_en),
+    .scan_out (slice_scan_in[0][0])
+  );
+
+  iqc_scan_gate u_scan_gate_c1 (
+    .scan_in  (scan_in[1]),
+    .scan_en  (scan_en),
+    .scan_out (slice_scan_in[0][1])
+  );
+
+  iqc_scan_gate u_scan_gate_c2 (
+    .scan_in  (scan_in[2]),
+    .scan_en  (scan_en),
+    .scan_out (slice_scan_in[0][2])
+  );
+
+  iqc_scan_gate u_scan_gate_c3 (
+    .scan_in  (scan_in[3]),
+    .scan_en  (scan_en),
+    .scan_out (slice_scan_in[0][3])
+  );
+
   assign slice_scan_in[1] = slice_scan_out[0];
   assign slice_scan_in[3] = slice_scan_out[2];
   assign slice_scan_in[5] = slice_scan_out[4];

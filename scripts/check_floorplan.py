@@ -152,7 +152,7 @@ def trace_chains(design, faults):
 
 
 def trace_top_chains(design, faults):
-    return follow_chains(design, faults, lambda chain: ("u_slice0", f"scan_in[{chain}]"), "top chain")
+    return follow_chains(design, faults, lambda chain: (f"u_scan_gate_c{chain}.u_cell", "A"), "top chain")
 
 
 def check_slice(design, settings, sizes, args):

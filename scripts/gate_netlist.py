@@ -376,6 +376,9 @@ def trace_segment(graph, net, stop_port, on_slice):
             net = pins["A"]
         elif base.startswith("AND2") and from_port(graph, pins["A"], "test_mode"):
             net = pins["B"]
+        elif base.startswith("AND2") and from_port(graph, pins["B"], "scan_en"):
+            # scan_en gates slice 0's entry, and passes the chain while shifting
+            net = pins["A"]
         elif cell == SLICE_MODULE:
             step, net = on_slice(name, pin, pins)
             steps.append(step)

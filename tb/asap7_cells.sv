@@ -56,3 +56,13 @@ module AO22x2_ASAP7_75t_R (
   assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
+
+module AND2x2_ASAP7_75t_R (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = A & B;
+
+endmodule
