@@ -460,9 +460,20 @@ FLAT_TOP_SPEF ?= build/signoff/carpo_iqc/parasitics
 FLAT_SLICE_NETLIST ?= build/signoff/iqc_slice/layout/final.v
 FLAT_SLICE_SPEF ?= build/signoff/iqc_slice/parasitics
 FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLAT_ARGS = --router "$(ROUTER)" --sdc $(TOP_SDC) --lib-dir $(FLAT_LIB_DIR) \
+FLAT_SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
+FLAT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+FLAT_LEFS = $(addprefix $(FLAT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef \
+	fakeram7_64x256.lef) $(FLAT)/inputs/slice.lef
+# The port budgets are resolved per mode and corner in a session of the top
+# alone, in OpenROAD's timer: the router's own timer picked other reference
+# registers than sign-off's, a few tenths of a picosecond apart.
+BUDGET_STA = openroad -no_splash -no_init -threads 1 -exit
+FLAT_ARGS = --router "$(ROUTER)" --budget-sta "$(BUDGET_STA)" --sdc $(TOP_SDC) --lib-dir $(FLAT_LIB_DIR) \
 	--sram-lib $(FLAT_LIB_DIR)/fakeram7_64x256.lib --slice-netlist $(FLAT)/inputs/slice.v \
-	--slice-spef SS=$(FLAT)/inputs/slice_SS.spef --slice-spef FF=$(FLAT)/inputs/slice_FF.spef
+	--slice-spef SS=$(FLAT)/inputs/slice_SS.spef --slice-spef FF=$(FLAT)/inputs/slice_FF.spef \
+	--slice-lib SS=$(FLAT)/inputs/slice_slow.lib --slice-lib FF=$(FLAT)/inputs/slice_fast.lib \
+	$(addprefix --lef ,$(FLAT_LEFS))
 flat-timing flat-estimate flat-test: THREADS := 4
 
 flat-inputs:
@@ -470,6 +481,9 @@ flat-inputs:
 	cp $(FLAT_SLICE_NETLIST) $(FLAT)/inputs/slice.v
 	cp $(FLAT_SLICE_SPEF)/SS.spef $(FLAT)/inputs/slice_SS.spef
 	cp $(FLAT_SLICE_SPEF)/FF.spef $(FLAT)/inputs/slice_FF.spef
+	cp $(FLAT_SLICE_VIEWS)/iqc_slice_slow.lib $(FLAT)/inputs/slice_slow.lib
+	cp $(FLAT_SLICE_VIEWS)/iqc_slice_fast.lib $(FLAT)/inputs/slice_fast.lib
+	cp $(FLAT_SLICE_VIEWS)/iqc_slice.lef $(FLAT)/inputs/slice.lef
 
 flat-timing: flat-inputs
 	cp $(FLAT_TOP_NETLIST) $(FLAT)/inputs/top.v
@@ -488,8 +502,9 @@ flat-estimate: flat-inputs
 # The script must fail on each of the test's bad inputs.
 flat-test: flat-inputs
 	cp $(TOP)/place.v $(FLAT)/inputs/top_place.v
-	ROUTER="$(ROUTER)" tests/flat_timing/run.sh $(FLAT)/inputs/top_place.v $(FLAT)/inputs/slice.v \
-	  $(FLAT)/inputs/slice_SS.spef $(FLAT)/test
+	ROUTER="$(ROUTER)" BUDGET_STA="$(BUDGET_STA)" tests/flat_timing/run.sh $(FLAT)/inputs/top_place.v \
+	  $(FLAT)/inputs/slice.v $(FLAT)/inputs/slice_SS.spef $(FLAT)/inputs/slice_slow.lib \
+	  $(FLAT)/inputs/slice.lef $(FLAT)/test
 
 # RESULT CHECKS
 # SLVT share, slice utilization, SRAM power and IR of both levels under both

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import concurrent.futures
 import hashlib
 import os
 import re
@@ -145,6 +146,28 @@ def parse_unconstrained(path):
     return names
 
 
+def parse_budgets(path, mode):
+    if not path.is_file():
+        raise Failure(f"{path} was not written")
+    text = path.read_text()
+    for command in ("create_clock", "set_clock_uncertainty", "set_timing_derate", "set_driving_cell", "set_load",
+                    "set_case_analysis", "set_input_delay", "set_output_delay", "set_max_delay", "set_false_path"):
+        if not re.search(rf"^{command}\b", text, re.M):
+            raise Failure(f"{path}: no {command}, so the written constraints are incomplete")
+    pins = collections.defaultdict(set)
+    for clock, pin in re.findall(r"-clock \[get_clocks \{([^}]+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]", text):
+        pins[clock].add(pin)
+    clocks = {"tck", "scan_clk0"} if mode in ("shift", "capture") else {"tck", "clk"}
+    if set(pins) != clocks or any(len(found) != 1 for found in pins.values()):
+        raise Failure(f"{path}: budgets count from {dict(pins)}, expected one reference pin for each of {sorted(clocks)}")
+    if mode in ("func", "mbist"):
+        value = int(mode == "mbist")
+        cases = re.findall(rf"^set_case_analysis {value} \[get_pins \{{u_slice\d+/bist_mode\}}\]$", text, re.M)
+        if len(cases) != 8:
+            raise Failure(f"{path}: {len(cases)} slices have bist_mode held at {value}, not 8")
+    return {clock: found.pop() for clock, found in pins.items()}
+
+
 def endpoint_kind(name):
     level = re.match(r"(u_slice\d+)/", name)
     pin = re.sub(r"\[\d+\]$", "[*]", name.rsplit("/", 1)[-1])
@@ -152,11 +175,54 @@ def endpoint_kind(name):
 
 
 # SESSIONS
-def run_session(args, mode, corner, inputs, folder):
+def clean(folder):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("*"):
         if stale.is_file():
             stale.unlink()
+
+
+def run_tool(command, environment, log, timeout, name):
+    start = time.monotonic()
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            raise Failure(f"{name} timed out after {timeout} s, see {log}") from None
+    seconds = time.monotonic() - start
+    if status != 0:
+        tail = "\n".join(log.read_text().splitlines()[-5:])
+        raise Failure(f"{name} ended with status {status}, see {log}\n{tail}")
+    errors = [line for line in log.read_text().splitlines() if re.search(r"\[ERROR|^Error", line)]
+    if errors:
+        raise Failure(errors[0])
+    return seconds
+
+
+# The top is timed alone with each slice as its Liberty view, as sign-off
+# times it, so that at_mean_arrival counts from the top's own registers.
+# This runs in OpenROAD's timer with the LEFs read, because the router's
+# clock arrivals differ by tenths of a picosecond and pick other registers,
+# and because the slice's LEF marks it as a block, which the mean leaves out.
+def run_budgets(args, mode, corner, inputs, folder):
+    clean(folder)
+    environment = dict(os.environ,
+                       FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder.resolve()),
+                       FLAT_LIB_DIR=str(inputs["lib_dir"].resolve()),
+                       FLAT_SRAM_LIB=str(inputs["sram_lib"].resolve()),
+                       FLAT_SLICE_LIB=str(inputs["slice_lib"][corner].resolve()),
+                       FLAT_LEFS=" ".join(str(path.resolve()) for path in inputs["lefs"]),
+                       FLAT_TOP_NETLIST=str(inputs["top_netlist"].resolve()),
+                       FLAT_TOP_SPEF=str(inputs["top_spef"][corner].resolve()) if inputs["top_spef"] else "",
+                       FLAT_SDC=str(inputs["sdc"].resolve()))
+    command = shlex.split(args.budget_sta) + [str(args.budget_script.resolve())]
+    run_tool(command, environment, folder / "session.log", args.timeout, "budget session")
+    return parse_budgets(folder / "budgets.sdc", mode)
+
+
+def run_session(args, mode, corner, inputs, folder, sdc):
+    clean(folder)
     environment = dict(os.environ,
                        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder.resolve()),
                        FLAT_LIB_DIR=str(inputs["lib_dir"].resolve()),
@@ -165,23 +231,12 @@ def run_session(args, mode, corner, inputs, folder):
                        FLAT_SLICE_NETLIST=str(inputs["slice_netlist"].resolve()),
                        FLAT_SLICE_SPEF=str(inputs["slice_spef"][corner].resolve()),
                        FLAT_TOP_SPEF=str(inputs["top_spef"][corner].resolve()) if inputs["top_spef"] else "",
-                       FLAT_SDC=str(inputs["sdc"].resolve()))
+                       FLAT_SDC=str(sdc.resolve()))
     command = shlex.split(args.router) + [str(args.script.resolve())]
-    start = time.monotonic()
-    log = folder / "session.log"
-    with open(log, "w") as handle:
-        try:
-            status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            raise Failure(f"session timed out after {args.timeout} s, see {log}") from None
-    seconds = time.monotonic() - start
-    if status != 0:
-        tail = "\n".join(log.read_text().splitlines()[-5:])
-        raise Failure(f"session ended with status {status}, see {log}\n{tail}")
-    errors = [line for line in log.read_text().splitlines() if re.search(r"\[ERROR|^Error", line)]
-    if errors:
-        raise Failure(errors[0])
+    seconds = run_tool(command, environment, folder / "session.log", args.timeout, "flat session")
+    missing = [line for line in (folder / "session.log").read_text().splitlines() if re.search(r"not found", line)]
+    if missing:
+        raise Failure(f"flat session: {missing[0]}")
 
     result = parse_result(folder / "result.tsv", mode)
     result["seconds"] = seconds
@@ -220,7 +275,7 @@ def cell(path):
     return "-" if path is None else f"{path[0]:.1f}"
 
 
-def write_summary(out, inputs, estimate, results, problems, failures):
+def write_summary(out, inputs, estimate, references, results, problems, failures):
     lines = ["Flat timing of carpo_iqc with every slice linked as its gate netlist", ""]
     if estimate:
         lines += ["ESTIMATE: the top's wires were not extracted (no top SPEF), so top nets",
@@ -228,11 +283,22 @@ def write_summary(out, inputs, estimate, results, problems, failures):
     lines += ["Inputs:"]
     for key in ("top_netlist", "slice_netlist", "sdc", "sram_lib"):
         lines.append(f"  {key}: {inputs[key]} ({digest(inputs[key])})")
-    for key in ("slice_spef", "top_spef"):
+    for key in ("slice_spef", "slice_lib", "top_spef"):
         for corner, path in sorted(inputs[key].items()):
             lines.append(f"  {key} {corner}: {path} ({digest(path)})")
     lines += ["  SRAM paths use the typical-only fakeram7_64x256 view at every corner,",
-              "  derated 0.90 early and 1.10 late as in the slice's sign-off.", ""]
+              "  derated 0.90 early and 1.10 late as in the slice's sign-off.",
+              "  Each mode and corner reads the constraints written by a session of the top",
+              "  alone with the slices as Liberty views (budgets/budgets.sdc), so the port",
+              "  budgets count from the same reference pins as in sign-off. The slices'",
+              "  bist_mode case analysis is written on their pins and holds at the",
+              "  hierarchical pins of the flat view.", ""]
+
+    lines.append(f"{'mode':8} {'corner':6} reference pins of the port budgets")
+    for (mode, corner), pins in references.items():
+        for clock, pin in sorted(pins.items()):
+            lines.append(f"{mode:8} {corner:6} {clock:9} {pin}")
+    lines.append("")
 
     lines.append(f"{'mode':8} {'corner':6} {'setup ps':>9} {'viol':>5} {'hold ps':>9} {'viol':>5} "
                  f"{'unconstr':>8} {'no RC':>6} {'time s':>6}")
@@ -292,6 +358,14 @@ def main():
     parser.add_argument("--no-top-spef", action="store_true", help="development only: the top's wires are not extracted")
     parser.add_argument("--slice-netlist", type=Path, required=True)
     parser.add_argument("--slice-spef", action="append", default=[], metavar="CORNER=PATH")
+    parser.add_argument("--slice-lib", action="append", default=[], metavar="CORNER=PATH",
+                        help="the slice's Liberty view for the budget session")
+    parser.add_argument("--lef", action="append", type=Path, default=[],
+                        help="technology, cell, SRAM and slice LEFs for the budget session, technology first")
+    parser.add_argument("--budget-sta", default=os.environ.get("BUDGET_STA"),
+                        help="command that runs a Tcl script in sign-off's static timer")
+    parser.add_argument("--budget-script", type=Path, default=Path(__file__).with_name("flat_budgets.tcl"))
+    parser.add_argument("--jobs", type=int, default=4, help="budget sessions at once")
     parser.add_argument("--sdc", type=Path, required=True)
     parser.add_argument("--lib-dir", type=Path, required=True)
     parser.add_argument("--sram-lib", type=Path, required=True)
@@ -304,21 +378,28 @@ def main():
     try:
         if not args.router:
             raise Failure("no router command: give --router or set ROUTER")
+        if not args.budget_sta:
+            raise Failure("no timer command: give --budget-sta or set BUDGET_STA")
+        if not args.lef:
+            raise Failure("no LEF: give --lef for the technology, the cells and the slice")
         modes = args.modes.split(",")
         corners = args.corners.split(",")
         if set(modes) - set(MODES) or set(corners) - set(CORNERS):
             raise Failure(f"modes must be among {MODES} and corners among {CORNERS}")
         inputs = {"top_netlist": args.top_netlist, "slice_netlist": args.slice_netlist, "sdc": args.sdc,
                   "sram_lib": args.sram_lib, "lib_dir": args.lib_dir,
+                  "lefs": args.lef,
                   "slice_spef": corner_files(args.slice_spef, "--slice-spef"),
+                  "slice_lib": corner_files(args.slice_lib, "--slice-lib"),
                   "top_spef": corner_files(args.top_spef, "--top-spef")}
         if args.no_top_spef and inputs["top_spef"]:
             raise Failure("--no-top-spef and --top-spef exclude each other")
-        files = [inputs[key] for key in ("top_netlist", "slice_netlist", "sdc", "sram_lib")] + [args.script]
+        files = [inputs[key] for key in ("top_netlist", "slice_netlist", "sdc", "sram_lib")] + [args.script, args.budget_script]
+        files += args.lef
         missing = [str(path) for path in files if not path.is_file()]
         if not args.lib_dir.is_dir():
             missing.append(str(args.lib_dir))
-        for key, option in (("slice_spef", "--slice-spef"), ("top_spef", "--top-spef")):
+        for key, option in (("slice_spef", "--slice-spef"), ("slice_lib", "--slice-lib"), ("top_spef", "--top-spef")):
             if key == "top_spef" and args.no_top_spef:
                 continue
             for corner in corners:
@@ -336,21 +417,37 @@ def main():
     if args.no_top_spef:
         print("flat timing: the top's wires were not extracted, so every result is an estimate")
     args.out.mkdir(parents=True, exist_ok=True)
-    results, failures, problems = {}, {}, []
-    for mode in modes:
-        for corner in corners:
+    results, failures, problems, references = {}, {}, [], {}
+
+    # BUDGETS
+    pairs = [(mode, corner) for mode in modes for corner in corners]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        jobs = {pair: pool.submit(run_budgets, args, *pair, inputs, args.out / f"{pair[0]}_{pair[1]}" / "budgets")
+                for pair in pairs}
+        for (mode, corner), job in jobs.items():
             try:
-                result = run_session(args, mode, corner, inputs, args.out / f"{mode}_{corner}")
+                references[(mode, corner)] = job.result()
             except Failure as failure:
                 failures[(mode, corner)] = str(failure)
                 print(f"flat timing: {mode} {corner}: FAILED: {failure}", file=sys.stderr)
-                continue
-            results[(mode, corner)] = result
-            problems += judge(mode, corner, result)
-            print(f"flat timing: {mode} {corner}: setup {cell(result['worst']['setup'])} ps, "
-                  f"hold {cell(result['worst']['hold'])} ps, {result['seconds']:.0f} s", flush=True)
 
-    lines = write_summary(args.out, inputs, args.no_top_spef, results, problems, failures)
+    # FLAT SESSIONS
+    for mode, corner in pairs:
+        if (mode, corner) in failures:
+            continue
+        try:
+            folder = args.out / f"{mode}_{corner}"
+            result = run_session(args, mode, corner, inputs, folder, folder / "budgets" / "budgets.sdc")
+        except Failure as failure:
+            failures[(mode, corner)] = str(failure)
+            print(f"flat timing: {mode} {corner}: FAILED: {failure}", file=sys.stderr)
+            continue
+        results[(mode, corner)] = result
+        problems += judge(mode, corner, result)
+        print(f"flat timing: {mode} {corner}: setup {cell(result['worst']['setup'])} ps, "
+              f"hold {cell(result['worst']['hold'])} ps, {result['seconds']:.0f} s", flush=True)
+
+    lines = write_summary(args.out, inputs, args.no_top_spef, references, results, problems, failures)
     print("\n".join(lines))
     return 1 if problems or failures else 0
 

@@ -67,8 +67,8 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # CONSTRAINTS
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
+# These were written by the top's budget session of this mode and corner, so
+# every port budget already names its reference pin.
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
