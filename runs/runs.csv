@@ -21,3 +21,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 009,2026-12-20,5c8c45f,carpo_iqc,synth,-51.0,-1878.7,,,,23330,3448.3,top own logic with slices as boxes (plan about 16000); the solver takes about 12000 of it; T does not change the top
 010,2026-12-20,434ee62,both,mutants,,,,,,,,slice 27/30 17/20; top 28/30 18/20 after the bench additions (were 24/30 16/20 at both)
 008,2026-12-20,bbab01a,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (third whole run); SRAM 0.41/0.40 mW with 0.27 mW added; power 10.3 mW IR 0.20%
+011,2026-12-20,4cc0555+,carpo_iqc,signoff_timing,-45.4,,-94.9,,,,,first routed top; mom_data into pair_sum at SS func; rst_n removal at the reset synchroniser in shift and capture
+011,2026-12-20,5a99ca6,carpo_iqc,signoff_timing,-34.7,,-18.1,,,,,lockup c1_g2 into u_slice4/scan_in[1] half cycle in func; rst_n hold into u_reset_pipe in shift and capture
+011,2026-12-20,5a99ca6+,carpo_iqc,signoff_timing,,,-3.4,,,,,hold margin 35 ps (11370 hold buffers); pkt_in_data hold at FF from the budget reference register
+011,2026-12-21,69a896c,carpo_iqc,signoff_timing,0.0,0.0,10.8,100,0,,,PASS slack 84/84 after the input early budget and the slot_valid delay buffer; detailed route 0 violations
+012,2026-12-20,5a99ca6,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (fourth whole run) on the top RTL with the moment capture stage
+012,2026-12-20,4cc0555,iqc_slice-shift,power_ir,,,,,,,,shift load 5.20 mW; IR 0.10% (0.68 mV)
