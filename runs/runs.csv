@@ -24,6 +24,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 011,2026-12-20,4cc0555+,carpo_iqc,signoff_timing,-45.4,,-94.9,,,,,first routed top; mom_data into pair_sum at SS func; rst_n removal at the reset synchroniser in shift and capture
 011,2026-12-20,5a99ca6,carpo_iqc,signoff_timing,-34.7,,-18.1,,,,,lockup c1_g2 into u_slice4/scan_in[1] half cycle in func; rst_n hold into u_reset_pipe in shift and capture
 011,2026-12-20,5a99ca6+,carpo_iqc,signoff_timing,,,-3.4,,,,,hold margin 35 ps (11370 hold buffers); pkt_in_data hold at FF from the budget reference register
-011,2026-12-21,69a896c,carpo_iqc,signoff_timing,0.0,0.0,10.8,100,0,,,PASS slack 84/84 after the input early budget and the slot_valid delay buffer; detailed route 0 violations
+011,2026-12-21,a1259f4,carpo_iqc,signoff_timing,0.0,0.0,10.8,100,0,,,PASS slack 84/84 (round 8 with the scan entry gate; round 7 on 69a896c passed too); 100 edges over capacity at global route and 0 violations after detailed route
 012,2026-12-20,5a99ca6,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (fourth whole run) on the top RTL with the moment capture stage
 012,2026-12-20,4cc0555,iqc_slice-shift,power_ir,,,,,,,,shift load 5.20 mW; IR 0.10% (0.68 mV)
