@@ -9,23 +9,32 @@ what they must provide.
 Hand-off views
 --------------
 
-The views below are built from a clean checkout and never committed, because
-each follows from the RTL and the layout scripts. Only the pin order exists
-today (``flow/pin_order.csv``, written by ``flow/gen_pin_order.py``). The others
-come with the routed layout, which is not built yet.
+The views are built from a clean checkout by ``make handoff`` into
+``build/handoff`` and never committed, because each follows from the RTL and
+the layout scripts. ``SHA256SUMS`` lists every file with its hash. The slice's
+views come with them, since the top's netlist and SPEF name ``iqc_slice`` as a
+module.
 
-============================  =================================================
-view                          contents
-============================  =================================================
-``pin_order.csv``             the north-edge bit-plane order, west to east
-``carpo_iqc.gds``             merged layout, slices and SRAMs included
-``carpo_iqc.lef``             block abstract, pins on M4 to M7, obstructions
-``carpo_iqc_<corner>.lib``    timing model for SS and FF, one session a corner
-``carpo_iqc.v``               final netlist, with ``iqc_slice`` as a module
-``carpo_iqc.spef``            parasitics of the top, and one file for the slice
-``carpo_iqc_<mode>.sdc``      constraints of each of the four modes
-``doc/test.rst``              chains, capture pulse order and BIST procedure
-============================  =================================================
+==================================  ===============================================
+view                                contents
+==================================  ===============================================
+``carpo_iqc.gds``                   merged layout, slices included; the SRAMs are
+                                    the kit's empty abstracts
+``carpo_iqc.lef``                   block abstract, signal pins on M5 (north) and M6
+                                    (west), supply pins on M9 at the bumps
+``carpo_iqc_<corner>.lib``          timing model at slow, typical and fast, each
+                                    written in a session of its own, without the
+                                    inputs' driving cell
+``carpo_iqc.v``                     final netlist, with ``iqc_slice`` as a module
+``carpo_iqc_<corner>.spef``         parasitics of the top at SS, TT and FF
+``carpo_iqc_<mode>.sdc``            constraints of ``func``, ``shift``, ``capture``
+                                    and ``mbist``, with the port budgets resolved
+``carpo_iqc_pin_order.csv``         the north-edge bit-plane order, west to east
+``carpo_iqc_scan_chains.txt``       chain trace of the final netlists: lengths,
+                                    polarity, lockups and the slice segments
+``carpo_iqc_test.rst``              chains, capture pulse order, BIST procedure
+``iqc_slice.*``                     the same set for the slice
+==================================  ===============================================
 
 Clocks and modes
 ----------------
