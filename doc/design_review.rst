@@ -72,9 +72,9 @@ First review
      - Chains run from ``scan_in`` through the top chain and slices 0 to 7 to
        ``scan_out``, so every crossing goes from an earlier phase to a later one,
        with the latch on the launching group's clock.
-     - Scan shift simulation (``make scan-sim``), passing on the placed
-       netlists with every chain's length and bit checked, and failing with a
-       lockup on the later group's clock; on the final netlist not run yet.
+     - Scan shift simulation (``make scan-sim``), failing with a lockup on the
+       later group's clock, and passing on the final netlists of both levels
+       with 6,922 to 6,930 bits a chain, each bit checked (``runs/013``).
    * - DR-7
      - serious
      - After MBIST every word is zero, later block ends subtract zero, and the old
@@ -140,14 +140,17 @@ First review
        is a same-edge check of a few tens of picoseconds.
      - Both margins are stated in the specification, and hold into the latch is
        repaired in ``shift`` at the fast corner.
-     - Flat timing in ``shift`` at FF (not run yet).
+     - Flat timing of the final netlists (``make flat-timing``): hold into the
+       lockups +179 ps at FF and +336 ps at SS in ``shift`` (``runs/013``).
    * - DR-15
      - minor
      - With staggered capture pulses a later group takes an earlier group's new
        value, which single-edge ATPG would not predict.
      - Capture pulses run in group order 0 to 3, timing checks the 1 to 3 ns paths,
        and the test description states the order.
-     - Capture-mode timing at SS and FF; chain and test description (not run yet).
+     - Flat timing in ``capture`` at SS and FF, every group crossing met with
+       204 ps or more of setup at SS (``runs/013``); sign-off's slack in ``capture``
+       (``runs/012``); the test description gives the pulse order.
    * - DR-16
      - minor
      - Sign-off's utilization counts the SRAMs and reads about 66% where the plan's
@@ -159,7 +162,8 @@ First review
      - A top mux rooted apart from slices 0 and 1 leaves the top's registers 80 to
        160 ps late in ``capture``, so slice-to-top paths miss hold.
      - One tree for each group after its mux, in every mode.
-     - Flat timing in ``capture`` at FF (not run yet).
+     - Flat timing in ``capture`` at FF: hold across the groups 914 ps or
+       more, worst hold of the mode +9.6 ps (``runs/013``).
 
 Second review
 -------------
