@@ -125,8 +125,9 @@ First review
        for one ``tck`` when the fault is found on the last read.
      - The fail flags are final before done rises; only done is synchronised.
      - BIST unit test against an SRAM model whose fault shows on the last read;
-       bench run ``mbist_fault`` and ``make mbist-sim`` read the flags through
-       the TAP.
+       bench run ``mbist_fault``; ``make mbist-sim`` on the final netlists reads
+       the flags through the TAP, a last-read fault among its cases
+       (``runs/013``).
    * - DR-13
      - minor
      - A DC input gives 1 - rho² = 0 exactly and the phase correction divides by

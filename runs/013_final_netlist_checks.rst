@@ -27,11 +27,14 @@ Reset and MBIST
 
 - ``make reset-sim-netlist``: 136 cycles from an unknown start, 39 vectors
   out and no control output unknown after reset.
-- ``make mbist-sim``: the clean run and four faulty ones (stuck-at 0 and 1,
-  a decoder open, two faults in two slices) gave the expected 16 fail flags
-  through the TAP, done 3.28 us after the start on the seventh status read.
-  No case of this run has a fault that only the last read finds; the BIST
-  unit test has one (``tests/bist``, read 1088), on the RTL.
+- ``make mbist-sim``: the clean run and five faulty ones (stuck-at 0 and 1,
+  a decoder open, two faults in two slices, and a fault that only the BIST's
+  last read finds, read 1088 of slice 2's first SRAM) gave the expected 16
+  fail flags through the TAP, done 3.28 us after the start on the seventh
+  status read::
+
+     ok   last_read_slice2_sram0: fail flags 0010 after 7 status reads, 3280 ns after start
+     6 passed, 0 failed
 
 Flat timing
 -----------

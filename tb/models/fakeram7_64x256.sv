@@ -25,6 +25,7 @@ module fakeram7_64x256 #(
   bit         stuck_value = STUCK_VALUE;
   int         open_row = OPEN_ROW;
   int         open_bit = OPEN_BIT;
+  int         fault_read = FAULT_READ;
 
   wire        open_hit;
   wire        stuck_hit;
@@ -41,7 +42,8 @@ module fakeram7_64x256 #(
 
   // FAULT FROM THE COMMAND LINE
   // +sram_fault=SUFFIX:KIND:ROW:BIT[,...] overrides the parameters of the
-  // instance whose path ends in SUFFIX. KIND is stuck0, stuck1 or open. Paths
+  // instance whose path ends in SUFFIX. KIND is stuck0, stuck1, open, or
+  // late, for which ROW is the read number that returns bit 0 inverted. Paths
   // are compared without escapes and with '/' read as '.', so that flattened
   // netlists match as well.
   function automatic string plain_path(input string path);
@@ -128,6 +130,8 @@ module fakeram7_64x256 #(
         open_row = row;
         open_bit = column;
       end
+      "late":
+        fault_read = row;
       default:
         $display("ERROR: SRAM fault kind '%s' unknown", fields[1]);
     endcase
@@ -163,7 +167,7 @@ module fakeram7_64x256 #(
 
   // READ FAULTS
   assign stuck_hit = (stuck_addr >= 0) && (addr_in == stuck_addr[5:0]);
-  assign late_hit = (FAULT_READ > 0) && (read_count + 32'd1 == FAULT_READ);
+  assign late_hit = (fault_read > 0) && (read_count + 32'd1 == fault_read);
   assign stored = memory[addr_in];
   assign stuck_word = stuck_hit ? ((stored & ~(256'd1 << stuck_bit)) | ({255'd0, stuck_value} << stuck_bit)) : stored;
   assign late_word = late_hit ? (stuck_word ^ 256'd1) : stuck_word;

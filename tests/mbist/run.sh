@@ -27,13 +27,16 @@ sources=(tests/mbist/mbist_tb.sv tb/iqc_tap_bfm.sv "$out/cells.v" "$out/netlists
   "$out/netlists/1_slice.v" "$sram_model")
 
 # CASES
-# name, expected fail flags (bit 2s+m for SRAM m of slice s), then the faults
+# name, expected fail flags (bit 2s+m for SRAM m of slice s), then the faults.
+# Read 1088 is the last read of a BIST run, so that fault sets its fail flag
+# as done rises.
 cases=(
   "clean 0000"
   "stuck1_slice3_sram1 0080 u_slice3.u_sram1.u_macro:stuck1:37:200"
   "stuck0_slice0_sram0 0001 u_slice0.u_sram0.u_macro:stuck0:0:0"
   "open_slice7_sram1 8000 u_slice7.u_sram1.u_macro:open:22:4"
   "two_faults 0204 u_slice1.u_sram0.u_macro:stuck1:63:255,u_slice4.u_sram1.u_macro:stuck0:12:97"
+  "last_read_slice2_sram0 0010 u_slice2.u_sram0.u_macro:late:1088:0"
 )
 
 passed=0
