@@ -142,10 +142,11 @@ if {$scan_clocks} {
   set_output_delay {*}$last_group -max 1000 [get_ports scan_out*]
   set_output_delay {*}$last_group -min 0 [get_ports scan_out*]
 } else {
-  # The chain outputs are gated low by test_mode here, so they carry no path
-  # and are given the core clock's budget only to be constrained.
+  # The chain outputs are only read while shifting, and scan enable is low
+  # here. They are constrained to the core clock and then cut.
   set_output_delay {*}$core -max 360 [get_ports scan_out*]
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
+  set_false_path -to [get_ports scan_out*]
 }
 
 # TEST CONTROLS IN THE FLOW
