@@ -32,7 +32,9 @@ Top-level chain c runs from ``scan_in[c]`` through top chain c and then chain c
 of slices 0 to 7 in turn to ``scan_out[c]``. The slice chains are stitched by
 location after global placement, and the top's chains are dealt round the four
 chains along a loop through the west column, the north band and the south band,
-so that they end beside slice 0.
+so that they end beside slice 0. Each top chain enters slice 0 through an AND2
+with ``scan_en`` (``u_scan_gate_c<c>``), which holds slice 0's scan inputs low
+outside shifting, so that they read the same before and after stitching.
 
 =====  ===========  ===========  ===========
 chain  top flops    slice flops  total
