@@ -107,8 +107,9 @@ First review
      - The SRAM wrapper gates the macro clock to access cycles; the added macro
        power brings each SRAM to 0.4 mW in ``func``.
      - Power report's instance list of the slice's sign-off run: 0.41 and
-       0.40 mW per SRAM with 0.27 mW added (``runs/008``); IR under the shift
-       load (not run yet).
+       0.40 mW per SRAM with 0.27 mW added (``runs/008``, ``make
+       check-results``); IR under the shift load, where the SRAMs keep their
+       view's leakage alone: 0.10% at the slice (``runs/012``).
    * - DR-11
      - serious
      - With alternating bumps each rail has one bump for 5,000 um², and the top
@@ -116,9 +117,11 @@ First review
      - The slice gets 0.3% and the top 1.85%. The top has a full M8 and M9 mesh.
        Power is estimated at the first synthesis and the top's IR is run at
        floorplan with the bumps as sources.
-     - Top IR at placement with the bumps as sources, 1.27% against 1.85% at
-       an assumed activity (``runs/004``); sign-off ``ir`` under both loads
-       (not run yet).
+     - Sign-off ``ir`` under both loads with the straps under the bumps as
+       sources: top 1.11% functional and 0.98% shift against 1.85%, slice
+       0.20% and 0.10% against 0.3%; at 1.25 times each load the levels'
+       drops add to at most 11.4 mV against 19 mV (``runs/012``, ``make
+       check-results``).
    * - DR-12
      - minor
      - Done and the fail flags crossing separately can show done without a fail
