@@ -44,7 +44,30 @@ next layout:
   61 ps on 238 endpoints. The exception was restored, which gave back the
   layout of ``runs/011`` byte for byte, and stands in ``signoff/pending``.
 
-TOP_RESULT
+The whole run of that layout (``signoff run signoff/carpo_iqc.toml -j 12
+--record``, 52 minutes, most of it in DRC on 250 of the die's 1,250 windows)
+passed every check but the dead exception::
+
+   OPEN  exceptions   2 of 3 items passed, 1280 s
+   PASS  drc          3 of 3 items passed, 3129 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN carpo_iqc (not signed off): 28 passed; open: exceptions
+
+==========================  ============================================
+figure                      top, whole run
+==========================  ============================================
+cells                       23,753 synthesized, 47,493 routed; 178,191
+                            with the slices
+setup, hold                 0 ps at SS (borrowed through a lockup), +10.8
+                            ps at FF, every mode
+coverage                    98.0% of lines, 97.1% of branches
+mutants                     28 of 30, 18 of 20 in control
+power (func, TT)            103.8 mW, 82.2 mW of it the eight slices
+IR (func)                   5.21 mV VDD, 7.74 mV VSS (1.11%)
+DRC                         0 judged markers; 180,931 in 16 stock rules
+die                         121,268 um², within its goal
+==========================  ============================================
 
 The shift load of the top (``carpo_iqc-shift``) drew 95.7 mW, of which 82.2
 mW are the eight slices at the 10.28 mW of their functional run, because the

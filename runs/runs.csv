@@ -27,3 +27,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 011,2026-12-21,a1259f4,carpo_iqc,signoff_timing,0.0,0.0,10.8,100,0,,,PASS slack 84/84 (round 8 with the scan entry gate; round 7 on 69a896c passed too); 100 edges over capacity at global route and 0 violations after detailed route
 012,2026-12-20,5a99ca6,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (fourth whole run) on the top RTL with the moment capture stage
 012,2026-12-20,4cc0555,iqc_slice-shift,power_ir,,,,,,,,shift load 5.20 mW; IR 0.10% (0.68 mV)
+012,2026-12-21,a1259f4,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (fifth whole run) with the scan entry gate in the top's RTL
+012,2026-12-21,a1259f4,carpo_iqc,signoff,0.0,0.0,10.8,,0,47493,6069.7,SIGNOFF OPEN: 28 pass; exceptions open (false path to scan_out matches no path); power 103.8 mW; IR 1.11%; coverage 98.0/97.1%; DRC on 250 of 1250 windows
+012,2026-12-21,a1259f4,carpo_iqc-shift,power_ir,,,,,,,,shift load 95.7 mW with slices at their func power; IR 0.98% (6.83 mV VSS)
