@@ -21,8 +21,11 @@ set sram_height [expr {[$sram_master getHeight] / double($tech_dbu)}]
 set halo $::env(MACRO_ROWS_HALO_X)
 
 # DIE SIZE
-# The cell area of the netlist is scaled by the growth that scan, the clock tree,
-# taps and repair bring, so that the routed slice lands on the target utilisation.
+# The cell area of the netlist is scaled by the growth that scan, the clock
+# tree, taps and repair brought on the routed slice, and the narrowest width
+# on the site grid whose core, less the SRAMs and their halos, holds that area
+# at the target utilisation is taken. The height is set by the die-area goal,
+# which the bands and the slice's height decide.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -33,12 +36,13 @@ foreach inst [$block getInsts] {
 set target [expr {$::env(SLICE_UTILIZATION) / 100.0}]
 set routed_area [expr {$cell_area * $::env(SLICE_AREA_GROWTH)}]
 set keepout_area [expr {($sram_width + $halo) * (2 * $sram_height + $halo)}]
-set aspect $::env(SLICE_ASPECT)
+set die_height $::env(SLICE_HEIGHT)
+if {abs($die_height / (8 * $row_height) - round($die_height / (8 * $row_height))) > 1e-6} {
+  utl::error FLW 4 "SLICE_HEIGHT $die_height is not a multiple of eight rows"
+}
 
 set die_width 20.0
 while 1 {
-  set die_height [expr {$die_width * $aspect}]
-  set die_height [expr {ceil($die_height / (8 * $row_height)) * 8 * $row_height}]
   set free [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $keepout_area}]
   if {$free > 0 && $routed_area / $free <= $target} {
     break
@@ -49,8 +53,8 @@ set core_x0 [expr {round($margin / $site_width) * $site_width}]
 set core_y0 [expr {4 * $row_height}]
 set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site_width) * $site_width}]
 set core_y1 [expr {$die_height - 4 * $row_height}]
-utl::info FLW 2 [format "slice die %.3f x %.3f um, cell area %.1f um2, %.1f um2 expected after routing" \
-  $die_width $die_height $cell_area $routed_area]
+utl::info FLW 2 [format "slice die %.3f x %.3f um, cell area %.1f um2, %.1f um2 expected after routing, %.1f%% expected" \
+  $die_width $die_height $cell_area $routed_area [expr {100 * $routed_area / $free}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $::env(PLACE_SITE)

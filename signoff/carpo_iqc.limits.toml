@@ -69,3 +69,10 @@ min = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: slices at 52% utilization (cells over the core less
+# the SRAMs and their halos) with the frozen bands, west column and channels,
+# 2:1, rounded to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 117500

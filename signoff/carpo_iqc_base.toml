@@ -89,9 +89,3 @@ reason = "request header bits 27 to 24 and 15 are zero by the packet format, and
 what = "latch"
 names = ["u_lockup_c*"]
 reason = "scan lockup latches between phase groups, transparent while the launching group's clock is low"
-
-# OUTLINE
-# The die at RTL freeze, from the slices at 52% utilization and the bands
-[[goal]]
-figure = "die_area_um2"
-max = 121300

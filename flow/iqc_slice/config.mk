@@ -18,9 +18,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export SLICE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # FLOORPLAN
+# The routed slice is held at 52% of its core less the SRAMs and their halos,
+# within one point either way. The growth from the netlist's cell area to the
+# routed cells and taps was measured on the routed slice of commit a1259f4:
+# 3,093.2 um2 over 2,654.7 um2. The height of 88 rows keeps the top's die,
+# with the bands as frozen, under its area goal.
 export SLICE_UTILIZATION = 52
-export SLICE_AREA_GROWTH = 1.25
-export SLICE_ASPECT = 3.615
+export SLICE_UTILIZATION_BAND = 1
+export SLICE_AREA_GROWTH = 1.165
+export SLICE_HEIGHT = 190.08
 # A first outline for the stock step, which floorplan_slice.tcl replaces.
 export CORE_UTILIZATION = 40
 export CORE_ASPECT_RATIO = 3.6
