@@ -214,11 +214,17 @@ def check_slice(design, settings, sizes, args):
     macro_area = sum(width * height for _, _, width, height in macros) / dbu ** 2
 
     # UTILISATION
+    # The routed slice must land within the band around the target. Before
+    # the tree and repair the cells are fewer, so a placed slice is only held
+    # below the band's top.
     target = float(settings.get("SLICE_UTILIZATION", "52"))
+    band = float(settings.get("SLICE_UTILIZATION_BAND", "1"))
     plan_utilization = 100 * (cell_area + tap_area) / (core_area - keepout)
     signoff_utilization = 100 * (cell_area + tap_area + macro_area) / core_area
-    if plan_utilization > target:
-        faults.append(f"utilisation {plan_utilization:.1f}% by the plan's measure exceeds {target}%")
+    low = target - band if getattr(args, "routed", False) else 0.0
+    if not low <= plan_utilization <= target + band:
+        faults.append(f"utilisation {plan_utilization:.1f}% by the plan's measure is outside "
+                      f"{low:g}% to {target + band:g}%")
 
     # PINS
     for pin, data in design["pins"].items():
@@ -399,6 +405,7 @@ def main():
     parser.add_argument("--pin-order")
     parser.add_argument("--report")
     parser.add_argument("--chains", action="store_true", help="trace the top's scan chains (placed top)")
+    parser.add_argument("--routed", action="store_true", help="judge the slice's utilisation as a routed layout")
     args = parser.parse_args()
 
     settings = read_config(args.config)

@@ -225,7 +225,7 @@ def check_utilization(args, table):
         # floorplan too. Only its area faults bear on these figures.
         printed = io.StringIO()
         with contextlib.redirect_stdout(printed):
-            faults = check_floorplan.check_slice(design, settings, sizes, argparse.Namespace(report=None))
+            faults = check_floorplan.check_slice(design, settings, sizes, argparse.Namespace(report=None, routed=True))
         gaps = [fault for fault in faults if fault.startswith("no LEF size") or fault.endswith("is not placed")]
         if gaps:
             raise Unreadable(f"the cell area is incomplete: {gaps[0]}" + (f" and {len(gaps) - 1} more" if len(gaps) > 1 else ""))
@@ -234,6 +234,7 @@ def check_utilization(args, table):
         if not match:
             raise Unreadable("the floorplan check printed no utilisation line")
         target = number(settings.get("SLICE_UTILIZATION"), f"{args.config} SLICE_UTILIZATION")
+        band = number(settings.get("SLICE_UTILIZATION_BAND"), f"{args.config} SLICE_UTILIZATION_BAND")
     except Unreadable as error:
         table.fail("utilization, plan's measure", args.def_file, error)
         return
@@ -241,7 +242,8 @@ def check_utilization(args, table):
         table.fail("utilization, plan's measure", args.def_file, f"cannot read the layout ({type(error).__name__}: {error})")
         return
     plan, signoff = float(match.group(1)), float(match.group(2))
-    table.add("utilization, plan's measure", f"{plan:.1f}%", f"at most {target:g}%", plan <= target, args.def_file)
+    table.add("utilization, plan's measure", f"{plan:.1f}%", f"{target - band:g}% to {target + band:g}%",
+              target - band <= plan <= target + band, args.def_file)
     table.add("utilization, sign-off's measure", f"{signoff:.1f}%", "none", None, args.def_file)
     if args.report:
         try:

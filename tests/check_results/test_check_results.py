@@ -71,12 +71,12 @@ def floorplan(tmp_path):
     (lefs / "cells.lef").write_text("MACRO BIGx1_ASAP7_75t_R\n  SIZE 10 BY 10 ;\nEND BIGx1_ASAP7_75t_R\n"
                                     f"MACRO {SRAM}\n  SIZE 10 BY 10 ;\nEND {SRAM}\n")
     config = tmp_path / "config.mk"
-    config.write_text("export SLICE_UTILIZATION = 52\nexport MACRO_ROWS_HALO_X = 2\n")
+    config.write_text("export SLICE_UTILIZATION = 37\nexport SLICE_UTILIZATION_BAND = 1\nexport MACRO_ROWS_HALO_X = 2\n")
     srams = [(SRAM, 40000, 0), (SRAM, 40000, 10000)]
     return tmp_path, lefs, config, srams
 
 
-def test_utilization_passes_below_target(floorplan):
+def test_utilization_passes_within_band(floorplan):
     folder, lefs, config, srams = floorplan
     path = write_def(folder / "good.def", cells(4, "BIGx1_ASAP7_75t_R") + srams)
     status, text = run(folder, "utilization", "--def", path, "--config", config, "--lef-dir", lefs)
@@ -84,7 +84,15 @@ def test_utilization_passes_below_target(floorplan):
     assert "36.8%" in text
 
 
-def test_utilization_fails_above_target(floorplan):
+def test_utilization_fails_below_band(floorplan):
+    folder, lefs, config, srams = floorplan
+    path = write_def(folder / "sparse.def", cells(3, "BIGx1_ASAP7_75t_R") + srams)
+    status, text = run(folder, "utilization", "--def", path, "--config", config, "--lef-dir", lefs)
+    assert status != 0
+    assert "27.6%" in text and "FAIL" in text
+
+
+def test_utilization_fails_above_band(floorplan):
     folder, lefs, config, srams = floorplan
     path = write_def(folder / "bad.def", cells(7, "BIGx1_ASAP7_75t_R") + srams)
     status, text = run(folder, "utilization", "--def", path, "--config", config, "--lef-dir", lefs)
