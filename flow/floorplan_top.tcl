@@ -98,12 +98,17 @@ place_edge_pins $north north $core_x0 $core_x1
 set west {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[lsearch -exact $north $name] < 0 && $name ne "clk" && [$bterm getSigType] eq "SIGNAL"} {
+  if {[lsearch -exact $north $name] < 0 && ![string match *clk* $name] && [$bterm getSigType] eq "SIGNAL"} {
     lappend west $name
   }
 }
 set west [lsort -dictionary -decreasing $west]
 place_edge_pins $west west $core_y0 $core_y1
 
-# The clock enters at the middle of the south edge.
-place_edge_pins {clk} south $core_x0 $core_x1
+# CLOCKS
+# The clock and the four scan clocks enter side by side at the middle of the
+# south edge, where the four group muxes stand.
+set clock_pins {scan_clk0 scan_clk1 clk scan_clk2 scan_clk3}
+set middle [expr {($core_x0 + $core_x1) / 2.0}]
+place_edge_pins $clock_pins south [expr {$middle - 3.0}] [expr {$middle + 3.0}]
+

@@ -110,3 +110,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # SCAN ENABLE TREE
 set scan_enable [[[lindex $flops 0 0] findITerm SE] getNet]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# CLOCK MUXES
+source [file join [file dirname [info script]] clock_muxes_top.tcl]

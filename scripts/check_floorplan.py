@@ -356,7 +356,7 @@ def check_top(design, settings, sizes, args):
             side = "west"
         else:
             side = "east"
-        wanted = "north" if pin in order else "south" if pin == "clk" else "west"
+        wanted = "north" if pin in order else "south" if re.fullmatch(r"clk|scan_clk\d", pin) else "west"
         if side != wanted:
             faults.append(f"pin {pin} is on the {side} edge, not the {wanted}")
     if [pin for _, pin in sorted(north)] != order:

@@ -48,6 +48,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
-# M8 and M9 carry only power.
+# M8 and M9 carry only power. The clock trees' trunks and branches run on M6
+# and M7, and only the nets into the registers and slices on the lower layers.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
