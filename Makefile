@@ -162,10 +162,12 @@ $(SLICE)/equiv.pass: $(SLICE)/equiv.stamp
 equiv-slice: $(SLICE)/equiv.pass
 
 # TOP SYNTHESIS
-# Each slice stays a box of its own at the top, to be placed as a macro.
-TOP_SYNTH_CMD = $(SYNTH) carpo_iqc $(TOP)/synth.v $(TOP_SDC) $(TOP)/stages $(TOP)/files.f iqc_slice
+# Each slice stays a box of its own at the top, to be placed as a macro. As
+# at the slice, synthesis reads the layout flow's constraints, which time the
+# functional and the scan paths together, as the four modes do between them.
+TOP_SYNTH_CMD = $(SYNTH) carpo_iqc $(TOP)/synth.v $(TOP_FLOW_SDC) $(TOP)/stages $(TOP)/files.f iqc_slice
 $(TOP)/synth.stamp: FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl design.json,$(TOP_SYNTH_CMD))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_FLOW_SDC) tools/synth.tcl design.json,$(TOP_SYNTH_CMD))
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	printf '%s\n' $(TOP_RTL) > $(TOP)/files.f
@@ -222,7 +224,8 @@ floorplan-top: $(TOP)/floorplan.def
 # Global placement, scan stitching, resizing, detailed placement and setup
 # repair with ideal clocks start from the saved floorplan. The report times
 # the functional mode alone.
-TOP_PLACE_FILES = flow/scan_stitch_top.tcl flow/scan_enable_tree.tcl flow/repair_place.tcl flow/report_place.tcl
+TOP_PLACE_FILES = flow/scan_stitch_top.tcl flow/scan_enable_tree.tcl flow/clock_muxes_top.tcl flow/repair_place.tcl \
+	flow/report_place.tcl
 
 $(TOP)/place.stamp: $(TOP)/floorplan.def FORCE
 	$(call stamp,$(TOP)/floorplan.stamp $(TOP_PLACE_FILES),$(TOP_ORFS))

@@ -141,12 +141,6 @@ if {$scan_clocks} {
   set last_group [at_mean_arrival scan_clk3]
   set_output_delay {*}$last_group -max 1000 [get_ports scan_out*]
   set_output_delay {*}$last_group -min 0 [get_ports scan_out*]
-} else {
-  # The chain outputs are only read while shifting, and scan enable is low
-  # here. They are constrained to the core clock and then cut.
-  set_output_delay {*}$core -max 360 [get_ports scan_out*]
-  set_output_delay {*}$core -min 0 [get_ports scan_out*]
-  set_false_path -to [get_ports scan_out*]
 }
 
 # TEST CONTROLS IN THE FLOW
