@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top final-top views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -303,7 +303,7 @@ TOP_GRT = $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTE = $(TOP_RESULTS)/5_route.odb
 
 $(TOP)/route.stamp: $(TOP)/cts.done FORCE
-	$(call stamp,$(TOP)/cts.done flow/eco_hold_top.tcl flow/final_rc_top.tcl,$(TOP_ROUTE_SETTINGS))
+	$(call stamp,$(TOP)/cts.done flow/final_rc_top.tcl,$(TOP_ROUTE_SETTINGS))
 
 $(TOP)/route.done: $(TOP)/route.stamp
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
@@ -317,7 +317,33 @@ $(TOP)/route.done: $(TOP)/route.stamp
 
 route-top: $(TOP)/route.done
 
-$(TOP)/final.def $(TOP)/final.gds &: $(TOP)/route.done $(SLICE)/final.gds
+# TOP ECO
+# The last hold misses under sign-off's constraints are mended on the routed
+# top, in every mode, on extracted wires, with endpoints found by the timer.
+# The stage reads the stock route's filled database and writes 5_route.odb,
+# which the final step reads, so that a rerun starts from the same input.
+TOP_ECO = ECO_ODB_IN=5_3_fillcell.odb ECO_ODB_OUT=5_route.odb ECO_REPORT=$(abspath $(TOP))/eco_report.txt \
+	ECO_SDC=$(PROJECT_DIR)/$(TOP_SDC) ECO_MODES='func shift capture mbist' \
+	ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=5 ECO_EXTRACT_ARGS='$(ROUTER_EXTRACT_ARGS)'
+
+$(TOP)/eco.stamp: $(TOP)/route.done FORCE
+	$(call stamp,$(TOP)/route.done flow/eco_routed.tcl $(TOP_SDC),$(TOP_ROUTE_SETTINGS) $(TOP_ECO))
+
+$(TOP)/eco.done: $(TOP)/eco.stamp
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ECO) $(TOP_ROUTE_ORFS) RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_routed.tcl \
+	  > $(TOP)/eco_flow.log 2>&1 || { tail -30 $(TOP)/eco_flow.log; exit 1; }
+	cat $(TOP)/eco_report.txt
+	cp $< $@
+
+eco-top: $(TOP)/eco.done
+
+# The stage must leave a clean database as it is and mend a planted miss.
+eco-test:
+	ROUTER_EXE=$(ROUTER_EXE) ECO_EXTRACT_ARGS='$(ROUTER_EXTRACT_ARGS)' tests/eco/run.sh $(TOP_RESULTS) \
+	  $(SLICE_FINAL_VIEWS) build/eco_test
+
+$(TOP)/final.def $(TOP)/final.gds &: $(TOP)/eco.done $(SLICE)/final.gds
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_ORFS) $(TOP_OLD) -o $(TOP_CTS) -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_GRT) \
 	  -o $(TOP_RESULTS)/5_1_grt.sdc -o $(TOP_ROUTE) -o $(TOP_RESULTS)/5_route.sdc \

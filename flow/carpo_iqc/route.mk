@@ -13,11 +13,10 @@ export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/iqc_slice/final_views/iqc_slice_sl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_top.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair_cts_top.tcl
+# Setup is repaired to 20 ps beyond sign-off's bar at SS, so that a small
+# change of the netlist or the wires does not reopen it.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
-
-# GLOBAL ROUTE
-# The last hold misses that sign-off reads are mended after global routing.
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco_hold_top.tcl
 
 # FINAL
 # The platform gives M8 and M9 no resistance, which the final report's grid
