@@ -14,6 +14,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(ROUT
 # $(call TREE_LIMITS,SKEW_PS,SINK_SLEW_PS)
 TREE_LIMITS = -max_skew $(1) -max_sink_slew $(2)
 
+# The router's extraction with one neighbour track of context came within 2%
+# of sign-off's wire capacitance on the routed top, against 9% over without.
+ROUTER_EXTRACT_ARGS = -context_depth 1
+
 # SIMULATION
 SIMULATOR = poppy
 
