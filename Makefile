@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -528,12 +528,72 @@ flat-estimate: flat-inputs
 	python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT)/inputs/top_place.v --no-top-spef \
 	  --out $(FLAT)/estimate
 
-# The script must fail on each of the test's bad inputs.
+# The script must fail on each of the test's bad inputs, on the placed top and
+# on the routed top with its wires, where a boundary net read twice or not at
+# all must fail too.
 flat-test: flat-inputs
 	cp $(TOP)/place.v $(FLAT)/inputs/top_place.v
+	cp $(FLAT_TOP_NETLIST) $(FLAT)/inputs/top.v
+	cp $(FLAT_TOP_SPEF)/SS.spef $(FLAT)/inputs/top_SS.spef
 	ROUTER="$(ROUTER)" BUDGET_STA="$(BUDGET_STA)" tests/flat_timing/run.sh $(FLAT)/inputs/top_place.v \
 	  $(FLAT)/inputs/slice.v $(FLAT)/inputs/slice_SS.spef $(FLAT)/inputs/slice_slow.lib \
-	  $(FLAT)/inputs/slice.lef $(FLAT)/test
+	  $(FLAT)/inputs/slice.lef $(FLAT)/test $(FLAT)/inputs/top.v $(FLAT)/inputs/top_SS.spef
+
+# VIEW CHECK
+# Each level's hand-off views against each other and the layout. The GDS is
+# read with KLayout's Python module.
+VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+view-check: views-final-slice views-top
+	@status=0; \
+	$(VIEW_PYTHON) scripts/compare_views.py --cell iqc_slice --layer-map $(VIEW_LAYERS) \
+	  --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef --gds $(SLICE)/final.gds --def $(SLICE)/final.def \
+	  --netlist build/signoff/iqc_slice/layout/final.v --pg-netlist build/signoff/iqc_slice/layout/final.pg.v \
+	  $(foreach corner,slow typical fast,--lib $(SLICE_FINAL_VIEWS)/iqc_slice_$(corner).lib) || status=1; \
+	$(VIEW_PYTHON) scripts/compare_views.py --cell carpo_iqc --layer-map $(VIEW_LAYERS) \
+	  --lef $(TOP_VIEWS)/carpo_iqc.lef --gds $(TOP)/final.gds --def $(TOP)/final.def \
+	  --netlist build/signoff/carpo_iqc/layout/final.v --pg-netlist build/signoff/carpo_iqc/layout/final.pg.v \
+	  $(foreach corner,slow typical fast,--lib $(TOP_VIEWS)/carpo_iqc_$(corner).lib) \
+	  --pin-order flow/pin_order.csv || status=1; \
+	exit $$status
+
+# The comparison must fail on views with a pin moved or dropped.
+view-check-test: views-top
+	VIEW_PYTHON=$(VIEW_PYTHON) tests/compare_views/run.sh build/checks/views_test carpo_iqc \
+	  $(TOP_VIEWS)/carpo_iqc.lef $(TOP)/final.gds build/signoff/carpo_iqc/layout/final.v \
+	  build/signoff/carpo_iqc/layout/final.pg.v $(TOP_VIEWS)/carpo_iqc_slow.lib \
+	  $(TOP_VIEWS)/carpo_iqc_typical.lib $(TOP_VIEWS)/carpo_iqc_fast.lib flow/pin_order.csv
+
+# CELL COUNT
+# The routed cells of each level by class, the block's total against the
+# estimate, and the top's hold buffers by the class of path they delay.
+cell-count:
+	mkdir -p build/checks
+	@status=0; \
+	python3 scripts/count_cells.py --slice-def $(SLICE)/final.def --top-def $(TOP)/final.def \
+	  --slice-synth $(SLICE)/synth.v --top-synth $(TOP)/synth.v > build/checks/cell_count.txt || status=1; \
+	python3 scripts/hold_buffers.py $(TOP)/final.def > build/checks/hold_buffers.txt || status=1; \
+	cat build/checks/cell_count.txt build/checks/hold_buffers.txt; exit $$status
+
+cell-count-test:
+	tests/count_cells/run.sh $(SLICE)/final.def $(TOP)/final.def build/checks/cell_count_test
+
+# IR MAPS
+# Static IR drop of both levels under both loads from the sign-off runs, with
+# the densest scan flops of each phase group outlined.
+ir-maps:
+	python3 scripts/ir_maps.py --run build/signoff/iqc_slice --run build/signoff/iqc_slice-shift \
+	  --run build/signoff/carpo_iqc --run build/signoff/carpo_iqc-shift \
+	  --top-def $(TOP)/final.def --slice-def $(SLICE)/final.def --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --out build/ir_maps
+
+# CROSSING TABLE
+# Setup and hold into and out of every lockup in shift and capture at SS and
+# FF, in the flat session on the inputs and budgets of the last flat timing.
+crossing-table: THREADS := 4
+crossing-table:
+	python3 scripts/crossing_table.py --router "$(ROUTER)" --flat $(FLAT) --lib-dir $(FLAT_LIB_DIR) \
+	  --sram-lib $(FLAT_LIB_DIR)/fakeram7_64x256.lib --signoff build/signoff/carpo_iqc/timing --out build/crossings
 
 # RESULT CHECKS
 # SLVT share, slice utilization, SRAM power and IR of both levels under both
@@ -547,7 +607,7 @@ check-results:
 # UNIT TESTS
 unit:
 	python3 -m pytest -q -p no:cacheprovider tests/model
-	python3 -m pytest -q -p no:cacheprovider tests/check_results
+	python3 -m pytest -q -p no:cacheprovider tests/check_results tests/ir_maps tests/crossing_table
 	sh tests/solver/run.sh
 	OUT=build/unit/bist bash tests/bist/run.sh
 
@@ -601,9 +661,11 @@ signoff:
 	$(MAKE) final-top || exit 1; \
 	signoff run signoff/carpo_iqc.toml -j $(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/carpo_iqc_shift.toml --only power,ir --out build/signoff/carpo_iqc-shift -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) -k flat-timing flat-test check-results || status=1; \
+	$(MAKE) -k flat-timing flat-test check-results cell-count ir-maps || status=1; \
+	$(MAKE) -k crossing-table || status=1; \
 	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) -k view-check view-check-test eco-test || status=1; \
 	exit $$status
 
 clean:

@@ -146,6 +146,178 @@ def parse_unconstrained(path):
     return names
 
 
+SLICE_INSTANCE = re.compile(r"u_slice\d+")
+SLICE_INSIDE = re.compile(r"u_slice\d+/")
+
+
+# Each net of a SPEF with its capacitance in fF, summed as the timer sums it
+# with couplings to ground, and its connections.
+def read_spef_parts(path):
+    names, scale, delimiter = {}, None, ":"
+    net = cap = conns = None
+    section = None
+    with open(path) as handle:
+        for count, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            key = fields[0]
+            if key == "*C_UNIT":
+                units = {"PF": 1000.0, "FF": 1.0}
+                if len(fields) != 3 or fields[2].upper() not in units:
+                    raise Failure(f"{path}:{count}: cannot read {line.strip()!r}")
+                scale = number(fields[1], f"{path}:{count}") * units[fields[2].upper()]
+            elif key == "*DELIMITER" and len(fields) == 2:
+                delimiter = fields[1]
+            elif key == "*NAME_MAP":
+                section = "names"
+            elif key in ("*PORTS", "*POWER_NETS", "*GROUND_NETS", "*DEFINE", "*PDEFINE"):
+                section = None
+            elif key == "*D_NET":
+                if scale is None:
+                    raise Failure(f"{path}: no *C_UNIT before the first net")
+                net, cap, conns, section = resolve(fields[1], names, delimiter), 0.0, [], None
+            elif key == "*CONN":
+                section = "conn"
+            elif key == "*CAP":
+                section = "cap"
+            elif key in ("*RES", "*INDUC"):
+                section = None
+            elif key == "*END":
+                if net is None:
+                    raise Failure(f"{path}:{count}: *END outside a net")
+                yield net, cap * scale, conns
+                net = None
+            elif section == "names" and len(fields) == 2:
+                names[key] = fields[1]
+            elif section == "conn" and key in ("*P", "*I"):
+                conns.append((key[1], resolve(fields[1], names, delimiter)))
+            elif section == "cap" and len(fields) in (3, 4):
+                cap += number(fields[-1], f"{path}:{count}")
+    if net is not None:
+        raise Failure(f"{path}: net {net} has no *END")
+
+
+def resolve(name, names, delimiter):
+    if name.startswith("*"):
+        head, separator, tail = name.partition(delimiter)
+        name = names.get(head, head) + separator + tail
+    instance, separator, pin = name.rpartition(delimiter)
+    return f"{instance}/{pin}" if separator else name
+
+
+def spef_boundary(top_spef, slice_spef):
+    top_parts, overlaps = [], []
+    if top_spef is not None:
+        for net, cap, conns in read_spef_parts(top_spef):
+            pins = []
+            for kind, name in conns:
+                instance, _, pin = name.rpartition("/")
+                if kind == "I" and SLICE_INSTANCE.fullmatch(instance):
+                    pins.append((instance, pin))
+                elif kind == "I" and SLICE_INSIDE.match(name):
+                    overlaps.append(f"{net} reaches {name}")
+            if pins:
+                top_parts.append((net, cap, pins))
+    slice_parts = [(net, cap, [name for kind, name in conns if kind == "P"])
+                   for net, cap, conns in read_spef_parts(slice_spef)]
+    slice_parts = [part for part in slice_parts if part[2]]
+    if not slice_parts:
+        raise Failure(f"{slice_spef}: no net reaches a slice port")
+    if overlaps:
+        raise Failure(f"{top_spef}: {len(overlaps)} nets of the top hold wire inside a slice, "
+                      f"which the slice's SPEF holds too: {', '.join(overlaps[:3])}")
+    return top_parts, slice_parts
+
+
+def boundary_loads(top_parts, slice_parts, instances, top_nets):
+    parent = {}
+
+    def find(node):
+        parent.setdefault(node, node)
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    caps = collections.defaultdict(float)
+    levels = collections.defaultdict(set)
+    for net, cap, pins in top_parts:
+        caps[("top", net)] += cap
+        for instance, pin in pins:
+            parent[find(("top", net))] = find(("pin", instance, pin))
+            levels[f"{instance}/{pin}"].add("top")
+    for instance in instances:
+        for net, cap, ports in slice_parts:
+            caps[("slice", instance, net)] += cap
+            for port in ports:
+                parent[find(("slice", instance, net))] = find(("pin", instance, port))
+                levels[f"{instance}/{port}"].add("slice")
+    for pin, net in top_nets.items():
+        parent[find(("pin", *pin.split("/")))] = find(("net", net))
+    totals = collections.defaultdict(float)
+    for node, cap in caps.items():
+        totals[find(node)] += cap
+    return {pin: totals[find(("pin", *pin.split("/")))] for pin in levels}, levels
+
+
+# Each slice pin's wire load, its top net, and whether that net reaches a pin
+# outside the slice, which a net of the top's SPEF must then hold.
+def parse_boundary(path):
+    if not path.is_file():
+        raise Failure(f"{path} was not written")
+    loads, top_nets, outside, pin, section = {}, {}, set(), None, None
+    for count, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("Pin "):
+            fields = line.split()
+            if len(fields) != 3:
+                raise Failure(f"{path}:{count}: cannot read {line!r}")
+            if pin is not None and pin not in loads:
+                raise Failure(f"{path}:{count}: no wire capacitance for {pin}")
+            pin, section = fields[1], None
+            if fields[2] != "-":
+                top_nets[pin] = fields[2]
+        elif pin is None:
+            raise Failure(f"{path}:{count}: {line!r} comes before any pin")
+        elif line.startswith(" Wire capacitance:"):
+            loads[pin] = [number(value, f"{path}:{count}") for value in line.split(":", 1)[1].strip().split("-")]
+        elif line in ("Driver pins", "Load pins"):
+            section = "pins"
+        elif not line.strip() or not line.startswith(" "):
+            section = None
+        elif section == "pins" and not line.split()[0].startswith(pin.split("/")[0] + "/"):
+            outside.add(pin)
+    if pin is not None and pin not in loads:
+        raise Failure(f"{path}: no wire capacitance for {pin}")
+    if not loads:
+        raise Failure(f"{path}: no slice pin was reported")
+    return loads, top_nets, outside
+
+
+def check_boundary(path, top_parts, slice_parts, with_top):
+    loads, top_nets, outside = parse_boundary(path)
+    instances = {pin.split("/")[0] for pin in loads} | {instance for _, _, pins in top_parts for instance, _ in pins}
+    expected, levels = boundary_loads(top_parts, slice_parts, sorted(instances), top_nets)
+    problems = []
+    for pin in sorted(set(expected) | set(loads)):
+        if pin not in loads:
+            problems.append(f"{pin} was not reported")
+        elif "slice" not in levels[pin]:
+            problems.append(f"{pin} has no net in the slice's SPEF")
+        elif with_top and pin in outside and "top" not in levels[pin]:
+            problems.append(f"{pin} has no net in the top's SPEF")
+        else:
+            wrong = [wire for wire in loads[pin] if abs(wire - expected[pin]) > 1e-4 + 1e-5 * expected[pin]]
+            if wrong:
+                change = "more" if wrong[0] > expected[pin] else "less"
+                problems.append(f"{pin} carries {wrong[0]:.6f} fF of wire, {change} than the "
+                                f"{expected[pin]:.6f} fF of its parts")
+    if problems:
+        raise Failure(f"{len(problems)} of {len(expected)} slice pins are not annotated once by each level: "
+                      + "; ".join(problems[:4]))
+    return len(loads)
+
+
 def parse_budgets(path, mode):
     if not path.is_file():
         raise Failure(f"{path} was not written")
@@ -221,7 +393,7 @@ def run_budgets(args, mode, corner, inputs, folder):
     return parse_budgets(folder / "budgets.sdc", mode)
 
 
-def run_session(args, mode, corner, inputs, folder, sdc):
+def run_session(args, mode, corner, inputs, folder, sdc, boundary):
     clean(folder)
     environment = dict(os.environ,
                        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder.resolve()),
@@ -242,6 +414,7 @@ def run_session(args, mode, corner, inputs, folder, sdc):
     result["seconds"] = seconds
     result["annotation"] = parse_annotation(folder / "annotation.rpt")
     result["unconstrained"] = parse_unconstrained(folder / "unconstrained.rpt")
+    result["boundary"] = check_boundary(folder / "boundary.rpt", *boundary, with_top=bool(inputs["top_spef"]))
     for side in SIDES:
         slacks = report_slacks(folder / f"{side}.rpt")
         worst = result["worst"][side]
@@ -292,7 +465,9 @@ def write_summary(out, inputs, estimate, references, results, problems, failures
               "  alone with the slices as Liberty views (budgets/budgets.sdc), so the port",
               "  budgets count from the same reference pins as in sign-off. The slices'",
               "  bist_mode case analysis is written on their pins and holds at the",
-              "  hierarchical pins of the flat view.", ""]
+              "  hierarchical pins of the flat view. Each net at a slice pin carries the",
+              "  top's wire up to the pin and the slice's wire from it, once each, as",
+              "  checked against both SPEFs (boundary.rpt).", ""]
 
     lines.append(f"{'mode':8} {'corner':6} reference pins of the port budgets")
     for (mode, corner), pins in references.items():
@@ -335,6 +510,7 @@ def write_summary(out, inputs, estimate, references, results, problems, failures
             lines.append(f"    {count:6}  {level} {pin}")
         lines.append(f"  drivers without parasitics: {result['annotation']['none']}, "
                      f"in part: {result['annotation']['partial']}; empty boxes: {result['empty_boxes']}")
+        lines.append(f"  slice pins whose net carries each level's part once: {result['boundary']}")
         lines.append("")
 
     if problems or failures:
@@ -419,11 +595,22 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     results, failures, problems, references = {}, {}, [], {}
 
-    # BUDGETS
+    # BOUNDARY NETS
     pairs = [(mode, corner) for mode in modes for corner in corners]
+    boundaries = {}
+    for corner in corners:
+        try:
+            boundaries[corner] = spef_boundary(inputs["top_spef"].get(corner), inputs["slice_spef"][corner])
+        except Failure as failure:
+            print(f"flat timing: {corner}: FAILED: {failure}", file=sys.stderr)
+            for mode in modes:
+                failures[(mode, corner)] = str(failure)
+    pairs_left = [pair for pair in pairs if pair not in failures]
+
+    # BUDGETS
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         jobs = {pair: pool.submit(run_budgets, args, *pair, inputs, args.out / f"{pair[0]}_{pair[1]}" / "budgets")
-                for pair in pairs}
+                for pair in pairs_left}
         for (mode, corner), job in jobs.items():
             try:
                 references[(mode, corner)] = job.result()
@@ -437,7 +624,8 @@ def main():
             continue
         try:
             folder = args.out / f"{mode}_{corner}"
-            result = run_session(args, mode, corner, inputs, folder, folder / "budgets" / "budgets.sdc")
+            result = run_session(args, mode, corner, inputs, folder, folder / "budgets" / "budgets.sdc",
+                                 boundaries[corner])
         except Failure as failure:
             failures[(mode, corner)] = str(failure)
             print(f"flat timing: {mode} {corner}: FAILED: {failure}", file=sys.stderr)

@@ -55,16 +55,34 @@ foreach inst [sta::network_leaf_instances] {
 emit empty_boxes $empty
 
 # PARASITICS
-# Each slice's SPEF describes the slice alone and is read at its instance.
+# A net that crosses a slice pin has its top part in the top's SPEF, up to
+# the pin, and its slice part in the slice's, from the pin, so neither file
+# can give up its part, and the timer joins both at the pin into one network.
+# The top's file is read first, because OpenSTA adds a file read under an
+# instance to the network of the net above the pin, while a top file read
+# last replaces that network with its own part. The router joins them in
+# either order. Each such net's wire load is checked against both files.
 set slices [lsort [lmap slice [get_cells u_slice*] {get_name $slice}]]
 emit slices [llength $slices]
-foreach slice $slices {
-  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-}
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)
 }
+foreach slice $slices {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+
+# BOUNDARY NETS
+# A net joined to a slice port by an assignment does not list the slice pin,
+# so each report is headed by the pin it was asked for and its top net.
+file delete -force $out/boundary.rpt
+foreach pin [get_pins -of_objects [get_cells u_slice*]] {
+  set top_net [get_nets -of_objects $pin]
+  set report [open $out/boundary.rpt a]
+  puts $report "Pin [get_full_name $pin] [expr {[llength $top_net] ? [get_full_name $top_net] : {-}}]"
+  close $report
+  report_net -digits 6 [get_full_name $pin] >> $out/boundary.rpt
+}
 
 # CONSTRAINTS
 # These were written by the top's budget session of this mode and corner, so
