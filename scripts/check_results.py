@@ -370,6 +370,35 @@ def check_ir(args, table):
                       f"at most {IR_LIMIT_MV:g} mV", scaled <= IR_LIMIT_MV, ", ".join(sources))
     table.notes.append(f"IR: {IR_MARGIN:g} x the sum of the levels' worst static drops per rail, "
                        f"levels {' + '.join(levels)}, from the drop items of each run's report")
+    check_macro_power(args, table, levels)
+
+
+# The top's shift-load run is given each slice's power by hand, which must be
+# the power of the slice's own shift-load run.
+MACRO_POWER_TOLERANCE = 0.02
+
+
+def check_macro_power(args, table, levels):
+    for level in levels:
+        source = Path(args.config_dir) / f"{level}{LOADS[1][1]}.toml"
+        try:
+            given = read_signoff_config(source).get("power", {}).get("macro_mw", {})
+        except Unreadable as error:
+            table.fail(f"macro power, {level}", source, error)
+            continue
+        for macro, value in sorted(given.items()):
+            label = f"macro power, {level}, {macro}"
+            try:
+                stated = number(value, f"{source} power.macro_mw.{macro}")
+                name = read_signoff_config(Path(args.config_dir) / f"{macro}{LOADS[1][1]}.toml")["name"]
+                folder = Path(args.runs) / name
+                measured = figure_of(read_report(folder, name), "power_mw", folder / "report.json")
+            except Unreadable as error:
+                table.fail(label, source, error)
+                continue
+            table.add(label, f"{stated:g} mW given, {measured:.3g} mW measured",
+                      f"within {MACRO_POWER_TOLERANCE:.0%}", abs(stated - measured) <= MACRO_POWER_TOLERANCE * measured,
+                      f"{source}, {folder / 'report.json'}")
 
 
 # COMMAND LINE

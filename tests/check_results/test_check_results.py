@@ -233,3 +233,16 @@ def test_ir_fails_on_unreadable_report(tmp_path, ir_configs, case, reason):
     status, text = run(tmp_path, "ir", "--config-dir", ir_configs, "--runs", runs)
     assert status != 0
     assert "IR, func load, carpo_iqc" in text and "not read" in text and reason in text
+
+
+# MACRO POWER IN THE SHIFT LOAD
+@pytest.mark.parametrize("given, passes", [(5.2, True), (10.28, False)])
+def test_shift_macro_power_follows_the_slice_run(tmp_path, ir_configs, given, passes):
+    runs = tmp_path / "runs"
+    write_ir_runs(runs, skip=("iqc_slice-shift",))
+    write_run(runs, "iqc_slice-shift", "shift", drops={"VDD": 0.9, "VSS": 0.95}, power_mw=5.196)
+    (ir_configs / "carpo_iqc_shift.toml").write_text(
+        f"name = \"carpo_iqc-shift\"\n[power]\nmode = \"shift\"\nmacro_mw.iqc_slice = {given}\n")
+    status, text = run(tmp_path, "ir", "--config-dir", ir_configs, "--runs", runs)
+    assert (status == 0) == passes, text
+    assert "macro power, carpo_iqc, iqc_slice" in text
