@@ -122,7 +122,7 @@ cts-slice: $(SLICE)/cts.done
 # and writes to the stage's reports, and the detailed router must end with no
 # violation.
 $(SLICE)/route.stamp: $(SLICE)/cts.done FORCE
-	$(call stamp,$(SLICE)/cts.done flow/iqc_slice/route.mk,$(SLICE_ROUTE_SETTINGS))
+	$(call stamp,$(SLICE)/cts.done flow/iqc_slice/route.mk flow/global_route_slice.tcl,$(SLICE_ROUTE_SETTINGS))
 
 $(SLICE)/route.done: $(SLICE)/route.stamp
 	rm -f $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
@@ -274,7 +274,8 @@ TOP_ROUTE_SETTINGS = DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/route.mk \
 	'CTS_ARGS=$(call TREE_LIMITS,30,70)'
 TOP_ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(TOP_ROUTE_SETTINGS)
 TOP_OLD = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc 3_place.odb,-o $(TOP_RESULTS)/$(file))
-TOP_CTS_FILES = flow/carpo_iqc/route.mk flow/cts_top.tcl flow/balance_cts_top.tcl flow/repair_cts_top.tcl
+TOP_CTS_FILES = flow/carpo_iqc/route.mk flow/cts_top.tcl flow/balance_cts_top.tcl flow/repair_cts_top.tcl \
+	flow/boundary_skew_top.tcl
 
 $(TOP)/cts.stamp: $(TOP)/place.def $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib $(SLICE_FINAL_VIEWS)/iqc_slice_fast.lib FORCE
 	$(call stamp,$(TOP)/place.stamp $(TOP_CTS_FILES) $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \

@@ -114,16 +114,19 @@ for {set offset -3} {$offset <= 3} {incr offset} {
 lappend north cor_valid
 place_edge_pins $north $core_x0 $core_x1 $die_height
 
-# South edge, west of the SRAMs, with the clock in the middle.
+# South edge. The test, reset and clock pins stand west of the SRAMs, and the
+# moment and coefficient pins under them, whose wires climb over the SRAMs on
+# M5, since the SRAMs block M1 to M4 alone. With all of them west of the SRAMs
+# global routing overflowed in the column beside the SRAMs.
 set south_west [list rst_n test_mode scan_en {*}[bus_bits scan_in 4] {*}[bus_bits scan_out 4] \
   bist_mode bist_start bist_done {*}[bus_bits bist_fail 2]]
 set south_east [list coef_valid {*}[bus_bits coef_index 4] {*}[bus_bits coef_value 12] \
   coef_commit coef_block_end {*}[bus_bits coef_window 7] \
   mom_valid {*}[bus_bits mom_index 4] {*}[bus_bits mom_data 32]]
-set south [concat $south_west [list clk] $south_east]
-place_edge_pins $south $core_x0 [expr {$sram_x - $halo}] 0.0
+place_edge_pins [concat $south_west [list clk]] $core_x0 [expr {$sram_x - $halo}] 0.0
+place_edge_pins $south_east $sram_x $core_x1 0.0
 
-set placed [concat $north $south]
+set placed [concat $north $south_west [list clk] $south_east]
 foreach bterm [$block getBTerms] {
   if {[lsearch -exact $placed [$bterm getName]] < 0} {
     utl::error FLW 3 "slice pin [$bterm getName] has no place on an edge"

@@ -40,6 +40,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn_slice.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
@@ -47,5 +48,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
+# The clock tree's upper nets run on M5 and M6, and only its leaf nets lower.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M5
