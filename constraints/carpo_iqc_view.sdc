@@ -1,7 +1,8 @@
-# Timing views: the clock port's driver would be counted into every arc, so
-# the inputs' driving cell is left out while the SDC is read, and the test
-# pins stay free so that the chip sees both scan and functional arcs.
-set ::IQC_TEST_PINS_FREE 1
+# Timing views are written one mode a session, and SIGNOFF_MODE picks the
+# mode as it does in sign-off. The test pins are held by the mode's case
+# analysis, so each model carries only its own mode's clocks and arcs.
+# The clock port's driving cell would be counted into every arc, so the
+# inputs get none while the SDC is read.
 set constraints [file dirname [file normalize [info script]]]
 if {![file exists $constraints/carpo_iqc.sdc] && [info exists ::env(PROJECT_DIR)]} {
   set constraints $::env(PROJECT_DIR)/constraints

@@ -1,91 +1,309 @@
 Integration notes
 =================
 
-Carpo-IQC is delivered as one hardened block, ``carpo_iqc``, which contains eight
-copies of the hardened slice ``iqc_slice``. The chip holds two blocks, one per
-polarization. This note lists what the DSP's top level and test teams receive and
-what they must provide.
+Carpo-IQC is delivered as one hardened block, ``carpo_iqc``, which contains
+eight copies of the hardened slice ``iqc_slice``. The chip holds two blocks, one
+per polarization. The die measures 483.84 x 241.92 um and each slice 51.968 x
+190.08 um. This note is for the DSP's top-level team: what the hand-off set
+contains, how the block is instanced, clocked, reset and powered, and which of
+its figures are estimates. Scan and memory BIST are described for the test team
+in the test description, which travels with the set.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-The views are built from a clean checkout by ``make handoff`` into
-``build/handoff`` and never committed, because each follows from the RTL and
-the layout scripts. ``SHA256SUMS`` lists every file with its hash. The slice's
-views come with them, since the top's netlist and SPEF name ``iqc_slice`` as a
-module.
+``make handoff`` builds the set into ``build/handoff`` from a clean checkout,
+and it is never committed. ``MANIFEST.rst`` lists every file with what it is,
+and ``SHA256SUMS`` their hashes. The netlists, parasitics and constraints are
+those of each level's sign-off run, and the recipe stops if the chain
+description was made from other netlists. The slice's views come with the
+block's, since the top's netlist and parasitics name ``iqc_slice`` as a module.
 
-==================================  ===============================================
-view                                contents
-==================================  ===============================================
-``carpo_iqc.gds``                   merged layout, slices included; the SRAMs are
-                                    the kit's empty abstracts
-``carpo_iqc.lef``                   block abstract, signal pins on M5 (north) and M6
-                                    (west), supply pins on M9 at the bumps
-``carpo_iqc_<corner>.lib``          timing model at slow, typical and fast, each
-                                    written in a session of its own, without the
-                                    inputs' driving cell
-``carpo_iqc.v``                     final netlist, with ``iqc_slice`` as a module
-``carpo_iqc_<corner>.spef``         parasitics of the top at SS, TT and FF
-``carpo_iqc_<mode>.sdc``            constraints of ``func``, ``shift``, ``capture``
-                                    and ``mbist``, with the port budgets resolved
-``carpo_iqc_pin_order.csv``         the north-edge bit-plane order, west to east
-``carpo_iqc_scan_chains.txt``       chain trace of the final netlists: lengths,
-                                    polarity, lockups and the slice segments
-``carpo_iqc_test.rst``              chains, capture pulse order, BIST procedure
-``iqc_slice.*``                     the same set for the slice
-==================================  ===============================================
+=====================================  ==============================================
+file                                   contents
+=====================================  ==============================================
+``carpo_iqc.gds``                      layout with the slices merged; the SRAMs are
+                                       the kit's empty abstracts
+``carpo_iqc.lef``                      block abstract (see below)
+``carpo_iqc_<corner>.lib``             timing model of ``func``
+``carpo_iqc_shift_<corner>.lib``       timing model of ``shift``
+``carpo_iqc_capture_<corner>.lib``     timing model of ``capture``
+``carpo_iqc.v``                        logical netlist for simulation
+``carpo_iqc.pg.v``                     physical netlist with supply pins, taps,
+                                       fill, decaps and tie cells
+``carpo_iqc_<SS|TT|FF>.spef``          parasitics of the top
+``carpo_iqc_<mode>.sdc``               constraints of ``func``, ``shift``,
+                                       ``capture`` and ``mbist``
+``carpo_iqc_pin_order.csv``            north-edge pins from west to east
+``carpo_iqc_scan_chains.txt``          chain description for ATPG
+``carpo_iqc_test.rst``                 test description
+``carpo_iqc_integration.rst``          this note
+``iqc_slice.*``                        the slice's GDS, LEF, models, netlists,
+                                       parasitics and constraints
+=====================================  ==============================================
 
-Clocks and modes
-----------------
+``<corner>`` is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V) or
+``fast`` (FF). The kit has one set of RC rules, so the three SPEF files of a
+level carry the same values.
 
-The block needs ``clk`` at 1.125 GHz, ``tck`` up to 50 MHz and, in test, the four
-scan clocks ``scan_clk0`` to ``scan_clk3`` at 250 MHz with ``scan_clkN`` rising at
-N ns. ``test_mode`` and ``scan_en`` are static within a test session, and
-``test_mode`` changes only with every clock stopped. In ``func`` and ``mbist`` the
-scan clocks may float low. In ``shift`` and ``capture`` ``clk`` is not used.
+Block abstract
+~~~~~~~~~~~~~~
 
-Reset
------
+The LEF gives every signal pin on its own layer and side, with the north pins
+in the order of ``carpo_iqc_pin_order.csv``. M1 to M7 are obstructed over the
+whole die. The supply pins ``VDD`` and ``VSS`` are the M9 strap sections under
+the bump pads, and the rest of the M8 and M9 straps are given as obstructions
+of their own shapes, so the space between the straps stays free. The pads are
+cut out of those obstructions to keep the pins reachable. The chip must feed
+the block through the bumps only, since the block's IR analysis takes the bumps
+as its sources.
 
-``rst_n`` may be asserted at any time, without a clock. Its release is synchronised
-inside the block, so it needs no timing at the chip level. ``in_valid`` may stay
-high through a reset. The first vector taken after reset is counted as vector 0 of
-block 0. ``trst_n`` resets the TAP alone.
+Timing models
+~~~~~~~~~~~~~
 
-Sample interface
-----------------
+Each model is written in a session of its own, one mode and one corner at a
+time, from the routed top on the router's extracted wires and the slices' models
+of the same corner. It holds the latency of every clock pin of its mode, and
+the setup, hold and clock-to-output arcs of the ports. The models assume:
 
-Samples arrive 400 ps after the clock at the pins and outputs must be taken 360 ps
-before the next edge, both on the north edge. The latency is 10 cycles for every
-sample. The pins follow ``pin_order.csv``, which the sample channel's owner and the
-equalizer's owner use for their own pin placement.
+- No driving cell on the inputs. The sign-off SDC drives every input from a
+  BUFx4_ASAP7_75t_R, which a model would count into every arc, clock pins
+  included. The input transition is a table axis, and the chip's own driver
+  and wire must be timed by the chip.
+- No fixed load on the outputs. The output load is a table axis, and the
+  sign-off SDC's 4 fF is not applied.
+- The mode's case analysis. ``func`` holds ``test_mode``, ``scan_en``, the scan
+  clocks and ``scan_in`` low, and ``shift`` and ``capture`` hold ``test_mode``
+  high and ``clk`` low, with ``scan_en`` high in ``shift`` and low in
+  ``capture``. The ``shift`` and ``capture`` models come out with the same arcs.
+- The SRAM's typical view at every corner. The kit's ``fakeram7_64x256`` has
+  one Liberty view, so the slices' SRAM paths at SS and FF are estimates.
+- Path exceptions with ``-through`` or ``-to`` are left out of the model, which
+  can make it tighter than the block.
 
-Test
-----
+A model does not replace flat timing of the block in the chip's sign-off. The
+netlists, SPEF and SDC of the set allow that, and ``make flat-timing`` shows how
+the levels are linked.
 
-Each of the four top-level chains runs from ``scan_in[c]`` through the top's own
-chain and through chain c of slices 0 to 7 to ``scan_out[c]``. ``scan_in`` is
-launched and ``scan_out`` captured by the tester 1 ns inside the 4 ns period,
-``scan_out`` against ``scan_clk3``. In ``capture`` the scan clocks must pulse in
-group order 0 to 3, as in shift. ATPG must model the staggered capture: a group
-takes the new values of the groups that pulsed before it.
+Instancing
+----------
 
-MBIST runs through the TAP. The sequence is:
+The block is instanced as ``carpo_iqc`` with no parameter. Every port is
+connected. A chip without scan ties ``test_mode``, ``scan_en``, ``scan_clk0`` to
+``scan_clk3`` and ``scan_in`` low. A chip that does not use the TAP holds
+``trst_n`` low, which keeps MBIST off. ``tdo`` is driven low outside the
+Shift-DR and Shift-IR states and never floats, so the two blocks' TAPs must be
+daisy-chained (``tdo`` of one to ``tdi`` of the other) or selected by a mux.
 
-1. Shift IDCODE and compare it with 0x1C1A0001.
-2. Load MBIST_CTRL and write select = 1, start = 0. Wait 10 ``tck`` cycles.
-3. Write select = 1, start = 1.
-4. Load MBIST_STATUS and shift it until done reads 1.
-5. Read the sixteen fail flags in the same shift. Bit 1 + 2k + m is SRAM m of
-   slice k.
-6. Write MBIST_CTRL to zero to return to functional mode. The moment window
-   restarts from empty at the next block end.
+Pins
+~~~~
+
+=========  ====================================================================
+edge       pins
+=========  ====================================================================
+north      ``in_valid``, ``out_valid`` and the sample buses, interleaved by bit
+           plane (962 pins at 0.5 um pitch)
+south      ``clk`` and ``scan_clk0`` to ``scan_clk3`` side by side at the middle,
+           with the four group clock muxes beside them
+west       packet ports, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+           ``scan_out`` and the TAP ports
+=========  ====================================================================
+
+Every clock port drives a BUFx12f port buffer, and every other port a buffer of
+its own, so the chip sees one cell input per pin. The sample channel's and the
+equalizer's owners place their pins from ``carpo_iqc_pin_order.csv``.
+
+Clocks
+------
+
+==============  =========  =============================================  ===========
+clock           frequency  waveform                                       modes
+==============  =========  =============================================  ===========
+``clk``         1.125 GHz  889 ps period                                  func, mbist
+``tck``         50 MHz     20 ns period, asynchronous to ``clk``          every mode
+``scan_clkN``   250 MHz    4 ns period, rises at N ns, falls at N + 2 ns  shift,
+                                                                          capture
+==============  =========  =============================================  ===========
+
+Each group clock mux passes ``clk``, or in test mode its scan clock, to the tree
+of one phase group: group 0 is the top's registers and slices 0 and 1, group 1
+slices 2 and 3, group 2 slices 4 and 5, and group 3 slices 6 and 7. In ``func``
+and ``mbist`` the four trees are balanced to one insertion delay, so ``clk``
+sees one block. In ``shift`` and ``capture`` the 1 ns stagger of the scan clocks
+is part of the design and must be kept by the tester and by the chip's scan
+clock distribution, since the twelve lockup latches rely on each group rising
+after the one before it.
+
+The mean clock arrival at the top's registers, from the latest sign-off run:
+
+==============================  ======  ======  ======
+clock (mode)                    SS      TT      FF
+==============================  ======  ======  ======
+``clk`` (func, mbist)           676 ps  497 ps  392 ps
+``tck`` (every mode)            291 ps  219 ps  175 ps
+``scan_clk0`` (shift, capture)  521 ps  381 ps  300 ps
+``scan_clk1`` (shift, capture)  342 ps  239 ps  181 ps
+``scan_clk2`` (shift, capture)  335 ps  250 ps  199 ps
+==============================  ======  ======  ======
+
+``scan_clk1`` and ``scan_clk2`` reach the top only at the lockups, and
+``scan_clk3`` reaches no register of the top. The models carry each clock
+pin's latency as its clock tree path.
+
+Test mode and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` selects the scan clocks at the group muxes and bypasses the reset
+synchroniser. It changes only with every clock stopped, ``clk`` and the scan
+clocks alike, since the muxes are not glitch-free. ``scan_en`` changes only
+while the scan clocks are stopped, at least one scan period (4 ns) before the
+next pulse. Timing holds both by case analysis in every mode, so no path from
+either pin is timed. A test session runs:
+
+1. Stop ``clk``, then raise ``test_mode``.
+2. Drive ``rst_n`` from the tester, as a data input timed on ``scan_clk0``.
+3. Shift with ``scan_en`` high, capture with ``scan_en`` low, both on the
+   staggered scan clocks.
+4. Stop the scan clocks, lower ``scan_en`` and ``test_mode``.
+5. Assert ``rst_n``, start ``clk`` and release ``rst_n``.
+
+Resets
+------
+
+``rst_n`` and ``trst_n`` are independent, and either may be asserted while the
+other domain runs.
+
+``rst_n`` is asserted asynchronously, with or without a clock, and released
+through a two-flop synchroniser in the west column, so its release needs no
+timing at the chip. Alone it:
+
+- clears every pipeline valid, the halo, the filters' history, the moments,
+  the window sums, the fill counters and the block count,
+- loads the reset coefficient set and every register of the map with its reset
+  value, and aborts a solve or broadcast,
+- holds ``pkt_in_ready`` low and drops a packet in progress,
+- leaves the TAP, its instruction and MBIST_CTRL as they are.
+
+The first vector taken after the release is the one sampled at the fifth rising
+``clk`` edge with ``rst_n`` high, and it counts as vector 0 of block 0.
+``in_valid`` may stay high through a reset.
+
+``trst_n`` low, or five ``tck`` cycles with ``tms`` high, puts the TAP in
+Test-Logic-Reset. Alone it selects IDCODE and clears MBIST_CTRL, which aborts a
+running BIST and clears its results. The data path, the registers and the
+packet interface are not touched. ``tms`` must be high while ``trst_n`` rises.
+
+Port budgets
+------------
+
+Every budget counts from the clock's arrival at a reference register of the
+block, the register nearest the mean arrival of its clock, and not from the
+clock port. Each resolved SDC names that register with ``-reference_pin``, and
+the models fold the latency into their arcs. The budget is the part of the
+period that the chip may use outside the block.
+
+=============================================  =========  ===========  ===========
+ports                                          clock      input delay  output delay
+=============================================  =========  ===========  ===========
+``in_valid``, ``in_i``, ``in_q``               ``clk``    400 ps
+``out_valid``, ``out_i``, ``out_q``            ``clk``                 360 ps
+``pkt_in_*``, ``pkt_out_ready``                ``clk``    490 ps
+``pkt_in_ready``, ``pkt_out_*``                ``clk``                 490 ps
+``tms``, ``tdi``, ``tdo``                      ``tck``    5 ns         5 ns
+sample, packet, ``rst_n``, ``scan_in`` (test)  scan_clk0  1 ns         1 ns
+``scan_out`` (test)                            scan_clk3               1 ns
+=============================================  =========  ===========  ===========
+
+The hold budget is 0 on every port. ``rst_n`` outside test mode and ``trst_n``
+in every mode are asynchronous, with their wires bounded to one ``clk`` period
+(889 ps). Sign-off timed the ports with a BUFx4_ASAP7_75t_R driving every input
+and 4 fF on every output, so a weaker driver or a heavier load must be timed
+again with the models.
+
+At the latest sign-off run the worst slack was 0 ps for setup at SS in ``func``
+and ``mbist``, where a lockup lends time, and +201 ps in ``shift`` and
+``capture``. The worst hold slack was +10.8 ps at FF in every mode.
 
 Power
 -----
 
+Power was computed by sign-off at TT (0.70 V) from the bench's activity.
+
+=======  ==================================  ========================================
+mode     block                               of which
+=======  ==================================  ========================================
+func     103.8 mW                            top 21.6 mW, each slice 10.28 mW
+shift    55.1 mW                             top 13.5 mW, each slice 5.20 mW
+capture  not measured                        one pulse of each scan clock a pattern
+mbist    not measured                        see below
+=======  ==================================  ========================================
+
+The functional figure is the sustained full-scale workload, and the shift
+figure the random-data shift run. Sign-off's shift-load run of the top counted
+each slice at its functional power and reported 95.7 mW, and the block figure
+above takes the slices at their own shift run instead. Each SRAM is counted at
+0.4 mW in ``func`` and at its leakage in ``shift``. In ``mbist`` the engines
+access both SRAMs of every slice on every cycle, which the kit's view prices at
+about 3 mW an SRAM, so the sixteen SRAMs add roughly 40 mW over their
+functional share while a BIST runs.
+
+IR drop
+-------
+
+The requirement is at most 19 mV of static drop per rail at 1.25 times each of
+the functional and the shift load, counted from the bumps to the cells. The
+levels' drops add, and the budget is split as 0.3% of 0.70 V (2.1 mV) for a
+slice, fed over its own M6 straps, and 1.85% (12.95 mV) for the top, fed at its
+bumps. Together that is 15.05 mV at the simulated load, or 18.8 mV at 1.25
+times it.
+
+=========  ==========  ==========  ============================
+load       slice       top         both, 1.25 x, worst rail
+=========  ==========  ==========  ============================
+func       1.41 mV     7.74 mV     11.44 mV (VSS)
+shift      0.68 mV     6.83 mV     9.39 mV (VSS)
+=========  ==========  ==========  ============================
+
+The analysis takes every bump as an ideal source. The drop in the package, the
+bumps and the chip's supply network up to the bumps is the chip's share and
+comes on top of the 19 mV.
+
+Bump map
+~~~~~~~~
+
 The supply bumps sit on a 50 um grid at (25 + 50i, 25 + 50j) um from the die's
-south-west corner, VDD where i + j is even and VSS where it is odd, each feeding
-the M9 mesh under a 16 um pad. The block's static IR drop within its own grid is
-held to 1.85% of 0.70 V at the typical corner, and each slice's to 0.3%.
+south-west corner, with i from 0 to 9 and j from 0 to 4: 25 ``VDD`` bumps where
+i + j is even and 25 ``VSS`` bumps where it is odd. Each bump has a 16 um pad
+over the M9 straps of its own net, and the LEF's supply pins are those straps
+under the pads.
+
+Estimates
+---------
+
+These figures rest on estimates and will move when their inputs do:
+
+- The SRAM's power (0.4 mW each in ``func``) and its timing at SS and FF come
+  from the kit's typical-only view.
+- The activity for power comes from simulation without cell delays, so glitch
+  power is left out.
+- IR is static with ideal bumps.
+- The latency, slack, power and IR figures above are from the latest sign-off
+  runs, made on the layout before the die was reduced to 483.84 x 241.92 um,
+  and are replaced by those of the final run.
+
+Known limits of the function
+----------------------------
+
+- The skew estimator assumes a flat signal spectrum over 0.8 of the sample
+  rate. A narrower spectrum biases the skew. Over a window of 16 blocks and a
+  0.6 band it is off by up to 0.18 of a sample with 3 to 10 degrees of phase
+  error and no carrier offset, and by up to 0.43 with a carrier offset of 0.15
+  rad/sample ("Solver", sections "Skew estimator" and "Limits"). A link with
+  another occupied bandwidth needs the skew weights regenerated.
+- The estimator is first order in skew and carrier offset, and its error grows
+  toward the skew table's edge and above about 0.2 rad/sample of offset.
+- Without phase error or carrier offset the skew is not observable and is held
+  at its last value.
+- A stream that pauses for more than about 200 cycles right after a block end
+  lets a solved set commit one block early ("Carpo-IQC interface", section
+  "Solved sets").
