@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -274,8 +274,7 @@ TOP_ROUTE_SETTINGS = DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/route.mk \
 	'CTS_ARGS=$(call TREE_LIMITS,30,70)'
 TOP_ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(TOP_ROUTE_SETTINGS)
 TOP_OLD = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc 3_place.odb,-o $(TOP_RESULTS)/$(file))
-TOP_CTS_FILES = flow/carpo_iqc/route.mk flow/cts_top.tcl flow/balance_cts_top.tcl flow/repair_cts_top.tcl \
-	flow/boundary_skew_top.tcl
+TOP_CTS_FILES = flow/carpo_iqc/route.mk flow/cts_top.tcl flow/balance_cts_top.tcl flow/repair_cts_top.tcl
 
 $(TOP)/cts.stamp: $(TOP)/place.def $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib $(SLICE_FINAL_VIEWS)/iqc_slice_fast.lib FORCE
 	$(call stamp,$(TOP)/place.stamp $(TOP_CTS_FILES) $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \
@@ -295,6 +294,15 @@ $(TOP)/cts.done: $(TOP)/cts.stamp
 
 cts-top: views-final-slice $(TOP)/cts.done
 
+# The same report on the routed top's extracted wires.
+tree-report: $(TOP)/final.def
+	for corner in SS:slow FF:fast; do \
+	  TREE_CORNER=$${corner%%:*} TREE_SLICE_LIB=$(SLICE_FINAL_VIEWS)/iqc_slice_$${corner##*:}.lib \
+	  TREE_ODB=$(TOP_RESULTS)/6_final.odb TREE_SPEF=$(TOP_RESULTS)/6_final.spef TREE_SDC=$(TOP_SDC) \
+	  $(ROUTER) flow/report_tree_top.tcl > $(TOP)/final_tree_$${corner%%:*}.txt 2>&1 || exit 1; \
+	  grep -h 'FLW-010[23]' $(TOP)/final_tree_$${corner%%:*}.txt; \
+	done
+
 # TOP ROUTING AND GDS
 # As for the slice: global routing, judged by its congestion report, then
 # detailed routing, which must end with no violation, then the final report
@@ -304,7 +312,7 @@ TOP_GRT = $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTE = $(TOP_RESULTS)/5_route.odb
 
 $(TOP)/route.stamp: $(TOP)/cts.done FORCE
-	$(call stamp,$(TOP)/cts.done flow/final_rc_top.tcl,$(TOP_ROUTE_SETTINGS))
+	$(call stamp,$(TOP)/cts.done flow/global_route_top.tcl flow/final_rc_top.tcl,$(TOP_ROUTE_SETTINGS))
 
 $(TOP)/route.done: $(TOP)/route.stamp
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
@@ -420,64 +428,7 @@ check-floorplan: $(SLICE)/place.def
 	python3 scripts/check_floorplan.py --def $(SLICE)/place.def --config flow/iqc_slice/config.mk \
 	  --report $(SLICE)/place_report.txt
 
-# TOP VIEWS
-# The routed top's LEF and one Liberty view a corner, each written in a
-# session of its own with the slices' view of that corner, from an SDC
-# without the inputs' driving cell.
-TOP_VIEWS = $(TOP)/views
-TOP_VIEW = VIEW_SDC=constraints/carpo_iqc_view.sdc ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb \
-	VIEW_SPEF=$(TOP_RESULTS)/6_final.spef
-$(TOP_VIEWS)/carpo_iqc.lef $(TOP_VIEWS)/carpo_iqc_slow.lib &: $(TOP)/final.def flow/abstract_top.tcl constraints/carpo_iqc_view.sdc
-	mkdir -p $(@D)
-	$(TOP_VIEW) VIEW_CORNER=SS VIEW_LIBRARY=carpo_iqc_slow VIEW_LIB=$(@D)/carpo_iqc_slow.lib \
-	VIEW_SLICE_LIB=$(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib ABSTRACT_LEF=$(@D)/carpo_iqc.lef \
-	  $(ROUTER) flow/abstract_top.tcl > $(@D)/view_slow.log 2>&1 || { tail -5 $(@D)/view_slow.log; exit 1; }
-
-$(TOP_VIEWS)/carpo_iqc_%.lib: $(TOP)/final.def flow/abstract_top.tcl constraints/carpo_iqc_view.sdc
-	mkdir -p $(@D)
-	$(TOP_VIEW) VIEW_CORNER=$(if $(filter fast,$*),FF,TT) VIEW_LIBRARY=carpo_iqc_$* VIEW_LIB=$@ \
-	VIEW_SLICE_LIB=$(SLICE_FINAL_VIEWS)/iqc_slice_$*.lib \
-	  $(ROUTER) flow/abstract_top.tcl > $(@D)/view_$*.log 2>&1 || { tail -5 $(@D)/view_$*.log; exit 1; }
-
-views-top: $(TOP_VIEWS)/carpo_iqc.lef $(TOP_VIEWS)/carpo_iqc_slow.lib $(TOP_VIEWS)/carpo_iqc_typical.lib \
-	$(TOP_VIEWS)/carpo_iqc_fast.lib
-
-# HAND-OFF
-# Each level's GDS, LEF, Liberty a corner, netlist, extracted wires a corner
-# and SDC a mode, with the top's pin order, its chain trace and the test
-# description, and a list of their hashes. The netlists and wires are those
-# that each level's sign-off run wrote from its final layout.
-HANDOFF := build/handoff
-HANDOFF_MODES = func shift capture mbist
-handoff_sdc = $(1) HANDOFF_SDC=$(2) HANDOFF_MACRO_LIBS="$(3)" HANDOFF_MODE=$(4) \
-	HANDOFF_OUT=$(5) $(ROUTER) flow/handoff_sdc.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
-
-handoff: views-final-slice views-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/iqc_slice $(HANDOFF)/carpo_iqc
-	cp $(SLICE)/final.gds $(HANDOFF)/iqc_slice/iqc_slice.gds
-	cp $(SLICE_FINAL_VIEWS)/iqc_slice.lef $(SLICE_FINAL_VIEWS)/iqc_slice_*.lib $(HANDOFF)/iqc_slice/
-	cp build/signoff/iqc_slice/layout/final.v $(HANDOFF)/iqc_slice/iqc_slice.v
-	for corner in SS TT FF; do \
-	  cp build/signoff/iqc_slice/parasitics/$$corner.spef $(HANDOFF)/iqc_slice/iqc_slice_$$corner.spef || exit 1; \
-	done
-	cp $(TOP)/final.gds $(HANDOFF)/carpo_iqc/carpo_iqc.gds
-	cp $(TOP_VIEWS)/carpo_iqc.lef $(TOP_VIEWS)/carpo_iqc_*.lib $(HANDOFF)/carpo_iqc/
-	cp build/signoff/carpo_iqc/layout/final.v $(HANDOFF)/carpo_iqc/carpo_iqc.v
-	for corner in SS TT FF; do \
-	  cp build/signoff/carpo_iqc/parasitics/$$corner.spef $(HANDOFF)/carpo_iqc/carpo_iqc_$$corner.spef || exit 1; \
-	done
-	for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_sdc,HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(abspath $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib),$$mode,$(HANDOFF)/carpo_iqc/carpo_iqc_$$mode.sdc); \
-	done
-	for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_sdc,HANDOFF_DEF=$(SLICE)/final.def HANDOFF_MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef,$(SLICE_SDC),$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib,$$mode,$(HANDOFF)/iqc_slice/iqc_slice_$$mode.sdc); \
-	done
-	cp flow/pin_order.csv $(HANDOFF)/carpo_iqc/carpo_iqc_pin_order.csv
-	cp build/dft/final/scan/trace.txt $(HANDOFF)/carpo_iqc/carpo_iqc_scan_chains.txt
-	cp doc/test.rst $(HANDOFF)/carpo_iqc/carpo_iqc_test.rst
-	cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS | awk '{print $$2}'
+include flow/handoff.mk
 
 # FLAT TIMING
 # The top's final netlist with each slice linked as its own gate netlist, on
@@ -666,7 +617,7 @@ signoff:
 	$(MAKE) -k crossing-table || status=1; \
 	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) -k view-check view-check-test eco-test || status=1; \
+	$(MAKE) -k view-check view-check-test eco-test chain-description-test || status=1; \
 	exit $$status
 
 clean:

@@ -106,10 +106,13 @@ if {$core_clocks} {
   set_input_delay {*}$core -max 490 $packet_inputs
   set_input_delay {*}$core -min 0 $packet_inputs
   if {$test_pins_free} {
-    # The layout flow picks the budgets' reference register on estimated
-    # clock wires, and sign-off's pick on the routed trees launched input
-    # data up to 40 ps earlier, so the flow asks 40 ps more hold of them
-    set_input_delay {*}$core -min -40 [get_ports {in_valid in_i[*] in_q[*] pkt_in_valid pkt_in_last pkt_in_data[*] pkt_out_ready}]
+    # Flow and sign-off both count from the register nearest the mean arrival
+    # of group 0's tree, which also clocks the input registers. A shift of the
+    # whole tree between the flow's estimate and the extracted wires moves the
+    # reference with the inputs; what is left is how far each input register
+    # moves against the mean, -2.8 to +9.2 ps at FF on the routed top, so the
+    # flow asks 10 ps more hold of the inputs.
+    set_input_delay {*}$core -min -10 [get_ports {in_valid in_i[*] in_q[*] pkt_in_valid pkt_in_last pkt_in_data[*] pkt_out_ready}]
   }
   set_output_delay {*}$core -max 490 $packet_outputs
   set_output_delay {*}$core -min 0 $packet_outputs

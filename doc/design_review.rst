@@ -207,3 +207,73 @@ Second review
        multiply and the cross multiply, so it travels with its vector.
      - Bench run ``commit`` with a large cross-coefficient change, vectors on both
        sides of the switch bit-exact.
+
+Clock structure after the first full pass
+-----------------------------------------
+
+The first routed top clocked its own registers at about 800 ps at SS and needed
+7,371 hold buffers. The plan's clock section was revised and read again against
+the requirements and the measured layout (DR-21 to DR-23). The structure as built
+departs from DR-21, so the proposal was given to a reviewer who had no part in it,
+who worked the crossings, the lockups and the port budgets through the routed top
+(DR-24 and DR-25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-21
+     - serious
+     - A register of group 0 above slice 7 feeds slice 7 in group 3. The groups
+       part at their muxes, so the two clock paths share only the pin, and at about
+       500 ps of insertion on-chip variation takes some 27 ps of hold at FF from
+       each of the 1,900 boundary bits.
+     - Lower insertion: the four muxes stand together beside the clock pins and
+       the trees' upper nets route on M6 and M7. The boundary's hold is left to
+       repair; the planned skew of the boundary registers was dropped (DR-24).
+     - Hold buffers by class of path before and after, and hold at FF on the
+       boundary classes (``runs/016``).
+   * - DR-22
+     - serious
+     - With group 0 split over regional muxes, the solver's output register in
+       the west column and the first broadcast stage in the south band sit on
+       different trees, and OCV on about 475 ps of unshared clock breaks setup at
+       SS and capture hold at FF.
+     - One mux and one tree for group 0, beside the ``clk`` pin.
+     - Setup at SS in ``func`` and hold at FF in ``capture`` (``runs/016``, sign-off
+       ``slack``).
+   * - DR-23
+     - minor
+     - The port budgets count from the register nearest the trees' mean arrival. On
+       regional trees it can fall on another tree than the input registers, and
+       each packet input then needs about 30 ps more hold at FF.
+     - One tree for group 0, which clocks the reference and the input registers.
+     - Reference register at each corner in the flow and in sign-off, and hold at
+       FF on the sample and packet inputs (``runs/016``).
+   * - DR-24
+     - serious
+     - Hanging the 788 registers that capture from the slices one tree level up
+       (about 20 ps early at FF) overloads the level-9 branch buffers: clock slew
+       at those registers reaches 97.9 ps at TT against 60 ps, the registers left
+       on those branches become 25 to 31 ps late at FF, and the hold of the paths
+       leaving the moved registers (``return_*`` to ``out_*``, 17.3 ps at FF;
+       ``slice_data`` to ``pair_sum``, 19.9 ps) is smaller than the skew.
+     - No boundary register is skewed. Without it, the boundary crossings hold at
+       FF with 45 ps (slice to ``u_output_return``), 57 ps (slice to
+       ``u_moment_sum``) and 62 ps (top to slice 7) before repair margins.
+     - The trial run (3,915 hold buffers after the tree against 2,928 without)
+       and hold at FF on the boundary classes (``runs/016``).
+   * - DR-25
+     - minor
+     - The flow's extra input hold of 10 ps was argued from the difference between
+       the estimated and the extracted tree's mean arrival, but that difference is
+       13.5 ps at FF and 25.7 ps at SS.
+     - A shift of the whole tree moves the reference with the input registers.
+       What matters is how far each input register moves against the mean, -2.8 to
+       +9.2 ps at FF, which the 10 ps covers; the SDC says so.
+     - Hold at FF on the sample and packet inputs in sign-off (``runs/016``).

@@ -233,20 +233,26 @@ boundary register, so the SAMPLE/PRELOAD and EXTEST codes select BYPASS.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle. Its size follows from the slice:
+The die is a 2:1 rectangle. Its size follows from the slice, which is sized from
+the growth measured on a routed slice:
 
-- A slice of 24,000 instances at about 0.13 um² a cell has about 3,100 um² of
-  standard cells, taps, buffers and clock tree included.
+- The slice's netlist holds 2,654.7 um² of standard cells. Routed on the layout of
+  commit ``a1259f4`` the same slice held 3,093.2 um² of cells, buffers, clock tree
+  and taps, a growth of 1.165.
 - The two SRAMs measure 33.25 by 46.8 um each and are stacked in the slice's
   south-east corner with their pin edge facing west into the logic. With their
-  halos they take about 3,800 um².
+  2 um halos they keep 35.25 by 95.6 um, 3,370 um², out of the rows.
 - At 52% utilization by our measure (standard-cell area over the core less the
-  SRAMs and halos) the slice core is about 3,100 / 0.52 + 3,800 = 9,800 um², or
-  52 by 188 um. The sign-off measure counts the SRAMs as well and reads about
-  (3,100 + 3,100) / 9,800 = 64% for the same slice. Reports give both.
-- Eight slices of 52 um with seven channels of 5 um take 451 um, and a west column
-  of 25 um brings the width to 480 um. A north band of 30 um and a south band of
-  20 um bring the height to 240 um.
+  SRAMs and halos) the slice core less the SRAMs holds 3,093 / 0.52 = 5,950 um².
+  The slice is 88 rows (190.08 um) high, and the floorplan script takes the
+  narrowest width on the site grid that holds the expected area, 51.968 um. The
+  routed slice then measures 51.9%. The sign-off measure counts the SRAMs as well
+  and reads 66.4% for the same slice. Reports give both.
+- A north band of 30 um and a south band of 20 um bring the height to 240.08 um,
+  rounded up to 241.92 um on the grid of eight rows. The 2:1 outline makes the
+  die 483.84 um wide, and after the west column of 25 um and eight slices the
+  channels are 5.346 um. The die measures 117,050 um², under the goal of
+  117,500 um².
 
 The eight slices stand in one row, slice 0 at the west, with channels of about
 5 um and never over 12 um. The north band holds the input capture, distribution,
@@ -263,11 +269,14 @@ east the edge holds the two valids, then for each bit plane b from 0 to 7 the
 input plane b (I and Q of samples 0 to 31, alternating, absent for b = 7) followed
 by the output plane b. That gives 2 + 7 x 64 + 8 x 64 = 962 pins on 480 um, a pitch
 of 0.5 um. The order is generated as a table, read by the pin script and shipped
-as a hand-off view. The packet, scan, test and TAP pins sit on the west edge, and
-``clk`` at the centre of the south edge.
+as a hand-off view. The packet, scan, test and TAP pins sit on the west edge. ``clk`` and
+the four scan clocks enter side by side at the centre of the south edge, where
+the four group clock muxes stand.
 
 Each slice has its sample pins on its north edge above the FIR bank. The moment,
-coefficient, block-end, BIST, scan, clock and reset pins sit on its south edge.
+coefficient, block-end, BIST, scan, clock and reset pins sit on its south edge:
+the test, reset and clock pins west of the SRAMs, and the moment and coefficient
+pins under the SRAMs, whose wires climb over the SRAMs on M5.
 
 North-band routing
 ~~~~~~~~~~~~~~~~~~

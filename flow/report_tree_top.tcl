@@ -22,7 +22,11 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(TREE_SPEF)]} {
+  read_spef $::env(TREE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 report_clock_latency -include_internal_latency
 report_clock_skew -include_internal_latency
 

@@ -18,6 +18,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair_cts_top.tcl
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_top.tcl
+
 # FINAL
 # The platform gives M8 and M9 no resistance, which the final report's grid
 # analysis needs; the hook sets the extraction rules' values. The GDS takes
