@@ -70,7 +70,8 @@
       "+test=packet",
       "+test=reset",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_slice1.u_sram0.u_macro:open:37:2,u_slice5.u_sram1.u_macro:open:26:3,u_slice7.u_sram0.u_macro:open:9:4,u_slice2.u_sram1.u_macro:stuck1:20:200,u_slice6.u_sram0.u_macro:stuck0:50:3"
+      "+test=mbist_fault +sram_fault=u_slice1.u_sram0.u_macro:open:37:2,u_slice5.u_sram1.u_macro:open:26:3,u_slice7.u_sram0.u_macro:open:9:4,u_slice2.u_sram1.u_macro:stuck1:20:200,u_slice6.u_sram0.u_macro:stuck0:50:3",
+      "+test=mbist_late +sram_fault=u_slice0.u_sram0.u_macro:late:257:0,u_slice0.u_sram1.u_macro:late:257:0,u_slice1.u_sram0.u_macro:late:257:0,u_slice1.u_sram1.u_macro:late:257:0,u_slice2.u_sram0.u_macro:late:257:0,u_slice2.u_sram1.u_macro:late:257:0,u_slice3.u_sram0.u_macro:late:257:0,u_slice3.u_sram1.u_macro:late:257:0,u_slice4.u_sram0.u_macro:late:257:0,u_slice4.u_sram1.u_macro:late:257:0,u_slice5.u_sram0.u_macro:late:257:0,u_slice5.u_sram1.u_macro:late:257:0,u_slice6.u_sram0.u_macro:late:257:0,u_slice6.u_sram1.u_macro:late:257:0,u_slice7.u_sram0.u_macro:late:257:0,u_slice7.u_sram1.u_macro:late:257:0"
     ]
   },
   "spec": "doc/specification.rst",

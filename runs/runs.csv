@@ -30,3 +30,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 012,2026-12-21,a1259f4,iqc_slice,signoff,19.4,0.0,11.5,,0,21546,3041.2,SIGNOFF PASS (fifth whole run) with the scan entry gate in the top's RTL
 012,2026-12-21,a1259f4,carpo_iqc,signoff,0.0,0.0,10.8,,0,47493,6069.7,SIGNOFF OPEN: 28 pass; exceptions open (false path to scan_out matches no path); power 103.8 mW; IR 1.11%; coverage 98.0/97.1%; DRC on 250 of 1250 windows
 012,2026-12-21,a1259f4,carpo_iqc-shift,power_ir,,,,,,,,shift load 95.7 mW with slices at their func power; IR 0.98% (6.83 mV VSS)
+014,2026-12-21,f1727e4+,both,mutants,,,,,,,,slice 27/30 19/20; top 29/30 19/20 (28/30 18/20 without the extra bench) after the exact BIST timing and late read faults

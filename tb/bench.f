@@ -19,6 +19,7 @@ rtl/iqc_packet.sv
 rtl/iqc_regs.sv
 rtl/iqc_reset_pipe.sv
 rtl/iqc_reset_sync.sv
+rtl/iqc_scan_gate.sv
 rtl/iqc_slice.sv
 rtl/iqc_solver.sv
 rtl/iqc_sqrt.sv

@@ -68,6 +68,12 @@ module carpo_iqc_tb;
   localparam int LATE_TCK    = 4;
   localparam real TCK_NS     = 20.0;
 
+  // Each BIST also takes one exact look at done, with tck paused so that the
+  // capture falls DONE_MARGIN clk cycles before or after the clk edge that
+  // raises done at the top. The first BIST of a run looks early, the next late.
+  localparam real DONE_MARGIN = 1.5;
+  localparam int  DONE_EDGES  = SYNC_CYCLES + BIST_CYCLES - 1;   // first clk edge after the update to the top's done
+
   // Lines of a case from an MBIST_LIVE operation to select at the slices, and
   // from its end line to select low again (SELECT_RISE and SELECT_FALL of the
   // generator), less the synchroniser and distribution cycles.
@@ -223,6 +229,7 @@ module carpo_iqc_tb;
     wait (core_clock_on);
     high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
+    clock_period_ps = longint'(period_ns * 1000.0);
     forever begin
       wait (core_clock_on);
       clk = 1'b1;
@@ -234,6 +241,13 @@ module carpo_iqc_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Times of the clk grid in picoseconds, for the exact done check
+  longint clock_period_ps = 0;
+  longint last_rise_ps = 0;
+
+  always @(posedge clk)
+    last_rise_ps = longint'($realtime * 1000.0);
 
   // Each scan clock has a 4 ns period and rises at its group's own nanosecond.
   task automatic scan_clock(input int group, ref logic scan_clk);
@@ -631,13 +645,44 @@ module carpo_iqc_tb;
     done = out[0];
   endtask
 
+  // Time of the clk edge that raises the top's done for a start bit updated
+  // at the given time. The start reaches the slices on the fourth clk edge
+  // after the update, and the top registers done one edge after the slices.
+  function automatic realtime top_done_edge(input realtime updated);
+    longint update_ps;
+    longint offset;
+    longint edges;
+    update_ps = longint'(updated * 1000.0);
+    offset = update_ps - last_rise_ps;
+    edges = offset >= 0 ? offset / clock_period_ps : -((-offset + clock_period_ps - 1) / clock_period_ps);
+    return real'(last_rise_ps + (edges + 1 + DONE_EDGES) * clock_period_ps) / 1000.0;
+  endfunction
+
+  // Holds tck low until the given time, where the status scan's first rising
+  // edge falls. That edge and the next pass done through the synchroniser and
+  // the third captures it, so the result is done as it stood at that time.
+  task automatic done_exact(input realtime when, output logic done);
+    logic [63:0] out;
+    if (when < $realtime + 2.0 * TCK_NS) begin
+      fail($sformatf("exact done check at %0.3f ns comes too soon", when));
+      done = 1'bx;
+      return;
+    end
+    tap.resume_at = when;
+    tap.shift_dr(1, 64'd0, out);
+    done = out[0];
+  endtask
+
   // Starts the BIST with select already high and checks its run length and
   // its final status. MBIST_STATUS must be selected afterwards.
+  bit done_look_late = 1'b0;
+
   task automatic bist_run(input logic [16:0] want);
     logic [16:0] status;
     logic done;
     realtime started;
     realtime expected;
+    realtime done_edge;
     int polls;
     mbist_control(1'b1, 1'b1);
 
@@ -646,13 +691,25 @@ module carpo_iqc_tb;
     // edges after it rises.
     started = $realtime - 0.5 * TCK_NS;
     expected = started + (BIST_CYCLES + SYNC_CYCLES) * period_ns + 2.0 * TCK_NS;
+    done_edge = top_done_edge(started);
     tap_instruction(IR_MBIST_STATUS);
-    done_at(expected - EARLY_TCK * TCK_NS, done);
-    if (done !== 1'b0)
-      fail($sformatf("MBIST done %0d tck cycles before the expected end of the BIST", EARLY_TCK));
-    done_at(expected + LATE_TCK * TCK_NS, done);
-    if (done !== 1'b1)
-      fail($sformatf("MBIST not done %0d tck cycles after the expected end of the BIST", LATE_TCK));
+    if (done_look_late) begin
+      done_at(expected - 2 * EARLY_TCK * TCK_NS, done);
+      if (done !== 1'b0)
+        fail($sformatf("MBIST done %0d tck cycles before the expected end of the BIST", 2 * EARLY_TCK));
+      done_exact(done_edge + DONE_MARGIN * period_ns, done);
+      if (done !== 1'b1)
+        fail($sformatf("MBIST not done %0.1f clk cycles after the expected end of the BIST", DONE_MARGIN));
+    end
+    else begin
+      done_exact(done_edge - DONE_MARGIN * period_ns, done);
+      if (done !== 1'b0)
+        fail($sformatf("MBIST done %0.1f clk cycles before the expected end of the BIST", DONE_MARGIN));
+      done_at(expected + LATE_TCK * TCK_NS, done);
+      if (done !== 1'b1)
+        fail($sformatf("MBIST not done %0d tck cycles after the expected end of the BIST", LATE_TCK));
+    end
+    done_look_late = !done_look_late;
     mbist_status(status);
     polls = 1;
     while (status[0] !== 1'b1 && polls < 200) begin
@@ -1183,7 +1240,7 @@ module carpo_iqc_tb;
       "shift":     run_shift();
       "packet":    run_packet();
       "reset":     run_reset();
-      "mbist_fault": run_mbist_fault();
+      "mbist_fault", "mbist_late": run_mbist_fault();
       "commit", "solver", "zerophase", "dc", "window", "mbist":
         run_generic(test_name);
       default:

@@ -21,7 +21,16 @@ module iqc_tap_bfm (
     trst_n = 1'b0;
   end
 
-  always #(HALF_PERIOD_NS) tck = ~tck;
+  realtime resume_at = 0.0;   // a later time holds tck low until its next rising edge
+
+  // A static TAP may have tck stopped low, so a pause moves the rising edges
+  // that follow to any point of the clk cycle.
+  always begin
+    #(HALF_PERIOD_NS) tck = 1'b1;
+    #(HALF_PERIOD_NS) tck = 1'b0;
+    if (resume_at > $realtime + HALF_PERIOD_NS)
+      #(resume_at - HALF_PERIOD_NS - $realtime);
+  end
 
   // TMS and TDI change on the falling edge, TDO is taken on the rising edge.
   task automatic step(input bit tms_value, input bit tdi_value, output logic tdo_value);

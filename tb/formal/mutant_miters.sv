@@ -1,0 +1,359 @@
+// INPUT RULES
+// The core reset reaches a slice for at least two cycles, MBIST select stays
+// high for many tck cycles, and block ends come 256 valid vectors apart.
+// Registers start from any value, so outputs are compared only after the
+// first reset has held for RESET_CYCLES cycles.
+module input_rules #(
+  parameter int RESET_CYCLES = 4
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic bist_mode,
+  input logic block_end,
+  output logic settled
+);
+
+  logic [2:0] reset_count = '0;
+  logic       rst_q1 = 1'b0;
+  logic       rst_q2 = 1'b0;
+  logic       mode_q1 = 1'b0;
+  logic       mode_q2 = 1'b0;
+  logic [2:0] end_q = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_count != 3'(RESET_CYCLES))
+      reset_count <= reset_count + 3'd1;
+    rst_q1 <= rst_n;
+    rst_q2 <= rst_q1;
+    mode_q1 <= bist_mode;
+    mode_q2 <= mode_q1;
+    end_q <= {end_q[1:0], block_end};
+  end
+
+  assign settled = reset_count == 3'(RESET_CYCLES);
+
+  always_comb begin
+    if (!settled)
+      assume (!rst_n);
+    assume (!(rst_q2 && !rst_q1 && rst_n));
+`ifndef ANY_SELECT
+    assume (!(!mode_q2 && mode_q1 && !bist_mode));
+`endif
+    assume (!(block_end && end_q != 3'd0));
+  end
+
+endmodule
+
+// WINDOW
+// The slice hands both SRAMs to the BIST while MBIST is selected, so the
+// ring's pins count only with select low. The moment adders read a word only
+// with its valid.
+module window_miter
+  import iqc_pkg::*;
+(
+  input logic                       clk,
+  input logic                       rst_n,
+  input logic                       block_end,
+  input logic [WINDOW_W-1:0]        window,
+  input logic                       bist_mode,
+  input logic [MOMENTS*BLOCK_W-1:0] block_sum,
+  input logic [MOMENTS*BLOCK_W-1:0] read_data0,
+  input logic [MOMENTS*BLOCK_W-1:0] read_data1
+);
+
+  localparam int ADDR_W = $clog2(RING / SRAMS_PER_SLICE);
+
+  logic                settled;
+  logic                ce0 [2];
+  logic                ce1 [2];
+  logic                we [2];
+  logic [ADDR_W-1:0]   addr [2];
+  logic [RECORD_W-1:0] wdata [2];
+  logic                valid [2];
+  logic [3:0]          index [2];
+  logic [TOTAL_W-1:0]  data [2];
+
+  input_rules u_rules (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .bist_mode (bist_mode),
+    .block_end (block_end),
+    .settled   (settled)
+  );
+
+  iqc_window u_original (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .block_end  (block_end),
+    .window     (window),
+    .bist_mode  (bist_mode),
+    .block_sum  (block_sum),
+    .read_data0 (read_data0),
+    .read_data1 (read_data1),
+    .ram_ce0    (ce0[0]),
+    .ram_ce1    (ce1[0]),
+    .ram_we     (we[0]),
+    .ram_addr   (addr[0]),
+    .ram_wdata  (wdata[0]),
+    .mom_valid  (valid[0]),
+    .mom_index  (index[0]),
+    .mom_data   (data[0])
+  );
+
+  iqc_window_mutant u_mutant (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .block_end  (block_end),
+    .window     (window),
+    .bist_mode  (bist_mode),
+    .block_sum  (block_sum),
+    .read_data0 (read_data0),
+    .read_data1 (read_data1),
+    .ram_ce0    (ce0[1]),
+    .ram_ce1    (ce1[1]),
+    .ram_we     (we[1]),
+    .ram_addr   (addr[1]),
+    .ram_wdata  (wdata[1]),
+    .mom_valid  (valid[1]),
+    .mom_index  (index[1]),
+    .mom_data   (data[1])
+  );
+
+  always_comb begin
+    if (settled && !bist_mode) begin
+      assert (ce0[0] == ce0[1] && ce1[0] == ce1[1]);
+      if (ce0[0] || ce1[0]) begin
+        assert (we[0] == we[1] && addr[0] == addr[1]);
+        if (we[0])
+          assert (wdata[0] == wdata[1]);
+      end
+    end
+    if (settled) begin
+      assert (valid[0] == valid[1]);
+      if (valid[0])
+        assert (index[0] == index[1] && data[0] == data[1]);
+    end
+  end
+
+endmodule
+
+// BLOCK RECORD
+// The moment accumulator of each copy feeds its own window. A block end comes
+// with a valid vector, as the top sends it with the block's last vector.
+module moment_miter
+  import iqc_pkg::*;
+(
+  input logic                       clk,
+  input logic                       rst_n,
+  input logic                       valid,
+  input logic                       block_end,
+  input logic signed [IN_W-1:0]     center_i,
+  input logic [WINDOW_IN*IN_W-1:0]  samples_q,
+  input logic [WINDOW_W-1:0]        window,
+  input logic                       bist_mode,
+  input logic [MOMENTS*BLOCK_W-1:0] read_data0,
+  input logic [MOMENTS*BLOCK_W-1:0] read_data1
+);
+
+  localparam int ADDR_W = $clog2(RING / SRAMS_PER_SLICE);
+
+  logic                       settled;
+  logic [MOMENTS*BLOCK_W-1:0] block_sum [2];
+  logic                       ce0 [2];
+  logic                       ce1 [2];
+  logic                       we [2];
+  logic [ADDR_W-1:0]          addr [2];
+  logic [RECORD_W-1:0]        wdata [2];
+  logic                       mom_valid [2];
+  logic [3:0]                 index [2];
+  logic [TOTAL_W-1:0]         data [2];
+
+  input_rules u_rules (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .bist_mode (bist_mode),
+    .block_end (block_end),
+    .settled   (settled)
+  );
+
+  always_comb
+    assume (!block_end || valid);
+
+  iqc_moment_acc u_original (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .valid     (valid),
+    .block_end (block_end),
+    .center_i  (center_i),
+    .samples_q (samples_q),
+    .block_sum (block_sum[0])
+  );
+
+  iqc_moment_acc_mutant u_mutant (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .valid     (valid),
+    .block_end (block_end),
+    .center_i  (center_i),
+    .samples_q (samples_q),
+    .block_sum (block_sum[1])
+  );
+
+  for (genvar k = 0; k < 2; k++) begin : g_window
+    iqc_window u_window (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .block_end  (block_end),
+      .window     (window),
+      .bist_mode  (bist_mode),
+      .block_sum  (block_sum[k]),
+      .read_data0 (read_data0),
+      .read_data1 (read_data1),
+      .ram_ce0    (ce0[k]),
+      .ram_ce1    (ce1[k]),
+      .ram_we     (we[k]),
+      .ram_addr   (addr[k]),
+      .ram_wdata  (wdata[k]),
+      .mom_valid  (mom_valid[k]),
+      .mom_index  (index[k]),
+      .mom_data   (data[k])
+    );
+  end
+
+  always_comb begin
+    if (settled && !bist_mode) begin
+      assert (ce0[0] == ce0[1] && ce1[0] == ce1[1]);
+      if (ce0[0] || ce1[0]) begin
+        assert (we[0] == we[1] && addr[0] == addr[1]);
+        if (we[0])
+          assert (wdata[0] == wdata[1]);
+      end
+    end
+    if (settled) begin
+      assert (mom_valid[0] == mom_valid[1]);
+      if (mom_valid[0])
+        assert (index[0] == index[1] && data[0] == data[1]);
+    end
+  end
+
+endmodule
+
+// COEFFICIENT BANKS
+// The top's broadcast and reset fan-out drive the slice's input register and
+// both banks, so every commit follows the nine words of its set.
+module coef_miter
+  import iqc_pkg::*;
+(
+  input logic                    clk,
+  input logic                    rst_sync_n,
+  input logic                    vector_take,
+  input logic                    block_first,
+  input logic                    block_last,
+  input logic [WINDOW_W-1:0]     window_m1,
+  input logic                    set_request,
+  input logic [COEFS*COEF_W-1:0] set_coef
+);
+
+  logic                            top_rst_n;
+  logic [SLICES-1:0]               slice_rst_n;
+  logic                            capture_enable;
+  logic                            set_pending;
+  logic                            commit_sent;
+  logic [COEFS*COEF_W-1:0]         pending_coef;
+  logic [WINDOW_W-1:0]             window_sent;
+  logic [SLICES-1:0]               coef_valid;
+  logic [SLICES-1:0][3:0]          coef_index;
+  logic [SLICES-1:0][COEF_W-1:0]   coef_value;
+  logic [SLICES-1:0]               coef_commit;
+  logic [SLICES-1:0]               coef_block_end;
+  logic [SLICES-1:0][WINDOW_W-1:0] coef_window;
+  logic                            settled;
+  logic [2*TAPS*COEF_W-1:0]        taps [2];
+  logic [COEF_W-1:0]               cross_coef [2];
+
+  input_rules u_rules (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .bist_mode (1'b0),
+    .block_end (1'b0),
+    .settled   (settled)
+  );
+
+  iqc_reset_pipe u_reset_pipe (
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .top_rst_n      (top_rst_n),
+    .slice_rst_n    (slice_rst_n),
+    .capture_enable (capture_enable)
+  );
+
+  iqc_broadcast u_broadcast (
+    .clk            (clk),
+    .rst_n          (top_rst_n),
+    .vector_take    (vector_take),
+    .block_first    (block_first),
+    .block_last     (block_last),
+    .window_m1      (window_m1),
+    .set_request    (set_request),
+    .set_coef       (set_coef),
+    .set_pending    (set_pending),
+    .commit_sent    (commit_sent),
+    .pending_coef   (pending_coef),
+    .window_sent    (window_sent),
+    .coef_valid     (coef_valid),
+    .coef_index     (coef_index),
+    .coef_value     (coef_value),
+    .coef_commit    (coef_commit),
+    .coef_block_end (coef_block_end),
+    .coef_window    (coef_window)
+  );
+
+  // SLICE INPUT REGISTER
+  logic              load;
+  logic [3:0]        index;
+  logic [COEF_W-1:0] value;
+  logic              commit;
+
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n[0]) begin
+      load <= 1'b0;
+      commit <= 1'b0;
+    end else begin
+      load <= coef_valid[0];
+      commit <= coef_commit[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index <= coef_index[0];
+    value <= coef_value[0];
+  end
+
+  iqc_coef_bank u_original (
+    .clk        (clk),
+    .rst_n      (slice_rst_n[0]),
+    .load       (load),
+    .index      (index),
+    .value      (value),
+    .commit     (commit),
+    .taps       (taps[0]),
+    .cross_coef (cross_coef[0])
+  );
+
+  iqc_coef_bank_mutant u_mutant (
+    .clk        (clk),
+    .rst_n      (slice_rst_n[0]),
+    .load       (load),
+    .index      (index),
+    .value      (value),
+    .commit     (commit),
+    .taps       (taps[1]),
+    .cross_coef (cross_coef[1])
+  );
+
+  always_comb begin
+    if (settled)
+      assert (taps[0] == taps[1] && cross_coef[0] == cross_coef[1]);
+  end
+
+endmodule

@@ -1,0 +1,128 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+# Arguments: [OUTDIR] [CHECK...]
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root" || exit 1
+out=${1:-build/formal/mutants}
+shift $(( $# > 0 ? 1 : 0 ))
+checks=${*:-coef_9 window_19 window_90 window_107 moment_29 window_90_any_select}
+mkdir -p "$out"
+
+# MUTANT COPIES
+# Each copy is the RTL module with one change, as the sign-off's mutant report
+# names it, and the suffix _mutant. A change that no longer matches fails.
+mutate() {
+  python3 - "$@" <<'PY'
+import sys
+source, target, module, old, new = sys.argv[1:6]
+text = open(source).read()
+old = old.encode().decode("unicode_escape")
+new = new.encode().decode("unicode_escape")
+if text.count(old) != 1:
+    sys.exit(f"{source}: the text to change appears {text.count(old)} times")
+text = text.replace(old, new).replace(f"module {module}", f"module {module}_mutant", 1)
+open(target, "w").write(text)
+PY
+}
+
+make_mutant() {
+  local check=$1 dir=$2
+  case $check in
+    coef_9)
+      mutate rtl/iqc_coef_bank.sv "$dir/mutant.sv" iqc_coef_bank \
+        "        shadow[c] <= RESET_COEF[c];" \
+        "        if (c != 2) shadow[c] <= RESET_COEF[c];" ;;
+    window_19)
+      mutate rtl/iqc_window.sv "$dir/mutant.sv" iqc_window \
+        "        window_sum[i] <= '0;\n      end else if (change_step) begin" \
+        "        window_sum[i] <= '0;\n      end\n      if (change_step && (i == 3 || !(!rst_n || bist_mode || restart))) begin" ;;
+    window_90|window_90_any_select)
+      mutate rtl/iqc_window.sv "$dir/mutant.sv" iqc_window \
+        "update_step <= write_step && !bist_mode;" \
+        "update_step <= write_step;" ;;
+    window_107)
+      mutate rtl/iqc_window.sv "$dir/mutant.sv" iqc_window \
+        "    if (!rst_n || bist_mode || restart) begin\n      change_step <= 1'b0;" \
+        "    if (bist_mode || restart) begin\n      change_step <= 1'b0;" ;;
+    moment_29)
+      mutate rtl/iqc_moment_acc.sv "$dir/mutant.sv" iqc_moment_acc \
+        "      if (product_valid && product_end) begin\n        block_sum" \
+        "      if (1'b1) begin\n        block_sum" ;;
+    *)
+      echo "unknown check $check" >&2
+      return 1 ;;
+  esac
+}
+
+# CHECKS
+# The coefficient miter is proved for all time. The window and block record
+# miters hold nine 29-bit sums on each side, which the prover did not close
+# within half an hour, so they are checked for WINDOW_DEPTH cycles from reset.
+# Sixteen cycles take every input sequence through a full window (L = 1), the
+# first words of its moment stream, and MBIST and reset edges at any offset
+# from a block end. A depth of 24 takes about 15 minutes a check. The last
+# check drops the rule on MBIST select and must find the difference.
+WINDOW_DEPTH=${WINDOW_DEPTH:-16}
+passed=0
+failed=0
+for check in $checks; do
+  dir=$out/$check
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! make_mutant "$check" "$dir"; then
+    failed=$((failed + 1))
+    echo "FAIL $check (no mutant)"
+    continue
+  fi
+  defines=
+  expect=PASS
+  mode=prove
+  engine="abc pdr"
+  case $check in
+    coef_*)   top=coef_miter;   sources="rtl/iqc_reset_pipe.sv rtl/iqc_broadcast.sv rtl/iqc_coef_bank.sv" ;;
+    window_*) top=window_miter; sources="rtl/iqc_window.sv" ;;
+    moment_*) top=moment_miter; sources="rtl/iqc_moment_acc.sv rtl/iqc_window.sv" ;;
+  esac
+  case $check in
+    window_*|moment_*) mode="bmc\ndepth $WINDOW_DEPTH"; engine="smtbmc yices" ;;
+  esac
+  case $check in
+    *_any_select) defines="-DANY_SELECT"; expect=FAIL ;;
+  esac
+  files="rtl/iqc_pkg.sv $sources mutant.sv tb/formal/mutant_miters.sv"
+  {
+    echo "[options]"
+    printf "mode $mode\n"
+    echo "[engines]"
+    echo "$engine"
+    echo "[script]"
+    echo "plugin -i slang"
+    echo "read_slang --top $top $defines $(for f in $files; do basename "$f"; done | tr '\n' ' ')"
+    echo "prep -top $top"
+    echo "flatten"
+    echo "memory_map"
+    echo "opt -full"
+    echo "[files]"
+    for f in $files; do
+      case $f in
+        mutant.sv) echo "$dir/mutant.sv" ;;
+        *) echo "$root/$f" ;;
+      esac
+    done
+  } > "$dir/$check.sby"
+  start=$(date +%s)
+  (cd "$dir" && timeout 1800 sby -f "$check.sby" > sby.log 2>&1)
+  result=$(grep -o 'DONE (\(PASS\|FAIL\|UNKNOWN\|ERROR\|TIMEOUT\)' "$dir/sby.log" | tail -n 1 | cut -c7-)
+  seconds=$(( $(date +%s) - start ))
+  if [ "$result" = "$expect" ]; then
+    passed=$((passed + 1))
+    echo "ok   $check: $result as expected, ${seconds} s"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $check: ${result:-no result}, expected $expect, ${seconds} s"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
