@@ -599,19 +599,25 @@ ci:
 # FULL FLOW
 # Both levels to GDS and whole sign-off runs, the shift-load runs for IR, the
 # project's own checks on the final netlists, and the hand-off views. Every
-# step runs and reports before any failure fails the whole. Sign-off runs one
-# at a time, since the top's takes most of the memory.
+# step runs and reports before any failure fails the whole. The top is laid
+# out while the slice is signed off, and sign-off runs one at a time, since
+# the top's takes most of the memory.
 FINAL_NETLISTS = TEST_TOP_NETLIST=build/signoff/carpo_iqc/layout/final.v \
 	TEST_SLICE_NETLIST=build/signoff/iqc_slice/layout/final.v TEST_OUT=build/dft/final
 SIGNOFF_THREADS ?= 4
+TOP_SIGNOFF_THREADS ?= 12
+# After a change that moves the main figures, SIGNOFF_RECORD=--record renews
+# runs/signoff.csv, which is then committed.
+SIGNOFF_RECORD ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) final-slice views-final-slice || exit 1; \
-	signoff run signoff/iqc_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) final-top > build/final_top.log 2>&1 & top_pid=$$!; \
+	signoff run signoff/iqc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/iqc_slice_shift.toml --only power,ir --out build/signoff/iqc_slice-shift -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) final-top || exit 1; \
-	signoff run signoff/carpo_iqc.toml -j $(SIGNOFF_THREADS) || status=1; \
+	wait $$top_pid || { tail -30 build/final_top.log; exit 1; }; \
+	signoff run signoff/carpo_iqc.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/carpo_iqc_shift.toml --only power,ir --out build/signoff/carpo_iqc-shift -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k flat-timing flat-test check-results cell-count ir-maps || status=1; \
 	$(MAKE) -k crossing-table || status=1; \
