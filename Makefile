@@ -414,7 +414,14 @@ $(TOP)/final.png: $(TOP)/final.def $(SLICE_FINAL_VIEWS)/iqc_slice.lef
 	PICTURE_LEFS=$(abspath $(SLICE_FINAL_VIEWS)/iqc_slice.lef) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
 	  PICTURE_RESOLUTION=0.6 $(PICTURE) > $(TOP)/picture_final.log 2>&1
 
-pictures: $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png $(SLICE)/final.png $(TOP)/final.png
+# The routed top with the cells of both levels coloured by unit, under no wire.
+PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+$(TOP)/units.png: $(TOP)/final.def $(SLICE)/final.def $(SLICE_FINAL_VIEWS)/iqc_slice.lef scripts/unit_picture.py
+	python3 scripts/unit_picture.py --top-def $(TOP)/final.def --slice-def $(SLICE)/final.def \
+	  --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef --lef $(PICTURE_LEF_DIR)/fakeram7_64x256.lef \
+	  $(foreach vt,L R SL,--lef $(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $@
+
+pictures: $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png $(SLICE)/final.png $(TOP)/final.png $(TOP)/units.png
 
 # EARLY SIGN-OFF
 # Constraints and taps in every mode, on the slice's placed DEF and on the
@@ -619,7 +626,7 @@ signoff:
 	wait $$top_pid || { tail -30 build/final_top.log; exit 1; }; \
 	signoff run signoff/carpo_iqc.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/carpo_iqc_shift.toml --only power,ir --out build/signoff/carpo_iqc-shift -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) -k flat-timing flat-test check-results cell-count ir-maps || status=1; \
+	$(MAKE) -k flat-timing flat-test check-results cell-count ir-maps $(TOP)/units.png || status=1; \
 	$(MAKE) -k crossing-table || status=1; \
 	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) handoff || status=1; \
