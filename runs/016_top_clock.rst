@@ -49,6 +49,9 @@ slice pins, SS                    467 to 477               271 to 291
 slice pins, FF                    266 to 283               149 to 162
 clock path shared by the groups   164 ps at SS             31 ps at SS, 16 at FF
                                   (pin to the muxes)       (pin and port buffer)
+sign-off's mean arrival of clk    676 / 497 / 392          482 / 347 / 270
+at SS / TT / FF
+sign-off's port register skew     13 ps                    12.4 ps
 hold buffers after the tree       3,359                    1,856
 hold buffers after global route   4,012                    950
 ================================  =======================  =======================
@@ -137,17 +140,18 @@ hold miss under 5 ps in any mode and left the database unchanged::
 Timing
 ------
 
-Sign-off ``slack``, ``electrical`` and ``clocks`` on this layout
-(``--only``, ``build/signoff/top_s3d``): every mode passes, hold +11.7 ps at
-FF, and the worst setup at SS sits on the lockup latches (time borrowed, 0
-ps). The worst register-to-register setup that does not go through a lockup
+Sign-off ``slack``, ``electrical``, ``clocks`` and ``exceptions`` on this
+layout (``--only``, ``build/signoff/top_s3d``) all pass: hold +11.7 ps at FF
+in every mode, the worst setup at SS on the lockup latches (time borrowed, 0
+ps), and no exception that matches no path, now that the false path to
+``scan_out`` is gone. The worst register-to-register setup that does not go through a lockup
 is +44.5 ps at SS in ``func`` (``u_solver.u_multiplier.digit[2]`` to
 ``partial[49]``, the flow's extraction), and the worst port path +25.5 ps.
 
 Unchecked
 ---------
 
-- The top's registers sit at 516 ps at SS by this measure, a little above the
-  plan's aim of about 500 ps. The slice's own tree, about 240 ps at SS, did not
-  get shorter (``runs/015``).
+- The top's registers sit at 516 ps at SS by the router's measure and at a
+  mean of 482 ps by sign-off's, about the plan's aim of 500 ps. The slice's own
+  tree, about 240 ps at SS, did not get shorter (``runs/015``).
 - The shared-path figure before the change is taken at SS only.
