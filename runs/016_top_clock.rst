@@ -51,7 +51,7 @@ clock path shared by the groups   164 ps at SS             31 ps at SS, 16 at FF
                                   (pin to the muxes)       (pin and port buffer)
 sign-off's mean arrival of clk    676 / 497 / 392          482 / 347 / 270
 at SS / TT / FF
-sign-off's port register skew     13 ps                    12.4 ps
+sign-off's port register skew     23.8 ps                  12.4 ps
 hold buffers after the tree       3,359                    1,856
 hold buffers after global route   4,012                    950
 ================================  =======================  =======================
