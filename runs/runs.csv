@@ -31,3 +31,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 012,2026-12-21,a1259f4,carpo_iqc,signoff,0.0,0.0,10.8,,0,47493,6069.7,SIGNOFF OPEN: 28 pass; exceptions open (false path to scan_out matches no path); power 103.8 mW; IR 1.11%; coverage 98.0/97.1%; DRC on 250 of 1250 windows
 012,2026-12-21,a1259f4,carpo_iqc-shift,power_ir,,,,,,,,shift load 95.7 mW with slices at their func power; IR 0.98% (6.83 mV VSS)
 014,2026-12-21,f1727e4+,both,mutants,,,,,,,,slice 27/30 19/20; top 29/30 19/20 (28/30 18/20 without the extra bench) after the exact BIST timing and late read faults
+015,2026-12-21,d01a5e9,iqc_slice,check_floorplan,,,,,,,,the routed slice of a1259f4 fails the new band: 48.0% outside 51% to 53%
+015,2026-12-21,f617a87,iqc_slice,5_1_grt,,,,0,,,,no edge over capacity with 18% reserve on M3 and M5 (9 to 93858 with the other tries)
+015,2026-12-21,f617a87,iqc_slice,5_2_route,,,,,0,21740,3057.6,51.968 x 190.08 um; 51.9% by the plan's measure (66.4% sign-off's)
+016,2026-12-21,f942434,carpo_iqc,4_cts,,,,,,,,group 0 registers at 516 ps at SS (700 on a1259f4); 1856 hold buffers after the tree
+016,2026-12-21,f942434,carpo_iqc,5_1_grt,,,,0,,,,950 hold buffers; 0 edges over capacity with 18% reserve on M2 and M6 and 15% on M4
+016,2026-12-21,f942434,carpo_iqc,eco,,,,,0,,,no hold miss under 5 ps in any mode; database unchanged
+016,2026-12-21,f942434,carpo_iqc,signoff_timing,0.0,0.0,11.7,0,0,,,slack electrical clocks exceptions pass; clk at 482 ps at SS (676); 2806 hold buffers (7265)
