@@ -125,6 +125,23 @@ and extraction, and the input registers moved with it, by -2.8 to +9.2 ps
 against the mean, which the flow's 10 ps covers. Sign-off's input hold at FF
 is met with the rest (worst hold +11.7 ps at FF in every mode).
 
+Test-only paths in synthesis
+----------------------------
+
+Synthesis of the top read the sign-off SDC in its default ``func`` mode, in
+which ``test_mode`` is held low, so the scan paths and ``scan_out`` were
+constant and timed nothing, while placement and repair read the flow's SDC.
+It now reads the flow's SDC, as the slice's synthesis already did: ``clk`` and
+the four scan clocks are defined together as physically exclusive groups,
+``test_mode`` and ``scan_en`` are free with a 2 ns bound on their wires, the
+shift paths are timed on the scan clocks' 4 ns period, and ``scan_out`` counts
+1 ns from ``scan_clk3``. Between them the four sign-off modes time the same
+paths: ``func`` and ``mbist`` the functional ones with ``scan_out`` held low,
+``shift`` and ``capture`` the scan ones. The output delay and false path that
+``func`` and ``mbist`` put on ``scan_out``, which matched no path, are gone,
+and sign-off's ``exceptions`` check passes. Top synthesis gives 23,618 cells
+(23,753 before).
+
 Routing and ECO
 ---------------
 
