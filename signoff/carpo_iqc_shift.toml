@@ -2,9 +2,9 @@ include = ["signoff/carpo_iqc.limits.toml", "signoff/carpo_iqc_base.toml"]
 name = "carpo_iqc-shift"
 
 # Shift load with random scan data. Sign-off would count each slice at the
-# 10.28 mW of its functional run, so each one gets the 5.20 mW of its own
+# 10.35 mW of its functional run, so each one gets the 5.10 mW of its own
 # shift-load run (iqc_slice-shift) instead. The figure must follow that run.
 [power]
 mode = "shift"
 workload = "test=shift"
-macro_mw.iqc_slice = 5.20
+macro_mw.iqc_slice = 5.10
