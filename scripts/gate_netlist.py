@@ -322,10 +322,12 @@ def clock_group(graph, net):
         elif base.startswith("ICG"):
             net = pins["CLK"]
         elif base.startswith("AO22"):
-            # a clock mux passes clk on A1 and the group's scan clock on B1
-            kind, port, _ = graph.source(pins["B1"])
-            found = re.fullmatch(r"scan_clk(\d)", port) if kind == "port" else None
-            return int(found.group(1)) if found else None
+            # a clock mux passes clk on A1 and the group's scan clock on B1,
+            # which reaches it through the port's buffer
+            for port in ("scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"):
+                if from_port(graph, pins["B1"], port):
+                    return int(port[-1])
+            return None
         else:
             return None
     return None
