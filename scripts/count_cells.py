@@ -32,6 +32,7 @@ RULES = [
     ("design repair", "long wires", lambda name, master: re.fullmatch(r"(max_length|wire)\d+", name)),
     ("port buffers", "inputs", lambda name, master: re.fullmatch(r"input\d+", name)),
     ("port buffers", "outputs", lambda name, master: re.fullmatch(r"output\d+", name)),
+    ("clock tree", "clock port buffers", lambda name, master: re.fullmatch(r"(scan_)?clk\d*_port_buffer\d*", name)),
     ("port buffers", "hook port buffers", lambda name, master: name.endswith("_port_buffer")),
     ("clock tree", "tree buffers", lambda name, master: name.startswith("clkbuf_")),
     ("clock tree", "tree loads", lambda name, master: name.startswith("clkload")),
@@ -137,6 +138,9 @@ def print_level(title, counts, unknown, estimate):
     return total, active
 
 
+MATCH_SHARE = 0.9
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the routed cells of each level by class.")
     parser.add_argument("--slice-def", type=Path, required=True)
@@ -147,13 +151,20 @@ def main():
     args = parser.parse_args()
 
     try:
+        levels = []
         for synth, layout in ((args.slice_synth, args.slice_def), (args.top_synth, args.top_def)):
-            if synth and synth.stat().st_mtime > layout.stat().st_mtime:
-                raise Failure(f"{synth} is newer than {layout}, so it cannot tell the resized cells")
-        slice_counts, slice_unknown = classify(read_components(args.slice_def),
-                                               read_masters(args.slice_synth) if args.slice_synth else None)
-        top_counts, top_unknown = classify(read_components(args.top_def),
-                                           read_masters(args.top_synth) if args.top_synth else None)
+            components = read_components(layout)
+            masters = read_masters(synth) if synth else None
+            if masters:
+                # The synthesized netlist must be the one the layout was built
+                # from: nearly every cell it names stands in the layout.
+                placed = {name for name, _ in components}
+                kept = sum(1 for name in masters if name in placed)
+                if kept < MATCH_SHARE * len(masters):
+                    raise Failure(f"{synth}: only {kept} of its {len(masters)} cells stand in {layout}, "
+                                  f"so it cannot tell the resized cells")
+            levels.append(classify(components, masters))
+        (slice_counts, slice_unknown), (top_counts, top_unknown) = levels
     except (Failure, OSError) as failure:
         print(f"cell count: FAIL: {failure}", file=sys.stderr)
         return 1
