@@ -109,7 +109,7 @@ First review
      - Power report's instance list of the slice's sign-off run: 0.41 and
        0.40 mW per SRAM with 0.27 mW added (``runs/008``, ``make
        check-results``); IR under the shift load, where the SRAMs keep their
-       view's leakage alone: 0.10% at the slice (``runs/012``).
+       view's leakage alone: 0.06% at the slice (``runs/017``).
    * - DR-11
      - serious
      - With alternating bumps each rail has one bump for 5,000 um², and the top
@@ -118,9 +118,9 @@ First review
        Power is estimated at the first synthesis and the top's IR is run at
        floorplan with the bumps as sources.
      - Sign-off ``ir`` under both loads with the straps under the bumps as
-       sources: top 1.11% functional and 0.98% shift against 1.85%, slice
-       0.20% and 0.10% against 0.3%; at 1.25 times each load the levels'
-       drops add to at most 11.4 mV against 19 mV (``runs/012``, ``make
+       sources: top 1.13% functional and 0.76% shift against 1.85%, slice
+       0.17% and 0.06% against 0.3%; at 1.25 times each load the levels'
+       drops add to at most 11.4 mV against 19 mV (``runs/017``, ``make
        check-results``).
    * - DR-12
      - minor

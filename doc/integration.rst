@@ -134,16 +134,17 @@ is part of the design and must be kept by the tester and by the chip's scan
 clock distribution, since the twelve lockup latches rely on each group rising
 after the one before it.
 
-The mean clock arrival at the top's registers, from the latest sign-off run:
+The mean clock arrival at the top's registers, from the sign-off run of
+``runs/017``:
 
 ==============================  ======  ======  ======
 clock (mode)                    SS      TT      FF
 ==============================  ======  ======  ======
-``clk`` (func, mbist)           676 ps  497 ps  392 ps
-``tck`` (every mode)            291 ps  219 ps  175 ps
-``scan_clk0`` (shift, capture)  521 ps  381 ps  300 ps
-``scan_clk1`` (shift, capture)  342 ps  239 ps  181 ps
-``scan_clk2`` (shift, capture)  335 ps  250 ps  199 ps
+``clk`` (func, mbist)           482 ps  347 ps  270 ps
+``tck`` (every mode)            294 ps  217 ps  171 ps
+``scan_clk0`` (shift, capture)  478 ps  344 ps  267 ps
+``scan_clk1`` (shift, capture)  314 ps  210 ps  154 ps
+``scan_clk2`` (shift, capture)  304 ps  203 ps  148 ps
 ==============================  ======  ======  ======
 
 ``scan_clk1`` and ``scan_clk2`` reach the top only at the lockups, and
@@ -220,9 +221,10 @@ in every mode are asynchronous, with their wires bounded to one ``clk`` period
 and 4 fF on every output, so a weaker driver or a heavier load must be timed
 again with the models.
 
-At the latest sign-off run the worst slack was 0 ps for setup at SS in ``func``
-and ``mbist``, where a lockup lends time, and +201 ps in ``shift`` and
-``capture``. The worst hold slack was +10.8 ps at FF in every mode.
+At the sign-off run of ``runs/017`` the worst slack was 0 ps for setup at SS in
+``func`` and ``mbist``, where a lockup lends time, +44.5 ps from register to
+register, and +207.5 ps in ``shift`` and ``capture``. The worst hold slack was
++11.7 ps at FF in every mode.
 
 Power
 -----
@@ -232,16 +234,15 @@ Power was computed by sign-off at TT (0.70 V) from the bench's activity.
 =======  ==================================  ========================================
 mode     block                               of which
 =======  ==================================  ========================================
-func     103.8 mW                            top 21.6 mW, each slice 10.28 mW
-shift    55.1 mW                             top 13.5 mW, each slice 5.20 mW
+func     102.9 mW                            top 20.1 mW, each slice 10.35 mW
+shift    54.3 mW                             top 13.5 mW, each slice 5.10 mW
 capture  not measured                        one pulse of each scan clock a pattern
 mbist    not measured                        see below
 =======  ==================================  ========================================
 
 The functional figure is the sustained full-scale workload, and the shift
-figure the random-data shift run. Sign-off's shift-load run of the top counted
-each slice at its functional power and reported 95.7 mW, and the block figure
-above takes the slices at their own shift run instead. Each SRAM is counted at
+figure the random-data shift run. The top's shift-load run counts each slice
+at the power of the slice's own shift-load run. Each SRAM is counted at
 0.4 mW in ``func`` and at its leakage in ``shift``. In ``mbist`` the engines
 access both SRAMs of every slice on every cycle, which the kit's view prices at
 about 3 mW an SRAM, so the sixteen SRAMs add roughly 40 mW over their
@@ -260,8 +261,8 @@ times it.
 =========  ==========  ==========  ============================
 load       slice       top         both, 1.25 x, worst rail
 =========  ==========  ==========  ============================
-func       1.41 mV     7.74 mV     11.44 mV (VSS)
-shift      0.68 mV     6.83 mV     9.39 mV (VSS)
+func       1.20 mV     7.91 mV     11.39 mV (VSS)
+shift      0.44 mV     5.29 mV     7.17 mV (VSS)
 =========  ==========  ==========  ============================
 
 The analysis takes every bump as an ideal source. The drop in the package, the
@@ -287,9 +288,8 @@ These figures rest on estimates and will move when their inputs do:
 - The activity for power comes from simulation without cell delays, so glitch
   power is left out.
 - IR is static with ideal bumps.
-- The latency, slack, power and IR figures above are from the latest sign-off
-  runs, made on the layout before the die was reduced to 483.84 x 241.92 um,
-  and are replaced by those of the final run.
+- The latency, slack, power and IR figures above are from the whole sign-off
+  runs of ``runs/017``, on the 483.84 x 241.92 um die.
 
 Known limits of the function
 ----------------------------
