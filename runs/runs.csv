@@ -41,6 +41,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 017,2026-12-21,22f3ed3,iqc_slice,signoff,42.1,0.0,8.2,0,0,21740,3057.6,SIGNOFF PASS with --record; 10.35 mW; IR 0.17%; coverage 100/100; mutants 27/30 19/20
 017,2026-12-21,22f3ed3,iqc_slice-shift,power_ir,,,,,,,,shift load 5.10 mW; IR 0.06% (0.44 mV)
 017,2026-12-21,22f3ed3,carpo_iqc,signoff,0.0,0.0,11.7,0,0,45142,5855.9,SIGNOFF PASS with --record; 102.9 mW; IR 1.13%; coverage 98.0/97.1; mutants 29/30 19/20; clk 482 ps at SS
-017,2026-12-21,ab0bd4d,carpo_iqc-shift,power_ir,,,,,,,,shift load 54.3 mW with the slices at 5.10 mW; IR 0.76% (5.29 mV VSS)
+017,2026-12-21,441a0a0,carpo_iqc-shift,power_ir,,,,,,,,shift load 54.3 mW with the slices at 5.10 mW; IR 0.76% (5.29 mV VSS)
 017,2026-12-21,22f3ed3,both,own_checks,0.0,,11.7,,,,,flat timing PASS every mode; check-results PASS; scan 4/4; reset pass; MBIST 6/6; view check PASS; ECO test PASS
 017,2026-12-21,22f3ed3,iqc_slice,signoff_release,42.1,0.0,8.2,0,0,21740,3057.6,--release SIGNOFF PASS (28 passed)
