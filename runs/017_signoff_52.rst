@@ -96,7 +96,16 @@ groups 1 to 3.
 Release
 -------
 
-@@RELEASE@@
+Beside that make, each level was also run whole with the release bars
+(``signoff run ... --release --out build/signoff/release_*``), on the same
+layouts and the bench of ``f523200`` onwards::
+
+   SIGNOFF PASS iqc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS carpo_iqc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run also found its 19 main figures within 2% of those
+recorded. Release 1.0 is not made: it needs ``make signoff`` from a fresh clone
+of the release commit with an empty ``build/``.
 
 Cells
 -----

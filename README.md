@@ -11,105 +11,140 @@ coefficients so that all 32 lanes switch on one vector. The block has full scan
 with four staggered shift phases, memory BIST through an IEEE 1149.1 TAP, and is
 built in ASAP7.
 
-<img src="runs/img/top_route.png" alt="Routed top" width="430"> <img src="runs/img/slice_route.png" alt="Routed slice" height="215">
+<img src="runs/img/top_units.png" alt="Routed top, cells coloured by unit" width="640">
 
-*The routed top (left): eight slices in a row, the north band with the sample
-registers under the bit-plane pins, the south band and the west column. The
-routed slice (right), with its two SRAMs in the south-east corner.*
+*The routed top, 483.84 by 241.92 um, with the cells of both levels coloured by
+unit and no wire drawn: the eight slices in a row, each with its FIR lanes in
+the north, moments and window below them and the two SRAMs in the south-east
+corner; the top's sample path and return under the north pins, the moment sum
+and coefficient broadcast in the south band, the solver, packet interface and
+TAP in the west column, and the clock muxes at the middle of the south edge.*
 
 ## Status
 
-Both levels are routed to GDS and have had whole sign-off runs in every mode
-at SS and FF. The slice `iqc_slice` says SIGNOFF PASS. The top `carpo_iqc`
-says SIGNOFF OPEN: 28 checks pass, and one, a false path that matches no
-path, stands in `signoff/pending`. Every figure below comes from commit
-`a1259f4`, whose RTL is frozen: from those sign-off runs (`runs/012`) and
-from the project's own checks on the final netlists (`runs/013`). Power, IR
-and the SRAM paths rest on the SRAMs' typical-only view and are estimates.
+Both levels are routed to GDS on the outline that the plan's 52% slice
+utilization gives, and say SIGNOFF PASS in whole sign-off runs of every mode
+at SS, TT and FF: `iqc_slice` with 27 checks passed, `carpo_iqc` with 29. The
+runs were made by `make signoff SIGNOFF_RECORD=--record` on commit `22f3ed3`
+(records `runs/015` to `runs/017`). The commits after it change documents,
+records, the top's shift-load setting and two of the project's own checks,
+whose failures in that make were fixed and the checks run again on the same
+files. That make ran in the working tree on layouts that the same rules had
+built from the committed files, not in a fresh clone with an empty `build/`.
+Both levels also pass sign-off's release bars (`--release`) on these layouts.
+Power, IR and the SRAM paths rest on the SRAMs' typical-only view and are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 32 samples/cycle | 32 | bench `workload` |
 | latency | at most 12 cycles, constant | 10 on every vector | bench `workload` |
-| bench runs | all pass | 11 of 11 at both levels, and on both final netlists from random starts | sign-off `bench`, `gatesim` |
+| bench runs | all pass | 12 of 12 at both levels, and on both final netlists from random starts | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 100% and 100% at the slice; 98.0% and 97.1% at the top | sign-off `coverage` |
-| mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | sign-off `mutants` |
-| slice cells | about 24,000 | 21,546 routed (19,310 synthesized) | `runs/012` |
-| top cells (own) | about 16,000 | 47,493 routed, 23,753 synthesized | `runs/012` |
-| setup, slice | no negative slack | +19.4 ps at SS, every mode | `runs/012` |
-| hold, slice | no negative slack | +11.5 ps at FF, every mode | `runs/012` |
-| setup, top | no negative slack | 0 ps at SS (time borrowed through a lockup), every mode | `runs/011`, `runs/012` |
-| hold, top | no negative slack | +10.8 ps at FF, every mode | `runs/011`, `runs/012` |
-| flat timing | no negative slack, every mode | setup 0.0 ps at SS, hold +9.6 ps at FF | `make flat-timing`, `runs/013` |
-| slice utilization | 52% (plan's measure) | 48.0% routed (sign-off's 63.2%) | `make check-results` |
-| SLVT share | at most 32% | 10.4% slice, 13.5% top | `make check-results` |
-| chain balance | within 5% | slice 663 to 664, top 1,618 to 1,619 | `runs/013` |
+| mutants caught | 26 of 30 and 14 of 20 | slice 27 and 19, top 29 and 19 | sign-off `mutants`, `runs/014` |
+| block instances | about 208,000 | 219,078 routed without taps and fill (+5%; slice 21,742 each, top 45,150); 178,048 synthesized | `make cell-count`, `runs/017` |
+| setup, slice | no negative slack | +42.1 ps at SS, every mode | `runs/017` |
+| hold, slice | no negative slack | +8.2 ps at FF, every mode | `runs/017` |
+| setup, top | no negative slack | 0 ps at SS on the lockups (time borrowed); +44.5 ps register to register | `runs/016`, `runs/017` |
+| hold, top | no negative slack | +11.7 ps at FF, every mode | `runs/017` |
+| top clock insertion | about 500 ps at SS | 482 ps mean arrival of clk (676 before) | `runs/016` |
+| top hold buffers | under half of 7,371 | 2,806 | `runs/016` |
+| global routing | no overflow | 0 edges at both levels | `runs/015`, `runs/016` |
+| flat timing | no negative slack, every mode | setup 0.0 ps at SS on the lockups, hold +11.7 ps at FF; every boundary net annotated once | `make flat-timing`, `runs/017` |
+| slice utilization | 51 to 53% (plan's measure) | 51.9% routed (sign-off's 66.4%) | `make check-results` |
+| die area | at most 117,500 um² | 117,050 um² | sign-off `goals` |
+| SLVT share | at most 32% | 19.8% slice, 13.6% top | `make check-results` |
+| chain balance | within 5% | slice 663 to 664, top 1,618 to 1,619 (chains of 6,922 to 6,930 bits through the block) | `runs/017` |
 | SRAM power in func | 0.4 mW each | 0.41 and 0.40 mW | `make check-results` |
-| static IR, slice | 0.3% | 0.20% functional (10.3 mW), 0.10% shift (5.2 mW) | `runs/012` |
-| static IR, top | 1.85% | 1.11% functional, 0.98% shift | `runs/012` |
-| IR at 1.25 x load, both levels | 19 mV | 11.4 mV functional, 9.4 mV shift (worst rail) | `make check-results` |
-| scan shift, final netlists | every chain, every bit | 4 of 4 chains, 6,922 to 6,930 bits | `make scan-sim`, `runs/013` |
+| static IR, slice | 0.3% | 0.17% functional (10.35 mW), 0.06% shift (5.10 mW) | `runs/017` |
+| static IR, top | 1.85% | 1.13% functional (102.9 mW), 0.76% shift (54.3 mW) | `runs/017` |
+| IR at 1.25 x load, both levels | 19 mV | 11.4 mV functional, 7.2 mV shift (worst rail) | `make check-results` |
+| scan shift, final netlists | every chain, every bit | 4 of 4 chains, every bit, with the staggered phases | `make scan-sim`, `runs/017` |
 | reset, four states | no control output unknown | pass on RTL and final netlists | `make reset-sim-netlist` |
-| MBIST, final netlists | 16 flags read through the TAP | 6 of 6 cases, one found on the last read | `make mbist-sim`, `runs/013` |
-| sign-off | SIGNOFF PASS at both levels | slice PASS; top OPEN, one pending item | `runs/012` |
+| MBIST, final netlists | 16 flags read through the TAP | 6 of 6 cases, one found on the last read | `make mbist-sim`, `runs/017` |
+| hand-off views | agree with each other and the layout | both levels agree; a view with a pin moved or dropped fails | `make view-check` |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels, and with `--release` at both levels | `runs/017` |
 
 Open items with their figures stand in `signoff/pending`. The run table is
 `runs/runs.csv`, and each run that decided something has a record in `runs/`.
 
-## RTL freeze
+## RTL freeze and outline
 
 The RTL is frozen from commit `a1259f4`. A later change needs a reason from a
-report, a review or a failing test, and is recorded in `runs/`. The outline at
-freeze follows from the slices at the plan's 52% utilization:
+report, a review or a failing test, and is recorded in `runs/`. The slice is
+sized from the growth that the routed slice of that commit showed, so that it
+lands at the plan's 52% utilization, and the outline follows from it
+(derivation in the specification, section Floorplan):
 
 | item | size |
 |---|---|
-| die | 492.48 x 246.24 um (121,268 um², a goal of the top's sign-off) |
-| slice | 53.264 x 194.4 um, eight in a row |
-| channels between slices | 5.1 to 5.4 um |
+| die | 483.84 x 241.92 um (117,050 um², locked goal 117,500 um²) |
+| slice | 51.968 x 190.08 um, eight in a row |
+| channels between slices | 5.3 to 5.6 um |
 | north band, south band, west column | 31.6, 20.2 and 25.0 um |
 | bumps | 50 um grid, 25 VDD and 25 VSS, 16 um pads |
+| clock pins | `clk` and `scan_clk0` to `scan_clk3` side by side at the middle of the south edge |
+
+## Size
+
+| count | plan | measured (routed, without taps and fill) |
+|---|---|---|
+| slice | about 24,000 | 21,742 (19,310 synthesized) |
+| top's own cells | about 16,000 | 45,150 (23,610 synthesized; solver about 12,000, repair and hold buffers about 24,000) |
+| block, eight slices and the top | about 208,000 | 219,078 (+5%); 650,758 with taps and fill |
+
+The plan's sizes are corrected to the measured ones. The filters keep four taps
+per tributary: the tap count was set at the first synthesis to bring the block
+nearest the estimate, and at four taps the routed block is already 5% above
+it (`runs/017`).
 
 ## Known open points
 
-- The false path to `scan_out` in `func` and `mbist` matches no path, since
-  `test_mode` gates the outputs low there, and sign-off's exceptions check
-  fails on it (`signoff/pending`). Without it synthesis came out different
-  and that layout missed setup at SS by 61 ps (`runs/012`).
-- The slice is at 48.0% by the plan's measure, below the plan's 52%: its
-  outline was sized from the synthesized area with an allowance of 1.25 for
-  scan, tree and repair, and the routed slice grew less.
-- The top's own logic routes to 47,493 cells against the plan's 16,000: the
-  solver is about 12,000 cells, and hold and repair buffers add about 11,000.
-  The locked size limit, on the synthesized netlist, is met.
-- The top's shift-load IR counts each slice at its functional power, which
-  overstates the load.
-- Flat timing reads both levels' SPEF, which annotate the nets at the slices'
-  pins twice; the last one read decides them.
+- `make signoff` has not yet run from a fresh clone with an empty `build/`.
+  The run of `runs/017` used layouts that the same rules had built earlier in
+  the working tree, and its own checks were made again after four fixes
+  (`runs/017`).
+- Release 1.0 is not made: the release bars pass at both levels on these
+  layouts, but the release needs `make signoff` from a fresh clone of the
+  release commit.
+- Global routing keeps less reserve than the platform's 25% on some layers:
+  18% on M3 and M5 of the slice, where the column beside the SRAMs' pins
+  overflowed whatever the placement, and 18% on M2 and M6 and 15% on M4 of
+  the top, under the north pins. Detailed routing meets both with no
+  violation (`runs/015`, `runs/016`).
+- The slice's own tree takes about 214 ps at SS, as before; stronger buffers
+  and larger clusters did not shorten it. The top's registers are clocked at
+  482 ps at SS by sign-off's mean.
+- The plan's skew of the boundary registers (DR-21) was tried and dropped,
+  since it broke the clock slew limit and moved hold onto the paths leaving
+  them (DR-24).
+- Six mutant survivors stay listed: one proved unobservable for all time,
+  four to a bounded depth of 16 or 24 cycles, and one (the solver's skew bit)
+  shown by the mutant run alone (`runs/014`).
+- The top's shift-load run is given each slice's shift power by hand; the
+  result check fails if it differs from the slice's own run by over 2%.
 - The skew estimator assumes a flat signal band of 0.8 of the sample rate, and
   a narrower spectrum biases it (`doc/solver.rst`).
-- The remaining mutant survivors are argued as unobservable at the ports in
-  `runs/010_mutants.rst`, and are not covered by a test.
-- The top's last hold miss was mended by a delay buffer whose pin is named in
-  `flow/eco_hold_top.tcl`; a changed netlist needs that pin read again from
-  sign-off's hold report.
+- Power, IR and the SRAM paths rest on the SRAMs' typical-only view.
 
 ## Using it
 
 The tools the project needs are the `signoff` command, the synthesis, router,
 simulator and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator and
-Python 3.
+OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout's Python
+module, Verilator and Python 3 with numpy.
 
     make ci                 # the test command: what CI runs
     tests/run_bench.sh      # the top-level testbench in Verilator
-    make place-slice        # slice synthesis through placement and repair
-    make final-slice        # slice clock tree, routing and GDS
-    make final-top          # top synthesis through routing and GDS
-    make signoff            # both levels to GDS, every sign-off run and own check, hand-off views
+    make final-slice        # slice synthesis through routing and GDS
+    make final-top          # top synthesis through routing, the routed ECO stage and GDS
+    make signoff            # both levels to GDS, every sign-off run, own checks and hand-off
+    make signoff SIGNOFF_RECORD=--record   # the same, renewing runs/signoff.csv
     make flat-timing        # flat timing across the levels on the sign-off runs' netlists
     make check-results      # SLVT share, utilization, SRAM power, IR under both loads
-    make handoff            # the hand-off set in build/handoff
+    make cell-count         # routed cells by class and hold buffers by class of path
+    make handoff            # the hand-off set in build/handoff, with MANIFEST and SHA256SUMS
+    make view-check         # hand-off views against each other and the layout
     make early              # constraints of both levels in every mode
 
 `build/` holds every result and is never committed. Each stage reruns when the
@@ -121,11 +156,11 @@ content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model, solver model, skew table and case generators |
-| `tb/` | top-level testbench and our SRAM model |
+| `tb/` | top-level testbench, our SRAM model and the mutant miters |
 | `tests/` | generated cases, unit tests of the model, solver and BIST, netlist simulations, tests of our checks |
 | `constraints/` | SDC of both levels by mode |
-| `flow/` | floorplan, grid, pin, scan, tree, repair and routing scripts and settings |
-| `scripts/` | floorplan and chain checks, flat timing, result checks, netlist tracing |
+| `flow/` | floorplan, grid, pin, scan, tree, repair, routing, ECO, view and hand-off scripts and settings |
+| `scripts/` | floorplan and chain checks, flat timing, result checks, cell counts, view comparison, pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, solver, test, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
