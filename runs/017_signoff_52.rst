@@ -139,11 +139,20 @@ the estimate, and the routed block at T = 4 is already 5% above it, so a
 fifth tap, which adds a multiply-accumulate to each tributary of every lane,
 would move it further away.
 
+Fresh clone
+-----------
+
+A fresh clone of ``721eb89`` with an empty ``build/`` rebuilt both levels to
+GDS with ``make final-slice views-final-slice final-top`` in 8 minutes. Both
+final DEFs are byte for byte those that were signed off, and both GDS files
+hold the same layout (KLayout's layout comparison; the files differ only in
+the date of their header).
+
 Unchecked
 ---------
 
-- This make did not start from a fresh clone with an empty ``build/``: the
-  layouts were built earlier in the same working tree by the same rules, and
-  each stage's stamp holds the hash of its inputs.
+- ``make signoff`` itself did not run from a fresh clone with an empty
+  ``build/``: the sign-off runs read layouts built earlier in the same working
+  tree by the same rules, which a fresh clone rebuilds identically (above).
 - Power, IR and the SRAM paths rest on the SRAMs' typical-only view and are
   estimates.
