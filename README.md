@@ -67,8 +67,9 @@ estimates.
 | hand-off views | agree with each other and the layout | both levels agree; a view with a pin moved or dropped fails | `make view-check` |
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels, and with `--release` at both levels | `runs/017` |
 
-Open items with their figures stand in `signoff/pending`. The run table is
-`runs/runs.csv`, and each run that decided something has a record in `runs/`.
+`signoff/pending` is empty: no sign-off check fails at either level. The run
+table is `runs/runs.csv`, and each run that decided something has a record in
+`runs/`.
 
 ## RTL freeze and outline
 
