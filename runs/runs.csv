@@ -46,3 +46,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 017,2026-12-21,22f3ed3,iqc_slice,signoff_release,42.1,0.0,8.2,0,0,21740,3057.6,--release SIGNOFF PASS (28 passed)
 017,2026-12-21,de1baa8,carpo_iqc,signoff_release,0.0,0.0,11.7,0,0,45142,5855.9,--release SIGNOFF PASS (30 passed; record 19 of 19 within 2%)
 017,2026-12-21,721eb89,both,fresh_clone_layout,,,,0,0,,,fresh clone rebuilt both levels in 8 min: final DEFs byte-identical; GDS layouts equal (header date differs)
+018,2026-12-21,5b2425c+,carpo_iqc,mutant_proof,,,,,,,,top mutant 2 (solver skew bit) proved unobservable for all time by a mark on the changed value; checks without the reset rule and without the clearing fail

@@ -33,8 +33,10 @@ module input_rules #(
   assign settled = reset_count == 3'(RESET_CYCLES);
 
   always_comb begin
+`ifndef ANY_STATE
     if (!settled)
       assume (!rst_n);
+`endif
     assume (!(rst_q2 && !rst_q1 && rst_n));
 `ifndef ANY_SELECT
     assume (!(!mode_q2 && mode_q1 && !bist_mode));
@@ -355,5 +357,121 @@ module coef_miter
     if (settled)
       assert (taps[0] == taps[1] && cross_coef[0] == cross_coef[1]);
   end
+
+endmodule
+
+// SOLVER
+// Top mutant 2 sets bit 5 of skew_new on the cycle that takes the solver from
+// D_WAIT_FIT to the skew divide, where the original keeps the register. The
+// solver's datapath is too deep for a miter of two copies, so the check marks
+// the value that the mutant would change and proves that no one reads it: a
+// mark is set by that write and cleared only by the writes that load
+// skew_new from elsewhere (reset, the held skew, the divide's quotient). It
+// follows skew_new into the row indices and the table rows, which are
+// loaded every cycle, and the solver reads them only in the commit (skew and
+// the I rows) and in the multiplier's start for the tap build (the Q rows).
+// The write conditions repeat the solver's own; the reads are every reader of
+// skew_new, skew_clamped, the row indices and the rows in the solver. The
+// run script cuts the outputs of the multiplier, divider and square root
+// (their done, overflow and result words take any value on any cycle), which
+// only adds behaviours, so a proof of the cut design holds for the solver.
+module solver_mark (
+  input logic clk,
+  input logic rst_n,
+  input logic mutant_write,
+  input logic fresh_write,
+  input logic commit,
+  input logic row_q_read
+);
+
+  logic skew_marked = 1'b0;
+  logic index_marked = 1'b0;
+  logic row_marked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skew_marked <= 1'b0;
+      index_marked <= 1'b0;
+      row_marked <= 1'b0;
+    end else begin
+      if (mutant_write)
+        skew_marked <= 1'b1;
+      else if (fresh_write)
+        skew_marked <= 1'b0;
+      index_marked <= skew_marked;
+      row_marked <= index_marked;
+    end
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      assert (!(commit && (skew_marked || row_marked)));
+      assert (!(row_q_read && row_marked));
+    end
+  end
+
+endmodule
+
+`ifdef SOLVER_MARK
+bind iqc_solver solver_mark u_mark (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .mutant_write (!start && divide_state == D_WAIT_FIT && fit_ready && significant),
+`ifndef MARK_NO_CLEAR
+  .fresh_write  (!start && ((divide_state == D_WAIT_FIT && fit_ready && !significant)
+                  || (divide_state == D_SKEW && divide_done
+                      && !(divide_overflow || skew_magnitude > 7'(SKEW_HALF_RANGE))))),
+`else
+  .fresh_write  (!start && divide_state == D_WAIT_FIT && fit_ready && !significant),
+`endif
+  .commit       (divide_state == D_FINISH && !start && solve_ok),
+  .row_q_read   (!start && multiply_start
+                  && (multiply_state == M_WAIT_BUILD || multiply_state == M_TAP))
+);
+`endif
+
+// The solver alone, with every input free once the first reset has held and
+// restarts at any cycle.
+module solver_top (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         start,
+  input logic [287:0] totals,
+  input logic [6:0]   window_m1
+);
+
+  logic         settled;
+  logic         busy;
+  logic         done;
+  logic         set_valid;
+  logic [107:0] coef;
+  logic [31:0]  gain;
+  logic [31:0]  phase;
+  logic [31:0]  skew;
+  logic [7:0]   flags;
+
+  input_rules u_rules (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .bist_mode (1'b0),
+    .block_end (1'b0),
+    .settled   (settled)
+  );
+
+  iqc_solver u_solver (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (start),
+    .totals    (totals),
+    .window_m1 (window_m1),
+    .busy      (busy),
+    .done      (done),
+    .set_valid (set_valid),
+    .coef      (coef),
+    .gain      (gain),
+    .phase     (phase),
+    .skew      (skew),
+    .flags     (flags)
+  );
 
 endmodule

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 out=${1:-build/formal/mutants}
 shift $(( $# > 0 ? 1 : 0 ))
-checks=${*:-coef_9 window_19 window_90 window_107 moment_29 window_90_any_select}
+checks=${*:-coef_9 window_19 window_90 window_107 moment_29 solver_2 window_90_any_select solver_2_any_state solver_2_no_clear}
 mkdir -p "$out"
 
 # MUTANT COPIES
@@ -45,6 +45,9 @@ make_mutant() {
       mutate rtl/iqc_window.sv "$dir/mutant.sv" iqc_window \
         "    if (!rst_n || bist_mode || restart) begin\n      change_step <= 1'b0;" \
         "    if (bist_mode || restart) begin\n      change_step <= 1'b0;" ;;
+    solver_*)
+      # No copy: the check marks the value that the mutant changes.
+      : ;;
     moment_29)
       mutate rtl/iqc_moment_acc.sv "$dir/mutant.sv" iqc_moment_acc \
         "      if (product_valid && product_end) begin\n        block_sum" \
@@ -83,14 +86,27 @@ for check in $checks; do
     coef_*)   top=coef_miter;   sources="rtl/iqc_reset_pipe.sv rtl/iqc_broadcast.sv rtl/iqc_coef_bank.sv" ;;
     window_*) top=window_miter; sources="rtl/iqc_window.sv" ;;
     moment_*) top=moment_miter; sources="rtl/iqc_moment_acc.sv rtl/iqc_window.sv" ;;
+    solver_*) top=solver_top; sources="rtl/iqc_skew_table_pkg.sv rtl/iqc_multiplier.sv rtl/iqc_divider.sv rtl/iqc_sqrt.sv rtl/iqc_solver.sv" ;;
   esac
   case $check in
     window_*|moment_*) mode="bmc\ndepth $WINDOW_DEPTH"; engine="smtbmc yices" ;;
   esac
   case $check in
     *_any_select) defines="-DANY_SELECT"; expect=FAIL ;;
+    *_any_state) defines="-DANY_STATE"; expect=FAIL ;;
+    *_no_clear) defines="-DMARK_NO_CLEAR"; expect=FAIL ;;
   esac
   files="rtl/iqc_pkg.sv $sources mutant.sv tb/formal/mutant_miters.sv"
+  cut=
+  case $check in
+    solver_*)
+      defines="$defines -DSOLVER_MARK"
+      files="rtl/iqc_pkg.sv $sources tb/formal/mutant_miters.sv"
+      cut="cutpoint"
+      for wire in multiply_done multiply_product divide_done divide_overflow divide_quotient root_done root_result; do
+        cut="$cut $top/w:u_solver.$wire"
+      done ;;
+  esac
   {
     echo "[options]"
     printf "mode $mode\n"
@@ -100,6 +116,7 @@ for check in $checks; do
     echo "plugin -i slang"
     echo "read_slang --top $top $defines $(for f in $files; do basename "$f"; done | tr '\n' ' ')"
     echo "prep -top $top"
+    [ -n "$cut" ] && echo "$cut"
     echo "flatten"
     echo "memory_map"
     echo "opt -full"

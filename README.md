@@ -121,9 +121,11 @@ it (`runs/017`).
 - The plan's skew of the boundary registers (DR-21) was tried and dropped,
   since it broke the clock slew limit and moved hold onto the paths leaving
   them (DR-24).
-- Six mutant survivors stay listed: one proved unobservable for all time,
-  four to a bounded depth of 16 or 24 cycles, and one (the solver's skew bit)
-  shown by the mutant run alone (`runs/014`).
+- Six mutant survivors stay listed: two proved unobservable for all time
+  (the coefficient shadow reset, and the solver's skew bit by a mark that no
+  reader ever sees, `runs/018`), and four to a bounded depth of 16 or 24
+  cycles (`runs/014`). `bash tb/formal/run.sh` runs the proofs and the
+  checks that must fail.
 - The top's shift-load run is given each slice's shift power by hand; the
   result check fails if it differs from the slice's own run by over 2%.
 - The skew estimator assumes a flat signal band of 0.8 of the sample rate, and
