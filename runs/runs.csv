@@ -46,4 +46,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 017,2026-12-21,22f3ed3,iqc_slice,signoff_release,42.1,0.0,8.2,0,0,21740,3057.6,--release SIGNOFF PASS (28 passed)
 017,2026-12-21,de1baa8,carpo_iqc,signoff_release,0.0,0.0,11.7,0,0,45142,5855.9,--release SIGNOFF PASS (30 passed; record 19 of 19 within 2%)
 017,2026-12-21,721eb89,both,fresh_clone_layout,,,,0,0,,,fresh clone rebuilt both levels in 8 min: final DEFs byte-identical; GDS layouts equal (header date differs)
-018,2026-12-21,5b2425c+,carpo_iqc,mutant_proof,,,,,,,,top mutant 2 (solver skew bit) proved unobservable for all time by a mark on the changed value; checks without the reset rule and without the clearing fail
+018,2026-12-21,267920f,carpo_iqc,mutant_proof,,,,,,,,top mutant 2 (solver skew bit) proved unobservable for all time by a mark on the changed value; checks without the reset rule and without the clearing fail
+019,2026-12-21,5b2425c,iqc_slice,signoff_release_fresh,42.1,0.0,8.2,0,0,21740,3057.6,fresh clone with empty build; make signoff SIGNOFF_RECORD=--release; --release SIGNOFF PASS (27 passed; lock not applicable outside the tree)
+019,2026-12-21,5b2425c,carpo_iqc,signoff_release_fresh,0.0,0.0,11.7,0,0,45142,5855.9,fresh clone with empty build; --release SIGNOFF PASS (29 passed; record 19 of 19); shift 54.3 mW
+019,2026-12-21,5b2425c,both,own_checks_fresh,0.0,,11.7,,,,,flat timing PASS; check-results PASS; scan 4/4; reset pass; MBIST 6/6; hand-off 39 files; view check PASS; ECO test PASS; make exit 0 in 119 min 44 s

@@ -22,20 +22,19 @@ TAP in the west column, and the clock muxes at the middle of the south edge.*
 
 ## Status
 
-Both levels are routed to GDS on the outline that the plan's 52% slice
-utilization gives, and say SIGNOFF PASS in whole sign-off runs of every mode
-at SS, TT and FF: `iqc_slice` with 27 checks passed, `carpo_iqc` with 29. The
-runs were made by `make signoff SIGNOFF_RECORD=--record` on commit `22f3ed3`
-(records `runs/015` to `runs/017`). The commits after it change documents,
-records, the top's shift-load setting and two of the project's own checks,
-whose failures in that make were fixed and the checks run again on the same
-files. That make ran in the working tree on layouts that the same rules had
-built from the committed files, not in a fresh clone with an empty `build/`;
-a fresh clone rebuilds both levels' DEFs byte for byte and the same GDS
-layouts in 8 minutes.
-Both levels also pass sign-off's release bars (`--release`) on these layouts.
-Power, IR and the SRAM paths rest on the SRAMs' typical-only view and are
-estimates.
+**Release 1.0.** Both levels are routed to GDS on the outline that the plan's
+52% slice utilization gives, and say SIGNOFF PASS in whole sign-off runs of
+every mode at SS, TT and FF with sign-off's release bars: `iqc_slice` with 27
+checks passed and `carpo_iqc` with 29, with nothing on the pending lists.
+The figures below come from `make signoff SIGNOFF_RECORD=--release` on a
+fresh clone of commit `5b2425c` with an empty `build/` (`runs/019`): it built
+both levels from the RTL to GDS, ran both whole sign-off runs with the release
+bars, the shift-load runs and every own check of the project, and built and
+checked the hand-off set, in 120 minutes with no step failing. Its layouts
+are the same, byte for byte, as those of `runs/015` to `runs/017`. The
+release commit keeps every file that `make signoff` reads from `5b2425c`,
+and adds documents, records and the mutant proofs in `tb/formal`. Power, IR
+and the SRAM paths rest on the SRAMs' typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -65,11 +64,33 @@ estimates.
 | reset, four states | no control output unknown | pass on RTL and final netlists | `make reset-sim-netlist` |
 | MBIST, final netlists | 16 flags read through the TAP | 6 of 6 cases, one found on the last read | `make mbist-sim`, `runs/017` |
 | hand-off views | agree with each other and the layout | both levels agree; a view with a pin moved or dropped fails | `make view-check` |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels, and with `--release` at both levels | `runs/017` |
+| sign-off | SIGNOFF PASS at both levels | PASS with the release bars at both levels, from a fresh clone | `runs/019` |
 
-`signoff/pending` is empty: no sign-off check fails at either level. The run
+Every figure in the table was given again by the run of `runs/019` on
+`5b2425c`, on the same layouts; the last column names the record that
+explains it. `signoff/pending` is empty: no sign-off check fails at either
+level. The run
 table is `runs/runs.csv`, and each run that decided something has a record in
 `runs/`.
+
+## Release 1.0
+
+The release holds the RTL of both levels (frozen from `a1259f4`, with the
+changes that `runs/` records), the constraints of every mode, the layout flow
+and its settings, the sign-off configurations and locked limits, the
+testbench, unit tests, netlist simulations and mutant proofs, the documents
+in `doc/`, and the run records. `make handoff` builds the hand-off set from
+these files into `build/handoff`, with `MANIFEST.rst` and `SHA256SUMS`:
+
+- `carpo_iqc`: GDS with the slices merged, block abstract (LEF), timing
+  models of `func`, `shift` and `capture` at SS, TT and FF (Liberty),
+  logical and physical netlists, parasitics per corner, resolved SDC per
+  mode, pin order, chain description, test description and integration
+  notes (`doc/test.rst`, `doc/integration.rst`);
+- `iqc_slice`: GDS, LEF, Liberty at SS, TT and FF, both netlists,
+  parasitics per corner and SDC per mode.
+
+`make view-check` compares the views with each other and with the layout.
 
 ## RTL freeze and outline
 
@@ -103,13 +124,6 @@ it (`runs/017`).
 
 ## Known open points
 
-- `make signoff` has not yet run whole from a fresh clone with an empty
-  `build/`. The run of `runs/017` used layouts that the same rules had built
-  earlier in the working tree, which a fresh clone rebuilds identically, and
-  its own checks were made again after four fixes (`runs/017`).
-- Release 1.0 is not made: the release bars pass at both levels on these
-  layouts, but the release needs `make signoff` from a fresh clone of the
-  release commit.
 - Global routing keeps less reserve than the platform's 25% on some layers:
   18% on M3 and M5 of the slice, where the column beside the SRAMs' pins
   overflowed whatever the placement, and 18% on M2 and M6 and 15% on M4 of
@@ -128,6 +142,8 @@ it (`runs/017`).
   checks that must fail.
 - The top's shift-load run is given each slice's shift power by hand; the
   result check fails if it differs from the slice's own run by over 2%.
+- A skew beyond the table (FLAGS bit 3) is raised in the solver's unit test
+  (case `skew beyond table`) but in no run of the top's bench.
 - The skew estimator assumes a flat signal band of 0.8 of the sample rate, and
   a narrower spectrum biases it (`doc/solver.rst`).
 - Power, IR and the SRAM paths rest on the SRAMs' typical-only view.
@@ -145,6 +161,7 @@ module, Verilator and Python 3 with numpy.
     make final-top          # top synthesis through routing, the routed ECO stage and GDS
     make signoff            # both levels to GDS, every sign-off run, own checks and hand-off
     make signoff SIGNOFF_RECORD=--record   # the same, renewing runs/signoff.csv
+    make signoff SIGNOFF_RECORD=--release  # the same, judged by the release bars
     make flat-timing        # flat timing across the levels on the sign-off runs' netlists
     make check-results      # SLVT share, utilization, SRAM power, IR under both loads
     make cell-count         # routed cells by class and hold buffers by class of path
