@@ -71,3 +71,37 @@ The project's own checks on the final netlists and reports:
 Every figure equals the one of ``runs/017``. Release 1.0 is made from these
 files; the release commit adds documents, records and the mutant proofs of
 ``tb/formal``, none of which ``make signoff`` reads.
+
+The release commit itself
+-------------------------
+
+The same make then ran on a fresh clone of the release commit ``026f09c``,
+this time inside the tree that holds the locked limits, so that the lock
+check had something to judge, with ``build/`` a link to a new, empty folder::
+
+   SIGNOFF PASS iqc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS carpo_iqc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+==============  ========  ===============================================
+step            ended     result
+==============  ========  ===============================================
+start           11:10:47
+slice to GDS    11:12:45  same DEF bytes as the run above
+top to GDS      11:18:31  same DEF bytes as the run above
+iqc_slice       11:33:29  SIGNOFF PASS, release bars, 28 passed
+slice shift     11:42:07  5.096 mW
+carpo_iqc       12:25:28  SIGNOFF PASS, release bars, 30 passed
+top shift       12:35:55  54.30 mW
+own checks      12:47:13  all pass, hand-off built (MANIFEST names ``026f09c``)
+view checks     12:51:20  all pass; make exited 0 after 100 min 33 s
+==============  ========  ===============================================
+
+Both reports hold ``"release": true`` with nothing under ``not_run``, the
+record check passed 18 of 18 and 19 of 19 figures, and every figure and own
+check result above came out the same. The hand-off files differ from the
+first run's only in the GDS and SPEF headers' dates; the three SPEF files of
+a level are one extraction, since the kit has one set of RC rules
+(``doc/integration.rst``).
+
+A clean-clone CI run of ``026f09c`` (``.ci/run`` with an empty ``HOME``)
+passed in 10 min 37 s beside it.

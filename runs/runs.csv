@@ -50,3 +50,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 019,2026-12-21,5b2425c,iqc_slice,signoff_release_fresh,42.1,0.0,8.2,0,0,21740,3057.6,fresh clone with empty build; make signoff SIGNOFF_RECORD=--release; --release SIGNOFF PASS (27 passed; lock not applicable outside the tree)
 019,2026-12-21,5b2425c,carpo_iqc,signoff_release_fresh,0.0,0.0,11.7,0,0,45142,5855.9,fresh clone with empty build; --release SIGNOFF PASS (29 passed; record 19 of 19); shift 54.3 mW
 019,2026-12-21,5b2425c,both,own_checks_fresh,0.0,,11.7,,,,,flat timing PASS; check-results PASS; scan 4/4; reset pass; MBIST 6/6; hand-off 39 files; view check PASS; ECO test PASS; make exit 0 in 119 min 44 s
+019,2026-12-21,026f09c,iqc_slice,signoff_release_fresh,42.1,0.0,8.2,0,0,21740,3057.6,release commit; fresh clone with empty build; --release SIGNOFF PASS (28 passed incl. lock)
+019,2026-12-21,026f09c,carpo_iqc,signoff_release_fresh,0.0,0.0,11.7,0,0,45142,5855.9,release commit; --release SIGNOFF PASS (30 passed incl. lock; record 19 of 19); shift 54.3 mW
+019,2026-12-21,026f09c,both,own_checks_fresh,0.0,,11.7,,,,,release commit; all own checks pass; hand-off built; make exit 0 in 100 min 33 s; CI clean clone passed in 10 min 37 s

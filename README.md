@@ -24,17 +24,18 @@ TAP in the west column, and the clock muxes at the middle of the south edge.*
 
 **Release 1.0.** Both levels are routed to GDS on the outline that the plan's
 52% slice utilization gives, and say SIGNOFF PASS in whole sign-off runs of
-every mode at SS, TT and FF with sign-off's release bars: `iqc_slice` with 27
-checks passed and `carpo_iqc` with 29, with nothing on the pending lists.
-The figures below come from `make signoff SIGNOFF_RECORD=--release` on a
-fresh clone of commit `5b2425c` with an empty `build/` (`runs/019`): it built
-both levels from the RTL to GDS, ran both whole sign-off runs with the release
-bars, the shift-load runs and every own check of the project, and built and
-checked the hand-off set, in 120 minutes with no step failing. Its layouts
-are the same, byte for byte, as those of `runs/015` to `runs/017`. The
-release commit keeps every file that `make signoff` reads from `5b2425c`,
-and adds documents, records and the mutant proofs in `tb/formal`. Power, IR
-and the SRAM paths rest on the SRAMs' typical-only view and are estimates.
+every mode at SS, TT and FF with sign-off's release bars, with nothing on the
+pending lists.
+The release is commit `026f09c`. The figures below come from
+`make signoff SIGNOFF_RECORD=--release` on a fresh clone of it with an empty
+`build/` (`runs/019`): it built both levels from the RTL to GDS, ran both
+whole sign-off runs with the release bars (`iqc_slice` 28 checks passed,
+`carpo_iqc` 30, the locked limits included), the shift-load runs and every
+own check of the project, and built and checked the hand-off set, in 101
+minutes with no step failing. The same make on a fresh clone of `5b2425c`,
+whose build inputs the release keeps, gave the same figures, and both runs'
+layouts are byte for byte those of `runs/015` to `runs/017`. Power, IR and
+the SRAM paths rest on the SRAMs' typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,10 +65,10 @@ and the SRAM paths rest on the SRAMs' typical-only view and are estimates.
 | reset, four states | no control output unknown | pass on RTL and final netlists | `make reset-sim-netlist` |
 | MBIST, final netlists | 16 flags read through the TAP | 6 of 6 cases, one found on the last read | `make mbist-sim`, `runs/017` |
 | hand-off views | agree with each other and the layout | both levels agree; a view with a pin moved or dropped fails | `make view-check` |
-| sign-off | SIGNOFF PASS at both levels | PASS with the release bars at both levels, from a fresh clone | `runs/019` |
+| sign-off | SIGNOFF PASS at both levels | PASS with the release bars at both levels, from a fresh clone of `026f09c` | `runs/019` |
 
-Every figure in the table was given again by the run of `runs/019` on
-`5b2425c`, on the same layouts; the last column names the record that
+Every figure in the table was given again by the release run of `runs/019`
+on `026f09c`, on the same layouts; the last column names the record that
 explains it. `signoff/pending` is empty: no sign-off check fails at either
 level. The run
 table is `runs/runs.csv`, and each run that decided something has a record in
@@ -84,8 +85,8 @@ these files into `build/handoff`, with `MANIFEST.rst` and `SHA256SUMS`:
 
 - `carpo_iqc`: GDS with the slices merged, block abstract (LEF), timing
   models of `func`, `shift` and `capture` at SS, TT and FF (Liberty),
-  logical and physical netlists, parasitics per corner, resolved SDC per
-  mode, pin order, chain description, test description and integration
+  logical and physical netlists, parasitics per corner (one extraction, as
+  the kit has one set of RC rules), resolved SDC per mode, pin order, chain description, test description and integration
   notes (`doc/test.rst`, `doc/integration.rst`);
 - `iqc_slice`: GDS, LEF, Liberty at SS, TT and FF, both netlists,
   parasitics per corner and SDC per mode.
