@@ -95,6 +95,7 @@
       "+test=commit",
       "+test=solver",
       "+test=zerophase",
+      "+test=skewrange",
       "+test=dc",
       "+test=window",
       "+test=packet",

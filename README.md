@@ -143,8 +143,6 @@ it (`runs/017`).
   checks that must fail.
 - The top's shift-load run is given each slice's shift power by hand; the
   result check fails if it differs from the slice's own run by over 2%.
-- A skew beyond the table (FLAGS bit 3) is raised in the solver's unit test
-  (case `skew beyond table`) but in no run of the top's bench.
 - The skew estimator assumes a flat signal band of 0.8 of the sample rate, and
   a narrower spectrum biases it (`doc/solver.rst`).
 - Power, IR and the SRAM paths rest on the SRAMs' typical-only view.
