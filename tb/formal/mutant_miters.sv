@@ -32,6 +32,13 @@ module input_rules #(
 
   assign settled = reset_count == 3'(RESET_CYCLES);
 
+  // An induction trace may start from any count. Bounding it keeps every
+  // trace longer than RESET_CYCLES settled throughout.
+`ifdef STATE_INVARIANTS
+  always_comb
+    assert (reset_count <= 3'(RESET_CYCLES));
+`endif
+
   always_comb begin
 `ifndef ANY_STATE
     if (!settled)
@@ -137,6 +144,70 @@ module window_miter
     end
   end
 
+`ifdef STATE_INVARIANTS
+  // STATE INVARIANTS
+  // Induction needs the two copies tied together. Once settled, every
+  // register of the mutant equals the original's, except for the one
+  // difference that the define of its mutant allows. Each such difference
+  // starts on an edge at which select rises or reset falls, and the input
+  // rules then keep select high or reset low for one more cycle, which
+  // clears it in both copies.
+  logic select_rose;
+  logic reset_fell;
+
+  assign select_rose = u_rules.mode_q1 && !u_rules.mode_q2;
+  assign reset_fell = !u_rules.rst_q1 && u_rules.rst_q2;
+
+  always_comb begin
+    if (settled) begin
+      assert (u_mutant.length == u_original.length);
+      assert (u_mutant.ram_ce0 == u_original.ram_ce0);
+      assert (u_mutant.ram_ce1 == u_original.ram_ce1);
+      assert (u_mutant.write_step == u_original.write_step);
+      assert (u_mutant.pointer == u_original.pointer);
+      assert (u_mutant.ram_addr == u_original.ram_addr);
+      assert (u_mutant.leaving_sel == u_original.leaving_sel);
+      assert (u_mutant.fill == u_original.fill);
+      assert (u_mutant.full == u_original.full);
+      assert (u_mutant.send == u_original.send);
+      assert (u_mutant.mom_valid == u_original.mom_valid);
+      assert (u_mutant.mom_index == u_original.mom_index);
+      for (int i = 0; i < MOMENTS; i++)
+        assert (u_mutant.change[i] == u_original.change[i]);
+
+`ifdef WINDOW_90
+      // Record taken in as select rises
+      assert (u_mutant.update_step == u_original.update_step
+              || (u_mutant.update_step && select_rose));
+`else
+      assert (u_mutant.update_step == u_original.update_step);
+`endif
+
+`ifdef WINDOW_107
+      // Change step held over the first reset cycle
+      assert (u_mutant.change_step == u_original.change_step
+              || (u_mutant.change_step && reset_fell));
+`else
+      assert (u_mutant.change_step == u_original.change_step);
+`endif
+
+`ifdef WINDOW_19
+      // Sum 3 takes the change in as select rises or reset falls. A word
+      // read from it in that cycle is loaded with valid low.
+      for (int i = 0; i < MOMENTS; i++)
+        assert (u_mutant.window_sum[i] == u_original.window_sum[i]
+                || (i == 3 && (select_rose || reset_fell)));
+      assert (u_mutant.mom_data == u_original.mom_data
+              || (!u_original.mom_valid && (u_rules.mode_q1 || !u_rules.rst_q1)));
+`else
+      for (int i = 0; i < MOMENTS; i++)
+        assert (u_mutant.window_sum[i] == u_original.window_sum[i]);
+      assert (u_mutant.mom_data == u_original.mom_data);
+`endif
+    end
+  end
+`endif
+
 endmodule
 
 // BLOCK RECORD
@@ -237,6 +308,55 @@ module moment_miter
         assert (index[0] == index[1] && data[0] == data[1]);
     end
   end
+
+`ifdef STATE_INVARIANTS
+  // STATE INVARIANTS
+  // Once settled, both accumulators and both windows hold the same state.
+  // The mutant's block record may differ, but not in the cycle in which its
+  // window takes the record in, and the window's registered change may
+  // differ, but not when it is added to the sums.
+  always_comb begin
+    if (settled) begin
+      assert (u_mutant.product_valid == u_original.product_valid);
+      assert (u_mutant.product_end == u_original.product_end);
+      for (int i = 0; i < MOMENTS; i++) begin
+        assert (u_mutant.product[i] == u_original.product[i]);
+        assert (u_mutant.total[i] == u_original.total[i]);
+      end
+`ifdef MOMENT_29
+      if (g_window[0].u_window.update_step)
+        assert (block_sum[1] == block_sum[0]);
+`else
+      assert (block_sum[1] == block_sum[0]);
+`endif
+
+      assert (g_window[1].u_window.length == g_window[0].u_window.length);
+      assert (g_window[1].u_window.ram_ce0 == g_window[0].u_window.ram_ce0);
+      assert (g_window[1].u_window.ram_ce1 == g_window[0].u_window.ram_ce1);
+      assert (g_window[1].u_window.write_step == g_window[0].u_window.write_step);
+      assert (g_window[1].u_window.update_step == g_window[0].u_window.update_step);
+      assert (g_window[1].u_window.pointer == g_window[0].u_window.pointer);
+      assert (g_window[1].u_window.ram_addr == g_window[0].u_window.ram_addr);
+      assert (g_window[1].u_window.leaving_sel == g_window[0].u_window.leaving_sel);
+      assert (g_window[1].u_window.fill == g_window[0].u_window.fill);
+      assert (g_window[1].u_window.full == g_window[0].u_window.full);
+      assert (g_window[1].u_window.change_step == g_window[0].u_window.change_step);
+      assert (g_window[1].u_window.send == g_window[0].u_window.send);
+      assert (g_window[1].u_window.mom_valid == g_window[0].u_window.mom_valid);
+      assert (g_window[1].u_window.mom_index == g_window[0].u_window.mom_index);
+      assert (g_window[1].u_window.mom_data == g_window[0].u_window.mom_data);
+      for (int i = 0; i < MOMENTS; i++) begin
+        assert (g_window[1].u_window.window_sum[i] == g_window[0].u_window.window_sum[i]);
+`ifdef MOMENT_29
+        if (g_window[0].u_window.change_step)
+          assert (g_window[1].u_window.change[i] == g_window[0].u_window.change[i]);
+`else
+        assert (g_window[1].u_window.change[i] == g_window[0].u_window.change[i]);
+`endif
+      end
+    end
+  end
+`endif
 
 endmodule
 

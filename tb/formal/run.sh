@@ -6,8 +6,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 out=${1:-build/formal/mutants}
 shift $(( $# > 0 ? 1 : 0 ))
-checks=${*:-coef_9 window_19 window_90 window_107 moment_29 solver_2 window_90_any_select solver_2_any_state solver_2_no_clear}
+checks=${*:-coef_9 window_19 window_90 window_107 moment_29 window_19_proof window_90_proof window_107_proof moment_29_proof solver_2 window_90_any_select window_90_proof_any_select window_19_proof_strict window_90_proof_strict window_107_proof_strict moment_29_proof_strict solver_2_any_state solver_2_no_clear}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 # MUTANT COPIES
 # Each copy is the RTL module with one change, as the sign-off's mutant report
@@ -33,22 +34,22 @@ make_mutant() {
       mutate rtl/iqc_coef_bank.sv "$dir/mutant.sv" iqc_coef_bank \
         "        shadow[c] <= RESET_COEF[c];" \
         "        if (c != 2) shadow[c] <= RESET_COEF[c];" ;;
-    window_19)
+    window_19*)
       mutate rtl/iqc_window.sv "$dir/mutant.sv" iqc_window \
         "        window_sum[i] <= '0;\n      end else if (change_step) begin" \
         "        window_sum[i] <= '0;\n      end\n      if (change_step && (i == 3 || !(!rst_n || bist_mode || restart))) begin" ;;
-    window_90|window_90_any_select)
+    window_90*)
       mutate rtl/iqc_window.sv "$dir/mutant.sv" iqc_window \
         "update_step <= write_step && !bist_mode;" \
         "update_step <= write_step;" ;;
-    window_107)
+    window_107*)
       mutate rtl/iqc_window.sv "$dir/mutant.sv" iqc_window \
         "    if (!rst_n || bist_mode || restart) begin\n      change_step <= 1'b0;" \
         "    if (bist_mode || restart) begin\n      change_step <= 1'b0;" ;;
     solver_*)
       # No copy: the check marks the value that the mutant changes.
       : ;;
-    moment_29)
+    moment_29*)
       mutate rtl/iqc_moment_acc.sv "$dir/mutant.sv" iqc_moment_acc \
         "      if (product_valid && product_end) begin\n        block_sum" \
         "      if (1'b1) begin\n        block_sum" ;;
@@ -61,12 +62,20 @@ make_mutant() {
 # CHECKS
 # The coefficient miter is proved for all time. The window and block record
 # miters hold nine 29-bit sums on each side, which the prover did not close
-# within half an hour, so they are checked for WINDOW_DEPTH cycles from reset.
+# within half an hour. They are checked for WINDOW_DEPTH cycles from reset,
+# and their _proof checks prove them by k-induction with the invariants of
+# the miter, which tie every register of the mutant to the original's.
 # Sixteen cycles take every input sequence through a full window (L = 1), the
 # first words of its moment stream, and MBIST and reset edges at any offset
-# from a block end. A depth of 24 takes about 15 minutes a check. The last
-# check drops the rule on MBIST select and must find the difference.
+# from a block end.
 WINDOW_DEPTH=${WINDOW_DEPTH:-16}
+
+# PROOF_DEPTH must exceed RESET_CYCLES of the input rules, because a shorter
+# induction trace can start in the middle of the first reset. A _strict check
+# leaves out the mutant's own difference from the invariants, and a check
+# ending in _any_select drops the rule on MBIST select. Both must fail, within
+# the first ten cycles.
+PROOF_DEPTH=${PROOF_DEPTH:-10}
 passed=0
 failed=0
 for check in $checks; do
@@ -89,10 +98,19 @@ for check in $checks; do
     solver_*) top=solver_top; sources="rtl/iqc_skew_table_pkg.sv rtl/iqc_multiplier.sv rtl/iqc_divider.sv rtl/iqc_sqrt.sv rtl/iqc_solver.sv" ;;
   esac
   case $check in
+    *_proof*)
+      mode="prove\ndepth $PROOF_DEPTH"
+      engine="smtbmc yices"
+      defines="-DSTATE_INVARIANTS"
+      case $check in
+        *_strict) ;;
+        *) defines="$defines -D$(echo "${check%%_proof*}" | tr a-z A-Z)" ;;
+      esac ;;
     window_*|moment_*) mode="bmc\ndepth $WINDOW_DEPTH"; engine="smtbmc yices" ;;
   esac
   case $check in
-    *_any_select) defines="-DANY_SELECT"; expect=FAIL ;;
+    *_any_select) defines="$defines -DANY_SELECT"; expect=FAIL ;;
+    *_strict) expect=FAIL ;;
     *_any_state) defines="-DANY_STATE"; expect=FAIL ;;
     *_no_clear) defines="-DMARK_NO_CLEAR"; expect=FAIL ;;
   esac

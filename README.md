@@ -43,7 +43,7 @@ the SRAM paths rest on the SRAMs' typical-only view and are estimates.
 | latency | at most 12 cycles, constant | 10 on every vector | bench `workload` |
 | bench runs | all pass | 12 of 12 at both levels, and on both final netlists from random starts | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 100% and 100% at the slice; 98.0% and 97.1% at the top | sign-off `coverage` |
-| mutants caught | 26 of 30 and 14 of 20 | slice 27 and 19, top 29 and 19 | sign-off `mutants`, `runs/014` |
+| mutants caught | 26 of 30 and 14 of 20 | slice 27 and 19, top 29 and 19; the six survivors proved unobservable | sign-off `mutants`, `runs/014`, `runs/020` |
 | block instances | about 208,000 | 219,078 routed without taps and fill (+5%; slice 21,742 each, top 45,150); 178,048 synthesized | `make cell-count`, `runs/017` |
 | setup, slice | no negative slack | +42.1 ps at SS, every mode | `runs/017` |
 | hold, slice | no negative slack | +8.2 ps at FF, every mode | `runs/017` |
@@ -136,11 +136,12 @@ it (`runs/017`).
 - The plan's skew of the boundary registers (DR-21) was tried and dropped,
   since it broke the clock slew limit and moved hold onto the paths leaving
   them (DR-24).
-- Six mutant survivors stay listed: two proved unobservable for all time
-  (the coefficient shadow reset, and the solver's skew bit by a mark that no
-  reader ever sees, `runs/018`), and four to a bounded depth of 16 or 24
-  cycles (`runs/014`). `bash tb/formal/run.sh` runs the proofs and the
-  checks that must fail.
+- Six mutant survivors stay listed, each proved unobservable for all time:
+  the coefficient shadow reset, the solver's skew bit by a mark that no
+  reader ever sees (`runs/018`), and the window and block sums and the
+  window's change step by induction on the two copies held equal
+  (`runs/020`). `bash tb/formal/run.sh` runs the proofs and the checks that
+  must fail.
 - The top's shift-load run is given each slice's shift power by hand; the
   result check fails if it differs from the slice's own run by over 2%.
 - The skew estimator assumes a flat signal band of 0.8 of the sample rate, and
