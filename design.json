@@ -95,7 +95,6 @@
       "+test=commit",
       "+test=solver",
       "+test=zerophase",
-      "+test=skewrange",
       "+test=dc",
       "+test=window",
       "+test=packet",

@@ -331,18 +331,12 @@ def case_solver():
 def case_zerophase():
     case = Case("zerophase", ctrl_word(1, 0, 2))
     case.stream.vectors(*received(case.rng, 3 * BLOCK_LEN + 32, gain=1.1), gaps=0.05)
-    return case
-
-
-def case_skewrange():
-    # L = 2. A first set from skew 0.2, then skew 0.45 with a carrier offset
-    # of 0.15 rad/sample, whose first-order estimate lies beyond the table:
-    # FLAGS bit 3 rises and the last good set stays active.
-    case = Case("skewrange", ctrl_word(1, 0, 2))
-    case.stream.vectors(*received(case.rng, 2 * BLOCK_LEN + 32, gain=1.1, phase_deg=8.0, skew=0.2), gaps=0.05)
     case.stream.idle(SOLVE_SETTLE + 10)
     for address in (iqc.SKEW, FLAGS, ACTIVE_COEF + 1, ACTIVE_COEF + 8):
         case.read(address)
+
+    # Skew 0.45 with a carrier offset of 0.15 rad/sample, whose first-order
+    # estimate lies beyond the table, so FLAGS bit 3 rises as well.
     case.stream.vectors(*received(case.rng, 4 * BLOCK_LEN + 32, gain=1.1, phase_deg=8.0, skew=0.45,
                                   offset=0.024), gaps=0.05)
     case.stream.idle(SOLVE_SETTLE + 10)
@@ -459,8 +453,8 @@ def case_mbist():
     return case
 
 
-CASES = [case_workload, case_shift, case_commit, case_solver, case_zerophase, case_skewrange, case_dc,
-         case_window, case_packet, case_reset, case_mbist]
+CASES = [case_workload, case_shift, case_commit, case_solver, case_zerophase, case_dc, case_window,
+         case_packet, case_reset, case_mbist]
 
 
 # OUTPUT FILES

@@ -57,25 +57,31 @@ failure.
 A skew beyond the table
 -----------------------
 
-The generated case ``skewrange`` solves a first set at gain 1.1, phase 8
-degrees and skew 0.2 sample (L = 2), reads SKEW, FLAGS and two ACTIVE_COEF
-words, and then drives skew 0.45 sample with a carrier offset of 0.15
-rad/sample. The first-order estimate of that signal lies beyond the table,
-as ``doc/solver.rst`` gives it, and the model expects FLAGS 0x08 at the end
-with 2 of 5 solves committed. The run passes in Verilator, and fails with
-``FLAGS: expected 00000000, got 00000008`` on a copy with the expected word
-changed. The other cases regenerate unchanged.
+The generated case ``zerophase`` now goes on after its held-skew set is
+active. It reads SKEW, FLAGS and two ACTIVE_COEF words (skew 0, FLAGS 0x20),
+and then drives gain 1.1, phase 8 degrees and skew 0.45 sample with a carrier
+offset of 0.15 rad/sample. The first-order estimate of that signal lies
+beyond the table, as ``doc/solver.rst`` gives it, and the model expects FLAGS
+0x28 at the end with 4 of 6 solves committed. The first 916 input lines and
+800 output vectors are those of the old case. The run passes in Verilator,
+and fails with ``FLAGS: expected 00000020, got 00000028`` on a copy with the
+expected word set back to the old case's. The other cases regenerate
+unchanged.
 
-With it the top's bench has 13 runs. ``signoff run signoff/carpo_iqc.toml
---only bench,mutants -j 4`` on the working tree::
+A first try added the segment as a thirteenth run, ``skewrange``. Its
+sign-off passed bench and mutants, but the clean-clone CI trial failed the
+top's ``design`` check (``bench/runs: 13 runs (at most 12)``), since sign-off
+takes twelve runs at most, so the segment went into ``zerophase``.
 
-   PASS  bench        21 of 21 items passed, 214 s
-   PASS  mutants      2 of 2 items passed, 619 s
+``make function`` on the working tree, both levels::
+
+   iqc_slice  PASS lock, design (14 of 14), bench (15 of 15, 131 s), mutants (212 s)
+   carpo_iqc  PASS lock, design (14 of 14), bench (20 of 20, 132 s), mutants (448 s)
            note: survivor 2 (all): rtl/iqc_solver.sv:725: u_solver.skew_new[5] stuck at 1 ...
            note: survivor 107 (control): rtl/iqc_window.sv:124: '!rst_n' stuck at 0 ...
 
-The new run passes through the skew divide's branch beyond the table, and
-top mutant 2 still survives, as its proof in ``runs/018`` says it must.
+The extended run passes through the skew divide's branch beyond the table,
+and top mutant 2 still survives, as its proof in ``runs/018`` says it must.
 
 Survivors left
 --------------

@@ -1241,7 +1241,7 @@ module carpo_iqc_tb;
       "packet":    run_packet();
       "reset":     run_reset();
       "mbist_fault", "mbist_late": run_mbist_fault();
-      "commit", "solver", "zerophase", "skewrange", "dc", "window", "mbist":
+      "commit", "solver", "zerophase", "dc", "window", "mbist":
         run_generic(test_name);
       default:
         fail($sformatf("unknown run '%s'", test_name));

@@ -7,7 +7,7 @@ cd "$root" || exit 1
 build=${BENCH_BUILD:-build/bench/verilator}
 jobs=${BENCH_JOBS:-3}
 period_ns=${BENCH_PERIOD_NS:-0.889}
-runs=${*:-workload shift commit solver zerophase skewrange dc window packet reset mbist mbist_fault mbist_late}
+runs=${*:-workload shift commit solver zerophase dc window packet reset mbist mbist_fault mbist_late}
 
 # Decoder opens that only the decoder test finds, and stuck-at cells of both values
 sram_faults=u_slice1.u_sram0.u_macro:open:37:2,u_slice5.u_sram1.u_macro:open:26:3,\
