@@ -55,3 +55,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 019,2026-12-21,026f09c,both,own_checks_fresh,0.0,,11.7,,,,,release commit; all own checks pass; hand-off built; make exit 0 in 100 min 33 s; CI clean clone passed in 10 min 37 s
 020,2026-12-21,a5faa5a,both,mutant_proof,,,,,,,,slice 19 29 90 and top 107 proved unobservable by k-induction with tied copies; strict and any-select variants fail; tb/formal/run.sh 18 of 18 as expected
 020,2026-12-21,a5faa5a+,both,function,,,,,,,,zerophase extended past the skew table (FLAGS 0x28); design bench mutants PASS at both levels; mutants slice 27/30 19/20 top 29/30 19/20 unchanged; a 13th run failed design (at most 12)
+021,2026-12-21,17ce343,iqc_slice,signoff_release_fresh,42.1,0.0,8.2,0,0,21740,3057.6,fresh clone beside the lock; signoff 1.6d on Debian 13; --release SIGNOFF PASS (28 passed incl. lock)
+021,2026-12-21,17ce343,carpo_iqc,signoff_release_fresh,0.0,0.0,11.7,0,0,45142,5855.9,--release SIGNOFF PASS (30 passed incl. lock; record 19 of 19); shift 54.3 mW
+021,2026-12-21,17ce343,both,own_checks_fresh,0.0,,11.7,,,,,all own checks pass; hand-off built; make exit 0 in 129 min 44 s; CI clean clone passed in 1096 s

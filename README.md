@@ -34,8 +34,12 @@ whole sign-off runs with the release bars (`iqc_slice` 28 checks passed,
 own check of the project, and built and checked the hand-off set, in 101
 minutes with no step failing. The same make on a fresh clone of `5b2425c`,
 whose build inputs the release keeps, gave the same figures, and both runs'
-layouts are byte for byte those of `runs/015` to `runs/017`. Power, IR and
-the SRAM paths rest on the SRAMs' typical-only view and are estimates.
+layouts are byte for byte those of `runs/015` to `runs/017`. Since the
+release, the mutant survivors of the window have been proved and the
+`zerophase` run goes on past the skew table (`runs/020`), and the same make
+on a fresh clone of `17ce343` passed whole again with the release bars and
+the same figures, on sign-off 1.6d (`runs/021`). Power, IR and the SRAM
+paths rest on the SRAMs' typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -68,7 +72,7 @@ the SRAM paths rest on the SRAMs' typical-only view and are estimates.
 | sign-off | SIGNOFF PASS at both levels | PASS with the release bars at both levels, from a fresh clone of `026f09c` | `runs/019` |
 
 Every figure in the table was given again by the release run of `runs/019`
-on `026f09c`, on the same layouts; the last column names the record that
+on `026f09c`, and by `runs/021` on `17ce343`, on the same layouts; the last column names the record that
 explains it. `signoff/pending` is empty: no sign-off check fails at either
 level. The run
 table is `runs/runs.csv`, and each run that decided something has a record in
