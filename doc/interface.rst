@@ -116,7 +116,8 @@ writes.
 address      name              access  reset         content
 ===========  ================  ======  ============  ================================
 0x00         ID                RO      0x1C1A0001    same as the TAP IDCODE
-0x01         CTRL              RW      0x00007F01    [0] adapt_en, [1] manual, [14:8] L-1
+0x01         CTRL              RW      0x00007F01    [0] adapt_en, [1] manual, [2] narrow_fit,
+                                                     [14:8] L-1
 0x02         COMMIT            WO      (reads 0)     write bit 0 = 1 to commit the manual set
 0x03         STATUS            RO      0             [0] solver busy, [1] set pending,
                                                      [2] window full seen
@@ -145,6 +146,13 @@ and manual clear, solved sets are committed. In manual mode, or with adapt_en
 clear, the solver still runs on every full window and updates SOLVE_COUNT, FLAGS,
 GAIN, PHASE, SKEW and MOMENT, but its sets are never committed. COMMIT commits the
 manual set in any mode.
+
+CTRL[2], ``narrow_fit``, selects the weights of the skew fit (release 1.1 on).
+Clear, the fit uses the weights for a flat spectrum over 0.8 of the sample rate,
+as in release 1.0. Set, it uses the weights for a flat spectrum over 0.6 of the
+sample rate. The significance threshold is the same for both (``solver.rst``).
+The field changes only the skew estimate and what follows from it, never the
+window, the gain or the phase.
 
 FLAGS
 ~~~~~
@@ -186,6 +194,20 @@ margin.
 A slice sends its window sums only when the window is full, that is L block ends
 after reset, after an L change or after an MBIST run. MOMENT, STATUS[2] and the
 solver see only full windows.
+
+Fit weights
+~~~~~~~~~~~
+
+``narrow_fit`` is sampled on the same edge as L, at every block end, and the
+solve of the window that ends at that block end uses the sampled value for its
+whole run. A CTRL write that completes before the capture of the block's last
+vector takes effect at that block end, and a write in the cycle of a block end
+takes effect at the next. The window reaches the solver a few cycles after its
+block end and the solve ends within 180 cycles, before the next block end, so a
+write while the solver is busy never changes the running solve and takes effect
+at the next block end. A change of ``narrow_fit`` neither clears nor restarts the
+window: the next full window is solved with the new weights. A core reset clears
+the field and its sampled copy.
 
 Solved sets
 ~~~~~~~~~~~
@@ -235,6 +257,11 @@ COMMIT and a solved set in the same cycle          the manual set is sent, the s
 two CTRL writes before one block end               the last one is sampled at the block end
 CTRL write in the cycle of a block end             it misses that block end and takes effect
                                                    at the next
+narrow_fit written while the solver is busy        the running solve keeps the weights sampled
+                                                   at its block end, the next solve uses the
+                                                   new ones
+narrow_fit written in the first cycle after a      accepted like any write, sampled at the
+core reset                                         first block end after it
 FLAGS write in the cycle a flag is raised          the raised flag stays set
 back-to-back requests to one register              served in order, a READ after a WRITE
                                                    returns the written value

@@ -113,23 +113,39 @@ p (skew, phase)       0     -61      -7      30
 =================  ======  ======  ======  ======
 
 A signal whose spectrum differs from the nominal one biases the skew (see the
-error table below). The nominal bandwidth is the one constant of
-``model/skew_table.py`` to change for another link.
+error table below). From release 1.1 a second set, derived in the same way for a
+flat spectrum over 0.6 of the sample rate, ``r(u) = sinc(0.6 u)``, is selected by
+CTRL[2] (``narrow_fit``, sampled at the block end that closes the window):
+
+=================  ======  ======  ======  ======
+0.6 set            lag 0   pair 1  pair 2  pair 3
+=================  ======  ======  ======  ======
+a (phase)            72      51       1     -24
+q (skew, carrier)    19     -21     -27      32
+b (carrier)           0      30    -114     -42
+p (skew, phase)       0     -46     -78       3
+=================  ======  ======  ======  ======
+
+Both sets fit 8-bit signed words, so the fit sums keep their widths. The solver
+multiplies the lag sums by the selected set and nothing else changes.
 
 Significance threshold
 ----------------------
 
 Without phase error or carrier offset the fitted ``a`` and ``b`` are noise, and
 so is the skew. For independent I and Q the variance of one lag total is
-``T0 T1 / N``. With the weights above, ``a`` and ``b`` have a noise variance of
+``T0 T1 / N``. With the nominal weights, ``a`` and ``b`` have a noise variance of
 0.92 and 1.96 times that, 2.9 together. We update skew only when
 
 .. code-block:: text
 
    a^2 + b^2 > 32 T0 T1 / N,   N = 2048 L
 
-which a noise-only window exceeds with a probability of about 5e-5 (the
-``b`` term dominates and needs a 4-sigma excursion). The smallest phase error
+which a noise-only window exceeds with a probability of 7.5e-5 (the ``b``
+term dominates and needs a 4-sigma excursion). With the 0.6 set the noise
+variances of ``a`` and ``b`` are 0.70 and 1.91, and the same threshold gives a
+probability of 5.5e-5. The threshold is a power of two in hardware, and the next
+ones, 16 and 64, give 5e-3 and 1e-8, so the 0.6 set keeps the threshold of 32. The smallest phase error
 that passes is ``sin(phi) > sqrt(32 / N)``, 7.2 degrees with one block and
 0.63 degrees with 128. The smallest carrier offset that passes is the same
 figure in radians a sample. The threshold uses the window's own ``L``. Slices
@@ -249,6 +265,7 @@ port            dir   width  function
 ``start``       in    1      one-cycle pulse with ``totals`` and ``window_m1``
 ``totals``      in    288    total ``i`` at bits ``32i+31:32i``
 ``window_m1``   in    7      window length ``L - 1``
+``narrow_fit``  in    1      0.6 weight set, held through the solve (1.1 on)
 ``busy``        out   1      solve running
 ``done``        out   1      one-cycle pulse at the end of a solve
 ``set_valid``   out   1      with ``done``, a new set was produced
@@ -276,17 +293,24 @@ of the vectors with one expected word changed.
 ``model/estimator_error.py`` prints the estimator's error over gain 0.8 to
 1.25, phase 0 to 10 degrees, skew -0.4 to +0.4 and carrier offset 0 to 0.3
 rad/sample, from analytic totals for the nominal spectrum and for a narrower
-one, and from simulated 7-bit signals. A summary for ``L = 16``:
+one, with each weight set, and from simulated 7-bit signals. A summary for
+``L = 16``, in samples of skew:
 
-================================  ======================  ==========================
-case                              nominal spectrum (0.8)  narrower spectrum (0.6)
-================================  ======================  ==========================
-phase 3 or 10 degrees, no offset  skew within 0.04        skew off by up to 0.18
-phase 10 degrees, offset 0.15     skew within 0.10        skew off by up to 0.43
-offset alone, skew within 0.2     skew within 0.05        skew held or beyond table
-no phase error, no offset         skew held               skew held
-gain                              within 0.03 %           within 0.03 %
-================================  ======================  ==========================
+================================  =============  =============  =============  =============
+spectrum                          0.8            0.6            0.6            0.8
+weights (CTRL[2])                 0.8 (clear)    0.8 (clear)    0.6 (set)      0.6 (set)
+================================  =============  =============  =============  =============
+phase 3 or 10 degrees, no offset  within 0.04    up to 0.18     within 0.02    up to 0.25
+phase 10 degrees, offset 0.15     within 0.10    up to 0.43     within 0.04    up to 0.41 [1]
+offset alone, skew within 0.2     within 0.05    held or [1]    within 0.02    held or 0.08
+no phase error, no offset         held           held           held           held
+gain                              0.03 %         0.03 %         0.03 %         0.03 %
+================================  =============  =============  =============  =============
+
+[1] or beyond the table (bit 3), where the set is kept.
+
+Each set meets the nominal column's figures on its own spectrum, and the
+figures with CTRL[2] clear are those of release 1.0.
 
 With the nominal spectrum, the first-order estimate exceeds the table at
 ``abs(tau) = 0.4`` for carrier offsets of 0.15 rad/sample and more, and the set
@@ -312,8 +336,9 @@ Limits
 
 * The estimator is first order in skew and in carrier offset. Its error grows
   toward the table's edge and above about 0.2 rad/sample of offset.
-* It depends on the assumed spectrum. A link with a different occupied
-  bandwidth needs its weights regenerated.
+* It depends on the assumed spectrum. Two spectra are built in, 0.8 and 0.6
+  of the sample rate; a link with another occupied bandwidth needs its
+  weights regenerated.
 * The tangent from lag 0 includes the product of carrier offset and skew and
   shrinks by ``r(tau)``, a second-order error of a few percent at the table's
   edge.

@@ -129,6 +129,13 @@ well inside one block. ``solver.rst`` gives the estimator, its significance
 threshold and every guarded case. In each guarded case the last good set stays in
 force and a flag is raised.
 
+The skew fit weighs the lag totals with one of two weight sets, derived for a
+flat signal spectrum over 0.8 and over 0.6 of the sample rate. From release 1.1,
+CTRL[2] selects the 0.6 set. It is taken at every block end together with L and
+holds for the solve of the window that this block end closes. Its reset value
+selects the 0.8 set of release 1.0, with which the block behaves exactly as
+release 1.0.
+
 A set solved from the window that ends with block b is broadcast to the slices'
 shadow sets and committed with the first vector of block b+2. A manual set written
 by packet is broadcast when COMMIT is written and committed with the first vector
