@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no part
-in it, working concrete cases through it. Every finding below was taken into the
+in it, working concrete cases through it, and the plan of the release 1.1 ECO
+once more in the same way. Every finding below was taken into the
 plan before the RTL. The last column names the test or run that must show the fix
 and says where it stands. "Not run yet" means the test exists in the plan but has
 not been run on the design.
@@ -277,3 +278,91 @@ who worked the crossings, the lockups and the port budgets through the routed to
        What matters is how far each input register moves against the mean, -2.8 to
        +9.2 ps at FF, which the 10 ps covers; the SDC says so.
      - Hold at FF on the sample and packet inputs in sign-off (``runs/016``).
+
+Release 1.1 ECO
+---------------
+
+The ECO plan (``runs/022``), with the function of CTRL[2] and the method on the
+routed top, was reviewed before the ECO was built. The cases that showed no
+fault are listed in ``runs/022``: writes before, at and after a block end, two
+writes before one, an L change and MBIST select at the same block end, a write
+during a solve, core and TAP resets alone, the new flops against clock gating
+and chain balance, and the CTRL read-back path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-26
+     - serious
+     - The half sums reset synchronously, so their cones hold part of the reset
+       tree. A cell whose only load is a buffer in the cone is removed, but the
+       buffer also feeds 2,633 other registers and is kept with an open input.
+       Nine such cells stay in the half-sum cones and 59 pins in the read-address
+       decode of ``pkt_out_data[2]``.
+     - Only the fanout-free part of the cones goes: a cell is removed when every
+       load is a changed data pin or a removed cell, repeated until nothing
+       changes. The stage fails when a net it touched has loads and no driver.
+     - ECO stage (``runs/023``), sign-off ``structure`` and ``equiv``.
+   * - DR-27
+     - serious
+     - 1,731 of the 2,536 new half-sum cells connect only to other new cells, which
+       have no place yet, so the mean position of their pins is undefined and the
+       cells would be pulled toward the die's corner.
+     - Global placement of the new cells alone, every released cell fixed, from a
+       start at the mean of their released neighbours, then legalisation.
+     - ECO stage report, largest move and cells legalised far (``runs/023``).
+   * - DR-28
+     - serious
+     - The sampled ``narrow_fit`` reaches 208 half-sum bits through inverters with
+       115 to 154 loads from synthesis. One of them would reach about 420 ps of
+       slew at SS against the 260 ps limit.
+     - The patch is repaired for slew, capacitance, fanout and setup with every
+       released cell and every released net outside the patch held.
+     - Sign-off ``electrical`` and ``slack`` on the ECO'd top.
+   * - DR-29
+     - minor
+     - The patch's reset inverter hangs on the output of the reset register, 100
+       to 170 um from its loads, and adds an estimated 75 to 130 ps to every path
+       from that register, which had 78 ps at SS.
+     - The released nets that gain loads are open to the repair's buffering, and
+       every endpoint is timed after routing, not only the changed ones.
+     - Sign-off ``slack`` in every mode, flat timing (``runs/023``).
+   * - DR-30
+     - serious
+     - Scan flops invert, so one new flop in a chain inverts every later bit of
+       that chain and shifts it by one place, and no sign-off check sees the scan
+       wiring, since equivalence holds ``scan_en`` low.
+     - Both new flops sit next to each other in one chain, which keeps every
+       bit's polarity. The chain description is written again from the ECO'd
+       netlists.
+     - Scan shift simulation on the ECO'd netlists, chain description and its test.
+   * - DR-31
+     - minor
+     - The own proof of the ECO against the 1.0 netlist fails with ``scan_en``
+       free, and tying the register's output net low would select the 0.6 set,
+       since the flops have only an inverted output.
+     - The proof holds ``scan_en`` low and ties each new flop's inverted output
+       high (the reset value 0). It shows only that the clear bit gives 1.0;
+       sign-off's equivalence with the patched RTL covers the new registers.
+     - ``make eco-equiv`` and its failing case ``make eco-equiv-test``.
+   * - DR-32
+     - minor
+     - With ports, pins, pin order and outline kept, the frozen check cannot show
+       that the clock tree is unchanged, and rerouted long nets can break the
+       antenna rules again.
+     - The frozen table also keeps the clock tree but for the two new sinks. The
+       stage checks antennas after routing and repairs them. The goals come from
+       the counts of the ECO run, repair cells and port nets included.
+     - Sign-off ``frozen``, ``antenna`` and ``goals``.
+   * - DR-33
+     - minor
+     - The ECO's aims include IR under the shift load, which needs its own
+       configuration.
+     - ``signoff/carpo_iqc_eco_shift.toml`` with the same frozen table.
+     - Its ``power`` and ``ir`` run.
