@@ -1,3 +1,19 @@
+# RELEASE
+# The views, the hand-off and the checks on them are of release 1.1, the
+# ECO'd top, unless RELEASE=1.0 names the released top.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_TOP = $(TOP)
+RELEASE_TOP_RESULTS = $(TOP_RESULTS)
+RELEASE_TOP_RUN = carpo_iqc
+RELEASE_TOP_CONFIG = carpo_iqc
+else
+RELEASE_TOP = $(ECO)
+RELEASE_TOP_RESULTS = $(ECO_RESULTS)
+RELEASE_TOP_RUN = carpo_iqc-eco
+RELEASE_TOP_CONFIG = carpo_iqc_eco
+endif
+
 # TOP VIEWS
 # The routed top's LEF and its timing models of func, shift and capture at
 # SS, TT and FF. Each model is written in a session of its own with the
@@ -5,15 +21,15 @@
 # cell, and SIGNOFF_MODE picks the mode. The func models keep the names
 # carpo_iqc_slow.lib, carpo_iqc_typical.lib and carpo_iqc_fast.lib, and the
 # test models are carpo_iqc_shift_slow.lib and so on.
-TOP_VIEWS = $(TOP)/views
+TOP_VIEWS = $(RELEASE_TOP)/views
 TOP_VIEW_MODES = func shift capture
 TOP_VIEW_CORNERS = slow typical fast
 top_view_name = carpo_iqc_$(if $(filter func,$(1)),,$(1)_)$(2)
 TOP_VIEW_LIBS = $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),\
 	$(TOP_VIEWS)/$(call top_view_name,$(mode),$(corner)).lib))
-TOP_VIEW_INPUTS = $(TOP)/final.def flow/abstract_top.tcl constraints/carpo_iqc_view.sdc $(TOP_SDC)
-TOP_VIEW = VIEW_SDC=constraints/carpo_iqc_view.sdc ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb \
-	VIEW_SPEF=$(TOP_RESULTS)/6_final.spef
+TOP_VIEW_INPUTS = $(RELEASE_TOP)/final.def flow/abstract_top.tcl constraints/carpo_iqc_view.sdc $(TOP_SDC)
+TOP_VIEW = VIEW_SDC=constraints/carpo_iqc_view.sdc ABSTRACT_ODB=$(RELEASE_TOP_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(RELEASE_TOP_RESULTS)/6_final.spef
 
 # $(call view_mode,STEM) and $(call view_corner,STEM) for a stem such as
 # typical or shift_fast
@@ -75,18 +91,18 @@ SLICE_VIEW_LIB = $(abspath $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib)
 handoff_session = $(2) $(ROUTER) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 	|| { tail -5 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 
-# $(call handoff_level,NAME,MACRO_LEFS,MACRO_LIBS,SDC)
+# $(call handoff_level,NAME,MACRO_LEFS,MACRO_LIBS,SDC,RUN)
 define handoff_level
-	cp $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
-	$(call handoff_session,$(1)_pg,HANDOFF_DEF=$(HANDOFF_SIGNOFF)/$(1)/layout/final.def \
+	cp $(HANDOFF_SIGNOFF)/$(5)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	$(call handoff_session,$(1)_pg,HANDOFF_DEF=$(HANDOFF_SIGNOFF)/$(5)/layout/final.def \
 	  HANDOFF_MACRO_LEFS="$(2)" HANDOFF_PG_NETLIST=$(HANDOFF)/$(1)/$(1).pg.v)
 	grep -q 'TAPCELL_ASAP7' $(HANDOFF)/$(1)/$(1).pg.v && grep -q 'FILLER\|DECAP' $(HANDOFF)/$(1)/$(1).pg.v \
 	  || { echo "$(1).pg.v has no taps or fill"; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+	  cp $(HANDOFF_SIGNOFF)/$(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_session,$(1)_$$mode,HANDOFF_DEF=$(HANDOFF_SIGNOFF)/$(1)/layout/final.def \
+	  $(call handoff_session,$(1)_$$mode,HANDOFF_DEF=$(HANDOFF_SIGNOFF)/$(5)/layout/final.def \
 	    HANDOFF_MACRO_LEFS="$(2)" HANDOFF_MACRO_LIBS="$(3)" HANDOFF_SDC=$(4) HANDOFF_MODE=$$mode \
 	    HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc); \
 	done
@@ -98,7 +114,7 @@ define HANDOFF_MANIFEST
 Carpo-IQC hand-off set
 ======================
 
-Built by ``make handoff`` from commit COMMIT. ``SHA256SUMS`` holds the hash of
+Release RELEASE, built by ``make handoff`` from commit COMMIT. ``SHA256SUMS`` holds the hash of
 every file below. The integration notes and the test description explain how
 the views are used and what they assume.
 
@@ -164,18 +180,18 @@ handoff: views-final-slice views-top
 # SLICE
 	cp $(SLICE)/final.gds $(HANDOFF)/iqc_slice/iqc_slice.gds
 	cp $(SLICE_FINAL_VIEWS)/iqc_slice.lef $(SLICE_FINAL_VIEWS)/iqc_slice_*.lib $(HANDOFF)/iqc_slice/
-	$(call handoff_level,iqc_slice,$(SRAM_LEF),$(SRAM_LIB),$(SLICE_SDC))
+	$(call handoff_level,iqc_slice,$(SRAM_LEF),$(SRAM_LIB),$(SLICE_SDC),iqc_slice)
 
 # TOP
-	cp $(TOP)/final.gds $(HANDOFF)/carpo_iqc/carpo_iqc.gds
+	cp $(RELEASE_TOP)/final.gds $(HANDOFF)/carpo_iqc/carpo_iqc.gds
 	cp $(TOP_VIEWS)/carpo_iqc.lef $(TOP_VIEW_LIBS) $(HANDOFF)/carpo_iqc/
-	$(call handoff_level,carpo_iqc,$(SLICE_VIEW_LEF),$(SLICE_VIEW_LIB),$(TOP_SDC))
+	$(call handoff_level,carpo_iqc,$(SLICE_VIEW_LEF),$(SLICE_VIEW_LIB),$(TOP_SDC),$(RELEASE_TOP_RUN))
 	! grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $(HANDOFF)/*/*.sdc
 
 # CHAINS AND NOTES
 	cmp $(HANDOFF_SCAN)/input/top.v $(HANDOFF)/carpo_iqc/carpo_iqc.v
 	cmp $(HANDOFF_SCAN)/input/slice.v $(HANDOFF)/iqc_slice/iqc_slice.v
-	python3 scripts/chain_description.py --def $(TOP)/final.def --top $(HANDOFF_SCAN)/input/top.v \
+	python3 scripts/chain_description.py --def $(RELEASE_TOP)/final.def --top $(HANDOFF_SCAN)/input/top.v \
 	  --slice $(HANDOFF_SCAN)/input/slice.v --trace $(HANDOFF_SCAN)/trace.txt --shift-log $(HANDOFF_SCAN)/sim.log \
 	  --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --sram tb/models/fakeram7_64x256.sv \
 	  --output $(HANDOFF)/carpo_iqc/carpo_iqc_scan_chains.txt
@@ -185,7 +201,7 @@ handoff: views-final-slice views-top
 
 # MANIFEST AND HASHES
 	commit="$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with changes not committed')"; \
-	printf '%s\n' "$$HANDOFF_MANIFEST" | sed "s/COMMIT/$$commit/" > $(HANDOFF)/MANIFEST.rst
+	printf '%s\n' "$$HANDOFF_MANIFEST" | sed "s/COMMIT/$$commit/; s/RELEASE/$(RELEASE)/" > $(HANDOFF)/MANIFEST.rst
 	$(call check_manifest,$(HANDOFF),$(HANDOFF_LOGS)/files.txt)
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sed 's|^\./||' | sort | xargs sha256sum > SHA256SUMS
 	wc -l < $(HANDOFF)/SHA256SUMS
@@ -195,5 +211,5 @@ handoff: views-final-slice views-top
 CHAIN_TEST_OUT ?= build/checks/chain_description_test
 .PHONY: chain-description-test
 chain-description-test:
-	tests/chain_description/run.sh $(TOP)/final.def $(HANDOFF_SCAN)/input/top.v $(HANDOFF_SCAN)/input/slice.v \
+	tests/chain_description/run.sh $(RELEASE_TOP)/final.def $(HANDOFF_SCAN)/input/top.v $(HANDOFF_SCAN)/input/slice.v \
 	  $(HANDOFF_SCAN)/trace.txt $(HANDOFF_SCAN)/sim.log $(CHAIN_TEST_OUT)

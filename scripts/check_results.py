@@ -427,7 +427,10 @@ def build_parser():
     ir.add_argument("--runs", default="build/signoff")
     ir.add_argument("--level", dest="levels", action="append", help="level in the sum (default: both)")
 
-    commands.add_parser("all", help="every check on the default files")
+    everything = commands.add_parser("all", help="every check on the default files")
+    everything.add_argument("--top-def", default=FINAL_DEFS[1], help="the top's final DEF")
+    everything.add_argument("--top-level", default=LEVELS[1],
+                            help="stem of the top's sign-off configurations, for example carpo_iqc_eco")
     return parser
 
 
@@ -439,9 +442,13 @@ def main():
     args = parser.parse_args()
     table = Table()
     if args.command == "all":
+        extras = {
+            "slvt": ["--def", FINAL_DEFS[0], "--def", args.top_def],
+            "utilization": ["--report", "build/signoff/iqc_slice/report.json"],
+            "ir": ["--level", LEVELS[0], "--level", args.top_level],
+        }
         for command, check in CHECKS.items():
-            extra = ["--report", "build/signoff/iqc_slice/report.json"] if command == "utilization" else []
-            check(parser.parse_args([command] + extra), table)
+            check(parser.parse_args([command] + extras.get(command, [])), table)
     else:
         CHECKS[args.command](args, table)
     text = table.text()

@@ -1,15 +1,8 @@
-design = "design.json"
-
 # The four scan clocks keep a fixed 1 ns stagger, and the SDC times them together
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [vars]
 slice_views = "build/iqc_slice/final_views"    # the routed slice's LEF and Liberty views, one corner a session
-
-[files]
-synth = "build/carpo_iqc/synth.v"
-def = "build/carpo_iqc/final.def"
-gds = "build/carpo_iqc/final.gds"
 
 # MODES
 [[mode]]

@@ -1,6 +1,13 @@
 include = ["signoff/carpo_iqc.limits.toml", "signoff/carpo_iqc_base.toml"]
 name = "carpo_iqc-shift"
 
+design = "design.json"
+
+[files]
+synth = "build/carpo_iqc/synth.v"
+def = "build/carpo_iqc/final.def"
+gds = "build/carpo_iqc/final.gds"
+
 # Shift load with random scan data. Sign-off would count each slice at the
 # 10.35 mW of its functional run, so each one gets the 5.10 mW of its own
 # shift-load run (iqc_slice-shift) instead. The figure must follow that run.
