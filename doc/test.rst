@@ -50,14 +50,21 @@ outside shifting.
 =====  ===========  ===========  ===========
 chain  top flops    slice flops  total
 =====  ===========  ===========  ===========
-0      1619         8 x 663      6923
+0      1621         8 x 663      6925
 1      1618         8 x 663      6922
 2      1618         8 x 663      6922
 3      1618         8 x 664      6930
 =====  ===========  ===========  ===========
 
-The table is the chain trace of the latest final netlists. The top has 6473
-scan flops and each slice 2653, 27,697 in all. The TAP, reset synchroniser and
+The table is the chain trace of the release 1.1 netlists. The top has 6475
+scan flops and each slice 2653, 27,699 in all. Release 1.1 adds the two
+registers of CTRL[2] (``u_regs.narrow_fit`` and its copy taken at each block
+end, ``u_broadcast.narrow_fit_sent``) to top chain 0, next to each other after
+``u_solver.half_sum[6][18]``, in phase group 0. Chain 0 grows from 6923 to
+6925 bits, every register after them sits two places later, and since two
+inversions cancel, every bit keeps its 1.0 polarity. The other chains, the
+lockups and the phase groups are as in release 1.0. Patterns for 1.0 must be
+generated again from the 1.1 chain description. The TAP, reset synchroniser and
 MBIST synchroniser flops stay off the chains. A full load or unload takes as
 many shift cycles as the longest chain, 6930 or 27.7 us at 250 MHz. The chain
 description of the delivered netlists gives the lengths that ATPG must use.
