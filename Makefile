@@ -657,8 +657,11 @@ view-check-test: views-top
 # ABSTRACT AGAINST 1.0
 # The ECO'd top's abstract must equal the released one, pins and obstructions
 # alike, and its timing models' port arcs are listed against the released
-# models. A pin or an arc that only one model has fails.
+# models. A pin or an arc that only one model has fails. Tables are read up
+# to 12 fF of output net capacitance, the port's own wire and sign-off's 4 fF
+# load, since the writer reaches 184 fF, far beyond any load in the chip.
 ABSTRACT_CHECK = build/checks/abstract
+ABSTRACT_MAX_LOAD = 12
 abstract-check: views-top
 	$(MAKE) --no-print-directory views-top RELEASE=1.0
 	mkdir -p $(ABSTRACT_CHECK)
@@ -668,7 +671,8 @@ abstract-check: views-top
 	@status=0; \
 	for lib in $(notdir $(TOP_VIEW_LIBS)); do \
 	  echo "$$lib:"; \
-	  python3 scripts/compare_liberty.py $(TOP)/views/$$lib $(ECO)/views/$$lib > $(ABSTRACT_CHECK)/$${lib%.lib}.txt || status=1; \
+	  python3 scripts/compare_liberty.py $(TOP)/views/$$lib $(ECO)/views/$$lib --max-load $(ABSTRACT_MAX_LOAD) \
+	    > $(ABSTRACT_CHECK)/$${lib%.lib}.txt || status=1; \
 	  sed 's/^/  /' $(ABSTRACT_CHECK)/$${lib%.lib}.txt | head -6; \
 	done; \
 	tests/compare_liberty/run.sh $(ECO)/views/carpo_iqc_fast.lib $(ABSTRACT_CHECK)/test || status=1; \

@@ -3,13 +3,15 @@
 
 Every pin, arc and table of the first model must be in the second and the
 other way round; the values may differ, and the largest differences are
-listed. A pin or an arc that only one model has fails the comparison.
+listed. A pin or an arc that only one model has fails the comparison. Tables are
+compared at the first model's index points.
 """
 import argparse
 import re
 import sys
 from pathlib import Path
 
+LOAD = "total_output_net_capacitance"
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 
 
@@ -41,11 +43,25 @@ def attribute(text, start, end, name):
     return match.group(1).strip() if match else None
 
 
+def numbers(text):
+    return [float(x) for x in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", text)]
+
+
+def index_of(text, start, end, name):
+    match = re.search(name + r"\s*\(\s*\"([^\"]*)\"\s*\)\s*;", text[start:end])
+    return numbers(match.group(1)) if match else None
+
+
 def arcs(path):
     text = Path(path).read_text()
     library = groups(text, 0, len(text))
     if not library or library[0][0] != "library":
         raise SystemExit(f"compare_liberty: {path} holds no library group")
+    templates = {}
+    for kind, name, start, end in groups(text, library[0][2], library[0][3]):
+        if kind == "lu_table_template":
+            templates[name] = (index_of(text, start, end, "index_1"), index_of(text, start, end, "index_2"),
+                               attribute(text, start, end, "variable_1"), attribute(text, start, end, "variable_2"))
     cells = [group for group in groups(text, library[0][2], library[0][3]) if group[0] == "cell"]
     if len(cells) != 1:
         raise SystemExit(f"compare_liberty: {path} holds {len(cells)} cells, not one")
@@ -63,17 +79,56 @@ def arcs(path):
                         continue
                     related = attribute(text, sub_start, sub_end, "related_pin") or ""
                     timing_type = attribute(text, sub_start, sub_end, "timing_type") or "combinational"
-                    for table_kind, _, table_start, table_end in groups(text, sub_start, sub_end):
+                    for table_kind, template, table_start, table_end in groups(text, sub_start, sub_end):
                         if table_kind not in TABLES:
                             continue
                         values = re.search(r"values\s*\(([^;]*)\)\s*;", text[table_start:table_end], re.S)
                         if not values:
                             raise SystemExit(f"compare_liberty: {path}: {name} {timing_type} {table_kind} has no values")
-                        numbers = [float(x) for x in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", values.group(1))]
-                        found[(name, related, timing_type, table_kind)] = numbers
+                        first, second, variable_1, variable_2 = templates.get(template, (None, None, None, None))
+                        first = index_of(text, table_start, table_end, "index_1") or first
+                        second = index_of(text, table_start, table_end, "index_2") or second
+                        load_axis = [variable_1, variable_2].index(LOAD) if LOAD in (variable_1, variable_2) else None
+                        found[(name, related, timing_type, table_kind)] = Table(first, second, numbers(values.group(1)),
+                                                                                load_axis)
 
     walk(cells[0][2], cells[0][3], "")
     return pins, found
+
+
+class Table:
+    """A table of one or two indices, read anywhere by linear interpolation."""
+
+    def __init__(self, first, second, values, load_axis=None):
+        self.first = first or [0.0]
+        self.second = second or [0.0]
+        self.load_axis = load_axis
+        if len(values) != len(self.first) * len(self.second):
+            raise SystemExit(f"compare_liberty: a table of {len(values)} values on "
+                             f"{len(self.first)} x {len(self.second)} indices")
+        self.values = values
+
+    def covers(self, a, b):
+        return self.first[0] <= a <= self.first[-1] and self.second[0] <= b <= self.second[-1]
+
+    def points(self):
+        return [(a, b) for a in self.first for b in self.second]
+
+    def at(self, a, b):
+        def bracket(axis, value):
+            if len(axis) == 1:
+                return 0, 0, 0.0
+            k = 0
+            while k < len(axis) - 2 and value > axis[k + 1]:
+                k += 1
+            return k, k + 1, (value - axis[k]) / (axis[k + 1] - axis[k])
+
+        i0, i1, u = bracket(self.first, a)
+        j0, j1, v = bracket(self.second, b)
+        width = len(self.second)
+        corner = lambda i, j: self.values[i * width + j]  # noqa: E731
+        return ((1 - u) * ((1 - v) * corner(i0, j0) + v * corner(i0, j1))
+                + u * ((1 - v) * corner(i1, j0) + v * corner(i1, j1)))
 
 
 def main():
@@ -82,6 +137,8 @@ def main():
     parser.add_argument("second")
     parser.add_argument("--show", type=int, default=10, help="largest differences to list")
     parser.add_argument("--unit", default="ps", help="the models' time unit, for the listing")
+    parser.add_argument("--max-load", type=float,
+                        help="read tables with a load axis only up to this output net capacitance")
     args = parser.parse_args()
 
     first_pins, first = arcs(args.first)
@@ -96,17 +153,26 @@ def main():
             print(f"arcs {label}: {len(missing)}, for example {sorted(missing)[0]}")
             failed = True
 
+    # The writer chooses the index points of each arc, so both tables are read
+    # at the points of either that lie inside the other's range, and never
+    # beyond it.
     differences = []
+    disjoint = 0
     for key in sorted(first.keys() & second.keys()):
         a, b = first[key], second[key]
-        if len(a) != len(b):
-            print(f"table sizes differ: {key}")
-            failed = True
+        points = [point for point in a.points() if b.covers(*point)]
+        points += [point for point in b.points() if a.covers(*point)]
+        if args.max_load is not None and a.load_axis is not None:
+            points = [point for point in points if point[a.load_axis] <= args.max_load]
+        if not points:
+            disjoint += 1
             continue
-        differences.append((max(abs(x - y) for x, y in zip(a, b)), key))
+        differences.append((max(abs(a.at(*point) - b.at(*point)) for point in points), key))
     differences.sort(reverse=True)
     changed = [item for item in differences if item[0] > 0]
-    print(f"{len(first_pins)} pins, {len(differences)} arc tables in both, {len(changed)} differ")
+    limit = "" if args.max_load is None else f", loads up to {args.max_load:g}"
+    print(f"{len(first_pins)} pins, {len(differences) + disjoint} arc tables in both, {len(changed)} differ{limit}, "
+          f"{disjoint} without common index points")
     if differences:
         print(f"largest difference {differences[0][0]:.4g} {args.unit}")
     for difference, (pin, related, timing_type, table) in changed[:args.show]:
