@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout eco eco-source eco-synth eco-unit eco-equiv eco-equiv-test abstract-check synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout eco eco-source eco-synth eco-unit eco-formal eco-equiv eco-equiv-test abstract-check synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -396,6 +396,11 @@ eco-source: $(ECO)/design.json
 eco-unit: $(ECO)/design.json
 	sh $(ECO_SRC)/tests/solver/run.sh
 
+# The proofs of the mutant survivors on the patched copy, with CTRL[2]'s copy
+# a free input of the solver's miter
+eco-formal: $(ECO)/design.json
+	bash $(ECO_SRC)/tb/formal/run.sh $(abspath $(ECO))/formal
+
 ECO_SYNTH_CMD = $(SYNTH) carpo_iqc $(ECO)/synth.v $(TOP_FLOW_SDC) $(ECO)/stages $(ECO)/files.f iqc_slice
 $(ECO)/synth.stamp: $(ECO)/design.json FORCE
 	$(call stamp,$(ECO_RTL) $(TOP_SDC) $(TOP_FLOW_SDC) tools/synth.tcl,$(ECO_SYNTH_CMD))
@@ -681,11 +686,13 @@ abstract-check: views-top
 # CELL COUNT
 # The routed cells of each level by class, the block's total against the
 # estimate, and the top's hold buffers by the class of path they delay.
+# Both tops grow from the 1.0 top's synthesized netlist, whose cells tell
+# which ones repair resized; the ECO's cells carry their own names.
 cell-count:
 	mkdir -p build/checks
 	@status=0; \
 	python3 scripts/count_cells.py --slice-def $(SLICE)/final.def --top-def $(RELEASE_TOP)/final.def \
-	  --slice-synth $(SLICE)/synth.v --top-synth $(RELEASE_TOP)/synth.v > build/checks/cell_count.txt || status=1; \
+	  --slice-synth $(SLICE)/synth.v --top-synth $(TOP)/synth.v > build/checks/cell_count.txt || status=1; \
 	python3 scripts/hold_buffers.py $(RELEASE_TOP)/final.def > build/checks/hold_buffers.txt || status=1; \
 	cat build/checks/cell_count.txt build/checks/hold_buffers.txt; exit $$status
 

@@ -9,6 +9,45 @@ contains, how the block is instanced, clocked, reset and powered, and which of
 its figures are estimates. Scan and memory BIST are described for the test team
 in the test description, which travels with the set.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of release 1.0 on its routed top. It adds
+CTRL[2], which selects skew-fit weights for a signal spectrum over 0.6 of the
+sample rate ("Carpo-IQC interface", section "Fit weights"). With the bit at its
+reset value the block behaves exactly as release 1.0. For the top-level team
+1.1 is a drop-in replacement:
+
+- The slices, the outline, the pins, the pin order, the supply grid and bumps
+  are those of 1.0, and ``make abstract-check`` finds the 1.1 LEF equal to the
+  1.0 LEF line for line.
+- The timing models have the same pins and arcs as 1.0's. Their values differ
+  only where the top's own paths to a port changed, as listed below.
+- The netlists, parasitics, GDS and SDC are new files, and the new registers
+  are on top chain 0 (see the test description).
+
+``make abstract-check`` reads each table at the index points that both
+models cover, up to 12 fF of output net capacitance (the port's own wire and
+a 4 fF load), and lists the largest differences. Every model has the same
+1,053 pins and arcs as 1.0's. Most values move by a few picoseconds, since
+the ECO's routing also laid every port net anew from its guide (see the run
+record). The largest changes, SS figures with FF in parentheses:
+
+====================================  ==================  =====================================
+arc                                   change              cause
+====================================  ==================  =====================================
+``in_valid`` hold requirement         +63 ps (+33 ps)     port net routed anew
+``clk`` minimum period                +25 ps (+3 ps)      the new half-sum cones, 40 ps of
+                                                          setup slack left at SS
+``pkt_out_data[16]`` output slew      +14 ps (+16 ps)     port net routed anew
+other input setup and hold            up to 11 ps         port nets routed anew
+other outputs                         up to 11 ps         port nets routed anew
+====================================  ==================  =====================================
+
+The shift and capture models change in the same way, with ``scan_clk0`` in
+place of ``clk``. Sign-off's hold and setup at every port pass on the ECO'd top
+with the same budgets as 1.0 (``runs/023``).
+
 Hand-off set
 ------------
 
@@ -294,12 +333,14 @@ These figures rest on estimates and will move when their inputs do:
 Known limits of the function
 ----------------------------
 
-- The skew estimator assumes a flat signal spectrum over 0.8 of the sample
-  rate. A narrower spectrum biases the skew. Over a window of 16 blocks and a
-  0.6 band it is off by up to 0.18 of a sample with 3 to 10 degrees of phase
-  error and no carrier offset, and by up to 0.43 with a carrier offset of 0.15
-  rad/sample ("Solver", sections "Skew estimator" and "Limits"). A link with
-  another occupied bandwidth needs the skew weights regenerated.
+- The skew estimator assumes a flat signal spectrum, over 0.8 of the sample
+  rate with CTRL[2] clear and over 0.6 with it set. A spectrum that differs
+  from the selected one biases the skew. Over a window of 16 blocks the 0.8
+  weights on a 0.6 band are off by up to 0.18 of a sample with 3 to 10 degrees
+  of phase error and no carrier offset, and by up to 0.43 with a carrier
+  offset of 0.15 rad/sample, while the 0.6 weights stay within 0.02 and 0.04
+  ("Solver", sections "Skew estimator" and "Limits"). A link with another
+  occupied bandwidth needs the skew weights regenerated.
 - The estimator is first order in skew and carrier offset, and its error grows
   toward the skew table's edge and above about 0.2 rad/sample of offset.
 - Without phase error or carrier offset the skew is not observable and is held
