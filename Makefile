@@ -761,10 +761,12 @@ layout:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side, and every step runs
-# and reports before any failure fails the whole.
+# and reports before any failure fails the whole. The patched copy is made
+# first, since both sides read it.
 FUNCTION_THREADS ?= 6
 ci:
 	@status=0; \
+	$(MAKE) --no-print-directory eco-source || status=1; \
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	$(MAKE) --no-print-directory layout || status=1; \

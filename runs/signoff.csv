@@ -16,6 +16,23 @@ carpo_iqc,setup_slack_ns,0
 carpo_iqc,synth_cells,23610
 carpo_iqc,timed_endpoints,58606
 carpo_iqc,wire_length_um,487748
+carpo_iqc-eco,bench_latency_cycles,10
+carpo_iqc-eco,bench_samples_per_cycle,32
+carpo_iqc-eco,bench_shift_from_ns,116
+carpo_iqc-eco,bench_shift_to_ns,1717
+carpo_iqc-eco,cell_area_um2,5998.55
+carpo_iqc-eco,core_area_um2,115513
+carpo_iqc-eco,die_area_um2,117051
+carpo_iqc-eco,excepted_endpoints,572
+carpo_iqc-eco,exceptions,18
+carpo_iqc-eco,hold_slack_ns,0.011654
+carpo_iqc-eco,max_delays_ns,0.889
+carpo_iqc-eco,period_ns,0.889
+carpo_iqc-eco,power_mw,102.964
+carpo_iqc-eco,setup_slack_ns,0
+carpo_iqc-eco,synth_cells,24707
+carpo_iqc-eco,timed_endpoints,58630
+carpo_iqc-eco,wire_length_um,496092
 iqc_slice,bench_latency_cycles,10
 iqc_slice,bench_samples_per_cycle,32
 iqc_slice,bench_shift_from_ns,116
