@@ -174,7 +174,8 @@ clock distribution, since the twelve lockup latches rely on each group rising
 after the one before it.
 
 The mean clock arrival at the top's registers, from the sign-off run of
-``runs/017``:
+``runs/017`` (release 1.0; release 1.1 gives 482.5 ps for ``clk`` at SS, 0.1 ps
+later):
 
 ==============================  ======  ======  ======
 clock (mode)                    SS      TT      FF
@@ -260,10 +261,11 @@ in every mode are asynchronous, with their wires bounded to one ``clk`` period
 and 4 fF on every output, so a weaker driver or a heavier load must be timed
 again with the models.
 
-At the sign-off run of ``runs/017`` the worst slack was 0 ps for setup at SS in
-``func`` and ``mbist``, where a lockup lends time, +44.5 ps from register to
-register, and +207.5 ps in ``shift`` and ``capture``. The worst hold slack was
-+11.7 ps at FF in every mode.
+At the release 1.1 sign-off run (``runs/025``) the worst slack was 0 ps for
+setup at SS in ``func`` and ``mbist``, where a lockup lends time, +40.3 ps from
+register to register in sign-off's path list (+54.2 ps in 1.0's, where the
+flow's extraction gave +44.5 ps), and +207.5 ps in ``shift`` and ``capture``.
+The worst hold slack was +11.7 ps at FF in every mode.
 
 Power
 -----
@@ -273,8 +275,8 @@ Power was computed by sign-off at TT (0.70 V) from the bench's activity.
 =======  ==================================  ========================================
 mode     block                               of which
 =======  ==================================  ========================================
-func     102.9 mW                            top 20.1 mW, each slice 10.35 mW
-shift    54.3 mW                             top 13.5 mW, each slice 5.10 mW
+func     103.0 mW                            top 20.2 mW, each slice 10.35 mW
+shift    54.5 mW                             top 13.7 mW, each slice 5.10 mW
 capture  not measured                        one pulse of each scan clock a pattern
 mbist    not measured                        see below
 =======  ==================================  ========================================
@@ -301,7 +303,7 @@ times it.
 load       slice       top         both, 1.25 x, worst rail
 =========  ==========  ==========  ============================
 func       1.20 mV     7.91 mV     11.39 mV (VSS)
-shift      0.44 mV     5.29 mV     7.17 mV (VSS)
+shift      0.44 mV     5.38 mV     7.28 mV (VSS)
 =========  ==========  ==========  ============================
 
 The analysis takes every bump as an ideal source. The drop in the package, the
@@ -328,7 +330,8 @@ These figures rest on estimates and will move when their inputs do:
   power is left out.
 - IR is static with ideal bumps.
 - The latency, slack, power and IR figures above are from the whole sign-off
-  runs of ``runs/017``, on the 483.84 x 241.92 um die.
+  runs of release 1.1 (``runs/025``), on the 483.84 x 241.92 um die. Release
+  1.0's were within 0.2 mW and 0.1 mV of them (``runs/017``).
 
 Known limits of the function
 ----------------------------

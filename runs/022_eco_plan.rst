@@ -50,15 +50,15 @@ ports, pins, pin order, outline, grid and abstract are not touched.
    every other chain flop. Each takes the clock net of the nearest flop on
    the same clock, and is linked into the chain of that flop right after it,
    so the chain keeps its phase group and lockups.
-3. Fillers are removed, each new cell is put at the mean position of the pins
+4. Fillers are removed, each new cell is put at the mean position of the pins
    it connects to, and detailed placement legalizes them with every 1.0 cell
    locked. Fillers go back after routing.
-4. The nets whose pins changed lose their wires, and global and detailed
+5. The nets whose pins changed lose their wires, and global and detailed
    routing run incrementally.
-5. Setup at SS and hold at FF are checked on the changed endpoints in every
+6. Setup at SS and hold at FF are checked on the changed endpoints in every
    mode on extracted wires. A hold miss there gets a delay cell at the pin; a
    setup miss there gets its new cells resized. Nothing else is repaired.
-6. The final stage writes the GDS with the slices merged, as in 1.0.
+7. The final stage writes the GDS with the slices merged, as in 1.0.
 
 Checks
 ------
