@@ -58,3 +58,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 021,2026-12-21,17ce343,iqc_slice,signoff_release_fresh,42.1,0.0,8.2,0,0,21740,3057.6,fresh clone beside the lock; signoff 1.6d on Debian 13; --release SIGNOFF PASS (28 passed incl. lock)
 021,2026-12-21,17ce343,carpo_iqc,signoff_release_fresh,0.0,0.0,11.7,0,0,45142,5855.9,--release SIGNOFF PASS (30 passed incl. lock; record 19 of 19); shift 54.3 mW
 021,2026-12-21,17ce343,both,own_checks_fresh,0.0,,11.7,,,,,all own checks pass; hand-off built; make exit 0 in 129 min 44 s; CI clean clone passed in 1096 s
+022,2026-12-21,68f37bb,carpo_iqc,eco_plan,,,,,,,,ECO plan for CTRL[2] (0.6-band skew weights) reviewed; findings DR-26 to DR-33 taken into the method
+023,2026-12-21,2c5ac88+,carpo_iqc,eco_place_mean,,,,3164,11659,,,new cells at the mean of their pins; 1351 cells legalised over 12 rows; routing failed
+023,2026-12-21,2c5ac88+,carpo_iqc,eco_gpl_no_repair,-152.7,,,40,46,61495,,global placement of the new cells; 43 port-net opens on M1 after the second routing pass; half sums -153 ps at SS
+023,2026-12-21,2c5ac88+,carpo_iqc,eco_repair_20,7.4,,,,0,61495,,repair of the patch with 20 ps margin; port nets routed afresh; three half sums under +15 ps
+023,2026-12-21,1c5209d,carpo_iqc,eco_final,30.2,,23.7,0,0,61495,,make eco: repair margin 35 ps; changed endpoints +30.2 ps SS +23.7 ps FF; 3427 added 1960 removed 0 moved
+023,2026-12-21,1c5209d,carpo_iqc-eco,signoff,0.0,0.0,11.7,0,0,46617,5998.5,first whole run 28 passed; power and IR found no run named test=workload
+023,2026-12-21,60b637e+,carpo_iqc-eco,signoff_record,0.0,0.0,11.7,0,0,46617,5998.5,--record SIGNOFF PASS 30 passed; frozen 6 of 6 goals 8 of 8; 102.96 mW IR 1.13%; shift 54.50 mW IR 0.77%; own checks pass
+024,2026-12-21,7098ec4,carpo_iqc-eco,equivalence,,,,,,,,eco-equiv EQUIVALENT with the new registers tied; eco-equiv-test NOT-EQUIVALENT on a wrong nominal weight; eco-formal 18 of 18 as expected
