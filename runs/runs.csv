@@ -66,3 +66,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 023,2026-12-21,1c5209d,carpo_iqc-eco,signoff,0.0,0.0,11.7,0,0,46617,5998.5,first whole run 28 passed; power and IR found no run named test=workload
 023,2026-12-21,60b637e+,carpo_iqc-eco,signoff_record,0.0,0.0,11.7,0,0,46617,5998.5,--record SIGNOFF PASS 30 passed; frozen 6 of 6 goals 8 of 8; 102.96 mW IR 1.13%; shift 54.50 mW IR 0.77%; own checks pass
 024,2026-12-21,7098ec4,carpo_iqc-eco,equivalence,,,,,,,,eco-equiv EQUIVALENT with the new registers tied; eco-equiv-test NOT-EQUIVALENT on a wrong nominal weight; eco-formal 18 of 18 as expected
+025,2026-12-21,d6f38c1,iqc_slice,signoff_release_fresh,42.1,0.0,8.2,0,0,21740,3057.6,release 1.1 fresh clone; --release SIGNOFF PASS (28 passed incl. lock; record 18 of 18)
+025,2026-12-21,d6f38c1,carpo_iqc-eco,signoff_release_fresh,0.0,0.0,11.7,0,0,46617,5998.5,--release SIGNOFF PASS (31 passed incl. lock frozen goals; record 19 of 19); ECO DEF equal to runs/023's; shift 54.50 mW IR 0.77%
+025,2026-12-21,d6f38c1,both,own_checks_fresh,0.0,,11.7,,,,,all own checks pass on the ECO'd netlists; hand-off 1.1 built (39 files); eco-equiv EQUIVALENT; make exit 0 in 131 min 40 s
