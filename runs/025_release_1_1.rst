@@ -82,7 +82,6 @@ The release 1.0 configuration
 and ``[files]`` to its own file when the base settings became shared with the
 ECO's. A whole run of it with ``--release`` on the 1.0 database of the working
 build (the layouts of ``runs/021``) ran beside this one on three threads:
-25 checks had passed when this record was written (lock, design, bench,
-coverage, gatesim, size, equivalence and RTL, structure, crossings, every
-timing check, power, IR, grid, placement, routing, LVS), with mutants and DRC
-still running. The layout is the one whose whole run passed in ``runs/021``.
+it gave ``SIGNOFF PASS carpo_iqc: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``, with the lock and the record (19 of 19) included, in 172
+minutes on three threads. Release 1.0's configuration still passes.

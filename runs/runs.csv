@@ -69,3 +69,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 025,2026-12-21,d6f38c1,iqc_slice,signoff_release_fresh,42.1,0.0,8.2,0,0,21740,3057.6,release 1.1 fresh clone; --release SIGNOFF PASS (28 passed incl. lock; record 18 of 18)
 025,2026-12-21,d6f38c1,carpo_iqc-eco,signoff_release_fresh,0.0,0.0,11.7,0,0,46617,5998.5,--release SIGNOFF PASS (31 passed incl. lock frozen goals; record 19 of 19); ECO DEF equal to runs/023's; shift 54.50 mW IR 0.77%
 025,2026-12-21,d6f38c1,both,own_checks_fresh,0.0,,11.7,,,,,all own checks pass on the ECO'd netlists; hand-off 1.1 built (39 files); eco-equiv EQUIVALENT; make exit 0 in 131 min 40 s
+025,2026-12-21,3be66c8,carpo_iqc,signoff_release_1_0_config,0.0,0.0,11.7,0,0,45142,5855.9,release 1.0's configuration after the base split; --release SIGNOFF PASS (30 passed; record 19 of 19) on the runs/021 layout

@@ -116,7 +116,8 @@ still builds release 1.0 from the same files:
 Release 1.0 is commit `026f09c`, signed off from a fresh clone with the release
 bars (`runs/019`, again in `runs/021`). `make signoff RELEASE=1.0` still signs
 off its top, `make handoff RELEASE=1.0` builds its hand-off set, and
-`signoff/carpo_iqc.toml` is its configuration. The hand-off set of either
+`signoff/carpo_iqc.toml` is its configuration, which passed whole with the
+release bars again beside the 1.1 release run (`runs/025`). The hand-off set of either
 release holds:
 
 - `carpo_iqc`: GDS with the slices merged, block abstract (LEF), timing
