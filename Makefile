@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout eco eco-source eco-synth eco-unit eco-formal eco-equiv eco-equiv-test abstract-check synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout abstract-check synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -363,130 +363,6 @@ $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/eco.done $(SLICE)/final.gds
 
 final-top: $(TOP)/final.def $(TOP)/final.gds
 
-# FUNCTIONAL ECO
-# Release 1.1 is a functional ECO on the routed 1.0 top. The patches in eco/
-# apply to a copy of the released sources, which is synthesized with the
-# released script. The cones of the registers that the patch changes are
-# found by comparing the two netlists and put into the routed 1.0 database by
-# a scripted stage, and the final step writes the GDS as for 1.0. The
-# released sources, scripts and database stay as they are.
-ECO := build/carpo_iqc_eco
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := design.json tools/sim_solver.sh \
-	$(shell find rtl model tb designs tests/cases tests/solver -type f -not -path '*/__pycache__/*' | sort)
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_RESULTS = $(abspath $(ECO)/orfs)/$(call PLATFORM_RESULTS,carpo_iqc)
-
-$(ECO)/source.stamp: FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py,$(ECO_PATCHES))
-
-$(ECO)/design.json: $(ECO)/source.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/tools
-	cp -r rtl model tb designs design.json $(ECO_SRC)/
-	cp -r tests/cases tests/solver $(ECO_SRC)/tests/
-	cp tools/sim_solver.sh $(ECO_SRC)/tools/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
-
-eco-source: $(ECO)/design.json
-
-# The solver's unit test on the patched copy, with the new field both ways
-eco-unit: $(ECO)/design.json
-	sh $(ECO_SRC)/tests/solver/run.sh
-
-# The proofs of the mutant survivors on the patched copy, with CTRL[2]'s copy
-# a free input of the solver's miter
-eco-formal: $(ECO)/design.json
-	bash $(ECO_SRC)/tb/formal/run.sh $(abspath $(ECO))/formal
-
-ECO_SYNTH_CMD = $(SYNTH) carpo_iqc $(ECO)/synth.v $(TOP_FLOW_SDC) $(ECO)/stages $(ECO)/files.f iqc_slice
-$(ECO)/synth.stamp: $(ECO)/design.json FORCE
-	$(call stamp,$(ECO_RTL) $(TOP_SDC) $(TOP_FLOW_SDC) tools/synth.tcl,$(ECO_SYNTH_CMD))
-
-$(ECO)/synth.v: $(ECO)/synth.stamp
-	printf '%s\n' $(ECO_RTL) > $(ECO)/files.f
-	rm -rf $(ECO)/stages
-	$(ECO_SYNTH_CMD) > $(ECO)/synth.log 2>&1 || { tail -20 $(ECO)/synth.log; exit 1; }
-	grep -E '^(wns|tns)' $(ECO)/synth.log
-
-eco-synth: $(ECO)/synth.v
-
-# The changed registers and their cones, from the two synthesized netlists
-$(ECO)/cones.tcl: $(ECO)/synth.v $(TOP)/synth.v scripts/eco_cones.py $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib
-	python3 scripts/eco_cones.py --old $(TOP)/synth.v --new $(ECO)/synth.v --lib-dir $(FLAT_LIB_DIR) \
-	  --macro-lib $(FLAT_LIB_DIR)/fakeram7_64x256.lib --macro-lib $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \
-	  --tcl $@ --report $(ECO)/cones.txt
-
-# The stage reads the signed-off 1.0 database, as 5_0_released.odb of its own
-# results folder, and writes 5_route.odb, which the final step reads.
-ECO_SETTINGS = ECO_ODB_IN=5_0_released.odb ECO_SDC_IN=5_0_released.sdc ECO_ODB_OUT=5_route.odb \
-	ECO_REPORT=$(abspath $(ECO))/eco_report.txt ECO_CONES=$(abspath $(ECO))/cones.tcl \
-	ECO_SDC=$(PROJECT_DIR)/$(TOP_SDC) ECO_MODES='func shift capture mbist' ECO_PLACE_DENSITY=0.8 \
-	ECO_REPAIR_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
-	ECO_EXTRACT_ARGS='$(ROUTER_EXTRACT_ARGS)'
-ECO_ORFS = $(ORFS) NUM_CORES=$(ROUTE_THREADS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/route.mk \
-	WORK_HOME=$(abspath $(ECO)/orfs) PROJECT_DIR=$(PROJECT_DIR) 'DONT_USE_CELLS=$$(TOP_DONT_USE_CELLS)'
-
-$(ECO)/eco.stamp: $(ECO)/cones.tcl $(TOP)/final.def FORCE
-	$(call stamp,$(ECO)/cones.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_1_fill.sdc flow/eco_function.tcl \
-	  flow/carpo_iqc/route.mk,$(ECO_SETTINGS) $(ECO_ORFS))
-
-$(ECO)/final.def $(ECO)/final.gds &: $(ECO)/eco.stamp $(SLICE)/final.gds
-	rm -rf $(ECO)/orfs
-	mkdir -p $(ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_released.odb
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_0_released.sdc
-	$(ECO_SETTINGS) $(ECO_ORFS) RUN_LOG_NAME_STEM=5_5_eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_function.tcl \
-	  > $(ECO)/eco_flow.log 2>&1 || { tail -30 $(ECO)/eco_flow.log; exit 1; }
-	grep -v 'below margin' $(ECO)/eco_report.txt
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_final.gds \
-	  > $(ECO)/final_flow.log 2>&1 || { tail -30 $(ECO)/final_flow.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.def $(ECO)/final.def
-	cp $(ECO_RESULTS)/6_final.gds $(ECO)/final.gds
-	python3 flow/gen_bump_sources.py $(ECO)/final.def | cmp - signoff/carpo_iqc_bumps.toml
-
-eco: $(ECO)/final.def $(ECO)/final.gds
-
-# ECO EQUIVALENCE
-# With the patch's new registers tied to their reset value, the ECO'd
-# netlist must equal the 1.0 netlist, register by register. The test builds
-# the patch with one weight of the nominal set changed, runs the stage up to
-# its netlist, and needs the proof to fail on it.
-$(ECO)/equiv.pass: $(ECO)/final.def
-	python3 scripts/tie_registers.py $(ECO_RESULTS)/6_final.v $(ECO)/tied.v --new-registers $(ECO)/cones.txt --value 0
-	THREADS=$(THREADS) $(EQUIV_NETLISTS) $(TOP_RESULTS)/6_final.v $(ECO)/tied.v $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \
-	  $(ECO)/equiv > $(ECO)/equiv.log 2>&1 || { tail -5 $(ECO)/equiv.log; exit 1; }
-	tail -1 $(ECO)/equiv.log > $@
-
-eco-equiv: $(ECO)/equiv.pass
-
-ECO_BAD := build/eco_bad
-eco-equiv-test: $(ECO)/design.json $(TOP)/final.def
-	rm -rf $(ECO_BAD)
-	mkdir -p $(ECO_BAD)/src $(ECO_BAD)/orfs/results/asap7/carpo_iqc/base
-	cp -r $(ECO_SRC)/rtl $(ECO_BAD)/src/
-	patch -p1 -s -d $(ECO_BAD)/src < tests/cases/eco_wrong_weight.patch
-	printf '%s\n' $(addprefix $(ECO_BAD)/src/,$(TOP_RTL)) > $(ECO_BAD)/files.f
-	$(SYNTH) carpo_iqc $(ECO_BAD)/synth.v $(TOP_FLOW_SDC) $(ECO_BAD)/stages $(ECO_BAD)/files.f iqc_slice \
-	  > $(ECO_BAD)/synth.log 2>&1 || { tail -20 $(ECO_BAD)/synth.log; exit 1; }
-	python3 scripts/eco_cones.py --old $(TOP)/synth.v --new $(ECO_BAD)/synth.v --lib-dir $(FLAT_LIB_DIR) \
-	  --macro-lib $(FLAT_LIB_DIR)/fakeram7_64x256.lib --macro-lib $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \
-	  --tcl $(ECO_BAD)/cones.tcl --report $(ECO_BAD)/cones.txt
-	cp $(TOP_RESULTS)/6_final.odb $(ECO_BAD)/orfs/results/asap7/carpo_iqc/base/5_0_released.odb
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_BAD)/orfs/results/asap7/carpo_iqc/base/5_0_released.sdc
-	$(subst $(abspath $(ECO)),$(abspath $(ECO_BAD)),$(ECO_SETTINGS)) ECO_LOGIC_ONLY=1 \
-	  ECO_NETLIST_OUT=$(abspath $(ECO_BAD))/eco.v $(subst $(abspath $(ECO)/orfs),$(abspath $(ECO_BAD)/orfs),$(ECO_ORFS)) \
-	  RUN_LOG_NAME_STEM=5_5_eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_function.tcl > $(ECO_BAD)/eco_flow.log 2>&1 \
-	  || { tail -30 $(ECO_BAD)/eco_flow.log; exit 1; }
-	python3 scripts/tie_registers.py $(ECO_BAD)/eco.v $(ECO_BAD)/tied.v --new-registers $(ECO_BAD)/cones.txt --value 0
-	THREADS=$(THREADS) $(EQUIV_NETLISTS) $(TOP_RESULTS)/6_final.v $(ECO_BAD)/tied.v $(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib \
-	  $(ECO_BAD)/equiv > $(ECO_BAD)/equiv.log 2>&1; status=$$?; tail -1 $(ECO_BAD)/equiv.log; \
-	  if [ $$status -eq 1 ]; then echo "eco-equiv-test: the proof fails on the wrong weight, as it must"; \
-	  else echo "eco-equiv-test: the proof ended with $$status on the wrong weight, not 1"; exit 1; fi
-
 # STATIC IR
 # No workload has run yet, so power is taken at the typical corner with an
 # assumed activity: 0.25 transitions a cycle on every pin but the clocks and
@@ -545,17 +421,6 @@ $(TOP)/units.png: $(TOP)/final.def $(SLICE)/final.def $(SLICE_FINAL_VIEWS)/iqc_s
 	  --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef --lef $(PICTURE_LEF_DIR)/fakeram7_64x256.lef \
 	  $(foreach vt,L R SL,--lef $(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $@
 
-$(ECO)/units.png: $(ECO)/final.def $(SLICE)/final.def $(SLICE_FINAL_VIEWS)/iqc_slice.lef scripts/unit_picture.py
-	python3 scripts/unit_picture.py --top-def $(ECO)/final.def --slice-def $(SLICE)/final.def \
-	  --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef --lef $(PICTURE_LEF_DIR)/fakeram7_64x256.lef \
-	  $(foreach vt,L R SL,--lef $(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $@
-
-# The top's cells that the ECO added, removed or moved, against release 1.0
-$(ECO)/eco.png: $(ECO)/final.def $(TOP)/final.def scripts/eco_picture.py
-	python3 scripts/eco_picture.py --before $(TOP)/final.def --after $(ECO)/final.def \
-	  --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef --lef $(PICTURE_LEF_DIR)/fakeram7_64x256.lef \
-	  $(foreach vt,L R SL,--lef $(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $@
-
 pictures: $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png $(SLICE)/final.png $(TOP)/final.png $(TOP)/units.png
 
 # EARLY SIGN-OFF
@@ -578,8 +443,8 @@ include flow/handoff.mk
 # FF, one session a mode and corner. The inputs are copied first, since a
 # later sign-off run empties its folder.
 FLAT := build/flat
-FLAT_TOP_NETLIST ?= build/signoff/$(RELEASE_TOP_RUN)/layout/final.v
-FLAT_TOP_SPEF ?= build/signoff/$(RELEASE_TOP_RUN)/parasitics
+FLAT_TOP_NETLIST ?= build/signoff/carpo_iqc/layout/final.v
+FLAT_TOP_SPEF ?= build/signoff/carpo_iqc/parasitics
 FLAT_SLICE_NETLIST ?= build/signoff/iqc_slice/layout/final.v
 FLAT_SLICE_SPEF ?= build/signoff/iqc_slice/parasitics
 FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -645,9 +510,9 @@ view-check: views-final-slice views-top
 	  --netlist build/signoff/iqc_slice/layout/final.v --pg-netlist build/signoff/iqc_slice/layout/final.pg.v \
 	  $(foreach corner,slow typical fast,--lib $(SLICE_FINAL_VIEWS)/iqc_slice_$(corner).lib) || status=1; \
 	$(VIEW_PYTHON) scripts/compare_views.py --cell carpo_iqc --layer-map $(VIEW_LAYERS) \
-	  --lef $(TOP_VIEWS)/carpo_iqc.lef --gds $(RELEASE_TOP)/final.gds --def $(RELEASE_TOP)/final.def \
-	  --netlist build/signoff/$(RELEASE_TOP_RUN)/layout/final.v \
-	  --pg-netlist build/signoff/$(RELEASE_TOP_RUN)/layout/final.pg.v \
+	  --lef $(TOP_VIEWS)/carpo_iqc.lef --gds $(TOP)/final.gds --def $(TOP)/final.def \
+	  --netlist build/signoff/carpo_iqc/layout/final.v \
+	  --pg-netlist build/signoff/carpo_iqc/layout/final.pg.v \
 	  $(foreach corner,slow typical fast,--lib $(TOP_VIEWS)/carpo_iqc_$(corner).lib) \
 	  --pin-order flow/pin_order.csv || status=1; \
 	exit $$status
@@ -655,45 +520,45 @@ view-check: views-final-slice views-top
 # The comparison must fail on views with a pin moved or dropped.
 view-check-test: views-top
 	VIEW_PYTHON=$(VIEW_PYTHON) tests/compare_views/run.sh build/checks/views_test carpo_iqc \
-	  $(TOP_VIEWS)/carpo_iqc.lef $(RELEASE_TOP)/final.gds build/signoff/$(RELEASE_TOP_RUN)/layout/final.v \
-	  build/signoff/$(RELEASE_TOP_RUN)/layout/final.pg.v $(TOP_VIEWS)/carpo_iqc_slow.lib \
+	  $(TOP_VIEWS)/carpo_iqc.lef $(TOP)/final.gds build/signoff/carpo_iqc/layout/final.v \
+	  build/signoff/carpo_iqc/layout/final.pg.v $(TOP_VIEWS)/carpo_iqc_slow.lib \
 	  $(TOP_VIEWS)/carpo_iqc_typical.lib $(TOP_VIEWS)/carpo_iqc_fast.lib flow/pin_order.csv
 
-# ABSTRACT AGAINST 1.0
-# The ECO'd top's abstract must equal the released one, pins and obstructions
-# alike, and its timing models' port arcs are listed against the released
-# models. A pin or an arc that only one model has fails. Tables are read up
-# to 12 fF of output net capacitance, the port's own wire and sign-off's 4 fF
-# load, since the writer reaches 184 fF, far beyond any load in the chip.
+# ABSTRACT AGAINST 1.1
+# The top's abstract must equal release 1.1's, pins and obstructions alike,
+# and its timing models' port arcs are listed against 1.1's models, which
+# releases/1.1 keeps. A pin or an arc that only one model has fails. Tables
+# are read up to 12 fF of output net capacitance, the port's own wire and
+# sign-off's 4 fF load, since the writer reaches 184 fF, far beyond any load
+# in the chip.
 ABSTRACT_CHECK = build/checks/abstract
 ABSTRACT_MAX_LOAD = 12
+ABSTRACT_REFERENCE = releases/1.1
 abstract-check: views-top
-	$(MAKE) --no-print-directory views-top RELEASE=1.0
 	mkdir -p $(ABSTRACT_CHECK)
-	grep -v '^#' $(TOP)/views/carpo_iqc.lef > $(ABSTRACT_CHECK)/released.lef
-	grep -v '^#' $(ECO)/views/carpo_iqc.lef > $(ABSTRACT_CHECK)/eco.lef
-	cmp $(ABSTRACT_CHECK)/released.lef $(ABSTRACT_CHECK)/eco.lef && echo "abstract: the LEF equals release 1.0's"
+	grep -v '^#' $(ABSTRACT_REFERENCE)/carpo_iqc.lef > $(ABSTRACT_CHECK)/released.lef
+	grep -v '^#' $(TOP_VIEWS)/carpo_iqc.lef > $(ABSTRACT_CHECK)/current.lef
+	cmp $(ABSTRACT_CHECK)/released.lef $(ABSTRACT_CHECK)/current.lef && echo "abstract: the LEF equals release 1.1's"
 	@status=0; \
 	for lib in $(notdir $(TOP_VIEW_LIBS)); do \
 	  echo "$$lib:"; \
-	  python3 scripts/compare_liberty.py $(TOP)/views/$$lib $(ECO)/views/$$lib --max-load $(ABSTRACT_MAX_LOAD) \
+	  python3 scripts/compare_liberty.py $(ABSTRACT_REFERENCE)/$$lib.xz $(TOP_VIEWS)/$$lib --max-load $(ABSTRACT_MAX_LOAD) \
 	    > $(ABSTRACT_CHECK)/$${lib%.lib}.txt || status=1; \
 	  sed 's/^/  /' $(ABSTRACT_CHECK)/$${lib%.lib}.txt | head -6; \
 	done; \
-	tests/compare_liberty/run.sh $(ECO)/views/carpo_iqc_fast.lib $(ABSTRACT_CHECK)/test || status=1; \
+	tests/compare_liberty/run.sh $(TOP_VIEWS)/carpo_iqc_fast.lib $(ABSTRACT_CHECK)/test || status=1; \
 	exit $$status
 
 # CELL COUNT
 # The routed cells of each level by class, the block's total against the
 # estimate, and the top's hold buffers by the class of path they delay.
-# Both tops grow from the 1.0 top's synthesized netlist, whose cells tell
-# which ones repair resized; the ECO's cells carry their own names.
+# The synthesized netlists tell which cells repair resized.
 cell-count:
 	mkdir -p build/checks
 	@status=0; \
-	python3 scripts/count_cells.py --slice-def $(SLICE)/final.def --top-def $(RELEASE_TOP)/final.def \
+	python3 scripts/count_cells.py --slice-def $(SLICE)/final.def --top-def $(TOP)/final.def \
 	  --slice-synth $(SLICE)/synth.v --top-synth $(TOP)/synth.v > build/checks/cell_count.txt || status=1; \
-	python3 scripts/hold_buffers.py $(RELEASE_TOP)/final.def > build/checks/hold_buffers.txt || status=1; \
+	python3 scripts/hold_buffers.py $(TOP)/final.def > build/checks/hold_buffers.txt || status=1; \
 	cat build/checks/cell_count.txt build/checks/hold_buffers.txt; exit $$status
 
 cell-count-test:
@@ -704,8 +569,8 @@ cell-count-test:
 # the densest scan flops of each phase group outlined.
 ir-maps:
 	python3 scripts/ir_maps.py --run build/signoff/iqc_slice --run build/signoff/iqc_slice-shift \
-	  --run build/signoff/$(RELEASE_TOP_RUN) --run build/signoff/$(RELEASE_TOP_RUN)-shift \
-	  --top-def $(RELEASE_TOP)/final.def --slice-def $(SLICE)/final.def --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef \
+	  --run build/signoff/carpo_iqc --run build/signoff/carpo_iqc-shift \
+	  --top-def $(TOP)/final.def --slice-def $(SLICE)/final.def --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --out build/ir_maps
 
 # CROSSING TABLE
@@ -714,14 +579,14 @@ ir-maps:
 crossing-table: THREADS := 4
 crossing-table:
 	python3 scripts/crossing_table.py --router "$(ROUTER)" --flat $(FLAT) --lib-dir $(FLAT_LIB_DIR) \
-	  --sram-lib $(FLAT_LIB_DIR)/fakeram7_64x256.lib --signoff build/signoff/$(RELEASE_TOP_RUN)/timing --out build/crossings
+	  --sram-lib $(FLAT_LIB_DIR)/fakeram7_64x256.lib --signoff build/signoff/carpo_iqc/timing --out build/crossings
 
 # RESULT CHECKS
 # SLVT share, slice utilization, SRAM power and IR of both levels under both
 # loads, read from the final layouts and the sign-off runs.
 check-results:
-	python3 scripts/check_results.py --out build/checks/results.txt all --top-def $(RELEASE_TOP)/final.def \
-	  --top-level $(RELEASE_TOP_CONFIG)
+	python3 scripts/check_results.py --out build/checks/results.txt all --top-def $(TOP)/final.def \
+	  --top-level carpo_iqc
 
 # CONTINUOUS INTEGRATION
 # Every step runs and reports, and any failure fails the whole, so that a red
@@ -731,21 +596,15 @@ unit:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 	python3 -m pytest -q -p no:cacheprovider tests/check_results tests/ir_maps tests/crossing_table
 	sh tests/solver/run.sh
-	$(MAKE) --no-print-directory eco-unit
 	OUT=build/unit/bist bash tests/bist/run.sh
 
 # FUNCTION
 # The testbench and its mutants at both levels; the slice is tested where it
 # stands in the top's bench.
-# The ECO's configuration runs on the patched copy beside them.
-function: eco-source
+function:
 	@status=0; \
-	signoff run signoff/carpo_iqc_eco.toml --only lock,design,bench,mutants --out $(ECO)/ci -j $(FUNCTION_THREADS) \
-	  > $(ECO)/ci_function.log 2>&1 & eco_pid=$$!; \
 	signoff run signoff/iqc_slice.toml --only lock,design,bench,mutants --out $(SLICE)/ci -j $(FUNCTION_THREADS) || status=1; \
 	signoff run signoff/carpo_iqc.toml --only lock,design,bench,mutants --out $(TOP)/ci -j $(FUNCTION_THREADS) || status=1; \
-	wait $$eco_pid || status=1; \
-	cat $(ECO)/ci_function.log; \
 	exit $$status
 
 # LAYOUT
@@ -761,12 +620,10 @@ layout:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side, and every step runs
-# and reports before any failure fails the whole. The patched copy is made
-# first, since both sides read it.
+# and reports before any failure fails the whole.
 FUNCTION_THREADS ?= 6
 ci:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-source || status=1; \
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	$(MAKE) --no-print-directory layout || status=1; \
@@ -775,39 +632,34 @@ ci:
 	exit $$status
 
 # FULL FLOW
-# Both levels to GDS, the ECO of the release on the routed top, whole
-# sign-off runs of the slice and of the release's top, the shift-load runs
-# for IR, the project's own checks on the final netlists, and the hand-off
-# views. Every step runs and reports before any failure fails the whole. The
-# top and its ECO are laid out while the slice is signed off, and sign-off
-# runs one at a time, since the top's takes most of the memory. RELEASE=1.0
-# signs off the released top instead, without the ECO.
-FINAL_NETLISTS = TEST_TOP_NETLIST=build/signoff/$(RELEASE_TOP_RUN)/layout/final.v \
+# Both levels to GDS, whole sign-off runs of both, the shift-load runs for IR,
+# the project's own checks on the final netlists, and the hand-off views.
+# Every step runs and reports before any failure fails the whole. The top is
+# laid out while the slice is signed off, and sign-off runs one at a time,
+# since the top's takes most of the memory.
+FINAL_NETLISTS = TEST_TOP_NETLIST=build/signoff/carpo_iqc/layout/final.v \
 	TEST_SLICE_NETLIST=build/signoff/iqc_slice/layout/final.v TEST_OUT=build/dft/final
 SIGNOFF_THREADS ?= 4
 TOP_SIGNOFF_THREADS ?= 12
 # After a change that moves the main figures, SIGNOFF_RECORD=--record renews
 # runs/signoff.csv, which is then committed.
 SIGNOFF_RECORD ?=
-RELEASE_LAYOUT = final-top $(if $(filter 1.0,$(RELEASE)),,eco)
-RELEASE_CHECKS = $(if $(filter 1.0,$(RELEASE)),,eco-equiv eco-equiv-test abstract-check)
 
 signoff:
 	@status=0; \
 	$(MAKE) final-slice views-final-slice || exit 1; \
-	$(MAKE) $(RELEASE_LAYOUT) > build/final_top.log 2>&1 & top_pid=$$!; \
+	$(MAKE) final-top > build/final_top.log 2>&1 & top_pid=$$!; \
 	signoff run signoff/iqc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/iqc_slice_shift.toml --only power,ir --out build/signoff/iqc_slice-shift -j $(SIGNOFF_THREADS) || status=1; \
 	wait $$top_pid || { tail -30 build/final_top.log; exit 1; }; \
-	signoff run signoff/$(RELEASE_TOP_CONFIG).toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/$(RELEASE_TOP_CONFIG)_shift.toml --only power,ir --out build/signoff/$(RELEASE_TOP_RUN)-shift \
+	signoff run signoff/carpo_iqc.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/carpo_iqc_shift.toml --only power,ir --out build/signoff/carpo_iqc-shift \
 	  -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) -k flat-timing flat-test check-results cell-count ir-maps $(RELEASE_TOP)/units.png \
-	  $(if $(filter 1.0,$(RELEASE)),,$(ECO)/eco.png) || status=1; \
+	$(MAKE) -k flat-timing flat-test check-results cell-count ir-maps $(TOP)/units.png || status=1; \
 	$(MAKE) -k crossing-table || status=1; \
 	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) -k view-check view-check-test eco-test chain-description-test $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) -k view-check view-check-test eco-test chain-description-test abstract-check || status=1; \
 	exit $$status
 
 clean:

@@ -350,7 +350,7 @@ and chain balance, and the CTRL read-back path.
      - The proof holds ``scan_en`` low and ties each new flop's inverted output
        high (the reset value 0). It shows only that the clear bit gives 1.0;
        sign-off's equivalence with the patched RTL covers the new registers.
-     - ``make eco-equiv`` and its failing case ``make eco-equiv-test``.
+     - The ECO's own proof and its failing case (``runs/024``).
    * - DR-32
      - minor
      - With ports, pins, pin order and outline kept, the frozen check cannot show
@@ -364,5 +364,5 @@ and chain balance, and the CTRL read-back path.
      - minor
      - The ECO's aims include IR under the shift load, which needs its own
        configuration.
-     - ``signoff/carpo_iqc_eco_shift.toml`` with the same frozen table.
+     - The ECO's shift-load configuration, with the same frozen table.
      - Its ``power`` and ``ir`` run.

@@ -287,17 +287,13 @@ windows: proper signals through the imbalance model with and without noise,
 random totals within the Cauchy-Schwarz bound, and raw random words. Every
 97th case is started while a decoy solve runs, to check the restart. The bench
 compares every output word with the model and fails a solve that takes more
-than 180 cycles. Both simulators pass all 2,423 cases, and both fail on a copy
-of the vectors with one expected word changed.
-
-For release 1.1 the test is patched with the RTL (``make eco-unit`` runs it on
-the patched copy). Every case carries a ``narrow_fit`` bit, held from start
+than 180 cycles. Every case carries a ``narrow_fit`` bit, held from start
 to the next start, and about half of the random windows use the 0.6 set. Ten
 corner cases run with the 0.6 set, and 40 signals over 0.6 of the sample rate
 whose two sets give different SKEW words are solved both ways. A restart runs
 its decoy with the other set. Both simulators pass all 2,513 cases, 1,239 of
-them with the 0.6 set, and fail with the bit of one case flipped in the
-vectors, or with the input inverted or tied low.
+them with the 0.6 set, and fail with one expected word changed, with the bit
+of one case flipped in the vectors, or with the input inverted or tied low.
 
 ``model/estimator_error.py`` prints the estimator's error over gain 0.8 to
 1.25, phase 0 to 10 degrees, skew -0.4 to +0.4 and carrier offset 0 to 0.3

@@ -1,18 +1,6 @@
 # RELEASE
-# The views, the hand-off and the checks on them are of release 1.1, the
-# ECO'd top, unless RELEASE=1.0 names the released top.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-RELEASE_TOP = $(TOP)
-RELEASE_TOP_RESULTS = $(TOP_RESULTS)
-RELEASE_TOP_RUN = carpo_iqc
-RELEASE_TOP_CONFIG = carpo_iqc
-else
-RELEASE_TOP = $(ECO)
-RELEASE_TOP_RESULTS = $(ECO_RESULTS)
-RELEASE_TOP_RUN = carpo_iqc-eco
-RELEASE_TOP_CONFIG = carpo_iqc_eco
-endif
+# The release that the hand-off's manifest names
+RELEASE ?= 1.2
 
 # TOP VIEWS
 # The routed top's LEF and its timing models of func, shift and capture at
@@ -21,15 +9,15 @@ endif
 # cell, and SIGNOFF_MODE picks the mode. The func models keep the names
 # carpo_iqc_slow.lib, carpo_iqc_typical.lib and carpo_iqc_fast.lib, and the
 # test models are carpo_iqc_shift_slow.lib and so on.
-TOP_VIEWS = $(RELEASE_TOP)/views
+TOP_VIEWS = $(TOP)/views
 TOP_VIEW_MODES = func shift capture
 TOP_VIEW_CORNERS = slow typical fast
 top_view_name = carpo_iqc_$(if $(filter func,$(1)),,$(1)_)$(2)
 TOP_VIEW_LIBS = $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),\
 	$(TOP_VIEWS)/$(call top_view_name,$(mode),$(corner)).lib))
-TOP_VIEW_INPUTS = $(RELEASE_TOP)/final.def flow/abstract_top.tcl constraints/carpo_iqc_view.sdc $(TOP_SDC)
-TOP_VIEW = VIEW_SDC=constraints/carpo_iqc_view.sdc ABSTRACT_ODB=$(RELEASE_TOP_RESULTS)/6_final.odb \
-	VIEW_SPEF=$(RELEASE_TOP_RESULTS)/6_final.spef
+TOP_VIEW_INPUTS = $(TOP)/final.def flow/abstract_top.tcl constraints/carpo_iqc_view.sdc $(TOP_SDC)
+TOP_VIEW = VIEW_SDC=constraints/carpo_iqc_view.sdc ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(TOP_RESULTS)/6_final.spef
 
 # $(call view_mode,STEM) and $(call view_corner,STEM) for a stem such as
 # typical or shift_fast
@@ -183,15 +171,15 @@ handoff: views-final-slice views-top
 	$(call handoff_level,iqc_slice,$(SRAM_LEF),$(SRAM_LIB),$(SLICE_SDC),iqc_slice)
 
 # TOP
-	cp $(RELEASE_TOP)/final.gds $(HANDOFF)/carpo_iqc/carpo_iqc.gds
+	cp $(TOP)/final.gds $(HANDOFF)/carpo_iqc/carpo_iqc.gds
 	cp $(TOP_VIEWS)/carpo_iqc.lef $(TOP_VIEW_LIBS) $(HANDOFF)/carpo_iqc/
-	$(call handoff_level,carpo_iqc,$(SLICE_VIEW_LEF),$(SLICE_VIEW_LIB),$(TOP_SDC),$(RELEASE_TOP_RUN))
+	$(call handoff_level,carpo_iqc,$(SLICE_VIEW_LEF),$(SLICE_VIEW_LIB),$(TOP_SDC),carpo_iqc)
 	! grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $(HANDOFF)/*/*.sdc
 
 # CHAINS AND NOTES
 	cmp $(HANDOFF_SCAN)/input/top.v $(HANDOFF)/carpo_iqc/carpo_iqc.v
 	cmp $(HANDOFF_SCAN)/input/slice.v $(HANDOFF)/iqc_slice/iqc_slice.v
-	python3 scripts/chain_description.py --def $(RELEASE_TOP)/final.def --top $(HANDOFF_SCAN)/input/top.v \
+	python3 scripts/chain_description.py --def $(TOP)/final.def --top $(HANDOFF_SCAN)/input/top.v \
 	  --slice $(HANDOFF_SCAN)/input/slice.v --trace $(HANDOFF_SCAN)/trace.txt --shift-log $(HANDOFF_SCAN)/sim.log \
 	  --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --sram tb/models/fakeram7_64x256.sv \
 	  --output $(HANDOFF)/carpo_iqc/carpo_iqc_scan_chains.txt
@@ -211,5 +199,5 @@ handoff: views-final-slice views-top
 CHAIN_TEST_OUT ?= build/checks/chain_description_test
 .PHONY: chain-description-test
 chain-description-test:
-	tests/chain_description/run.sh $(RELEASE_TOP)/final.def $(HANDOFF_SCAN)/input/top.v $(HANDOFF_SCAN)/input/slice.v \
+	tests/chain_description/run.sh $(TOP)/final.def $(HANDOFF_SCAN)/input/top.v $(HANDOFF_SCAN)/input/slice.v \
 	  $(HANDOFF_SCAN)/trace.txt $(HANDOFF_SCAN)/sim.log $(CHAIN_TEST_OUT)

@@ -66,18 +66,19 @@ def analytic_totals(gain, phase, skew, carrier, window_m1, bandwidth=NOMINAL_BAN
     return [int(round(t)) for t in totals]
 
 
-def estimate(totals, window_m1):
-    result = solver.solve(totals, window_m1, solver.initial_state())
+def estimate(totals, window_m1, narrow=False):
+    result = solver.solve(totals, window_m1, solver.initial_state(), narrow=narrow)
     return result
 
 
 # REPORT
-def grid_report(bandwidth, window_m1=15):
+def grid_report(bandwidth, window_m1=15, narrow=False):
     gains = (0.8, 1.0, 1.25)
     phases = (0.0, 3.0, 10.0)
     carriers = (0.0, 0.05, 0.15, 0.3)
     skews = (-0.4, -0.2, 0.0, 0.2, 0.4)
-    print(f"\nAnalytic moments, signal bandwidth {bandwidth} of the sample rate, L = {window_m1 + 1}")
+    weights = "0.6 weights, CTRL[2] set" if narrow else "nominal weights, CTRL[2] clear"
+    print(f"\nAnalytic moments, signal bandwidth {bandwidth} of the sample rate, {weights}, L = {window_m1 + 1}")
     print("Worst skew error in samples over the gains, \"held\" when skew was not significant and")
     print("\"range\" when the estimate fell beyond the table.")
     print("phase deg  carrier rad/sample  gain err %  tan err   skew -0.4   -0.2    0.0   +0.2   +0.4   held")
@@ -90,7 +91,7 @@ def grid_report(bandwidth, window_m1=15):
             for gain in gains:
                 for skew in skews:
                     totals = analytic_totals(gain, math.radians(phase_deg), skew, carrier, window_m1, bandwidth)
-                    result = estimate(totals, window_m1)
+                    result = estimate(totals, window_m1, narrow)
                     if result["set_valid"]:
                         gain_error = max(gain_error, abs(result["gain"] / 4096 - gain) / gain * 100)
                         tangent_error = max(tangent_error, abs(result["phase"] / 16384 - math.tan(math.radians(phase_deg))))
@@ -144,8 +145,9 @@ def error_power(outputs, reference):
 
 
 def main():
-    grid_report(NOMINAL_BANDWIDTH)
-    grid_report(0.6)
+    for narrow in (False, True):
+        grid_report(NOMINAL_BANDWIDTH, narrow=narrow)
+        grid_report(0.6, narrow=narrow)
     simulated_report()
 
 

@@ -1,4 +1,5 @@
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -9,12 +10,15 @@ if __package__ in (None, ""):
 
 from model import iqc_model as iqc
 from model.iqc_model import (ACTIVE_COEF, BLOCK_COUNT, BLOCK_LEN, COEFS, COMMIT, COMMIT_BLOCK, COMMIT_COUNT,
-                             CTRL, FLAGS, ID, MANUAL_COEF, MOMENT, MOMENTS, OP_MBIST, OP_READ, OP_RESET,
-                             OP_TAP_RESET, OP_WRITE, SAMPLES, SOLVE_COUNT, STATUS)
+                             CTRL, FLAGS, GAIN, ID, MANUAL_COEF, MOMENT, MOMENTS, OP_MBIST, OP_READ, OP_RESET,
+                             OP_TAP_RESET, OP_WRITE, PHASE, SAMPLES, SKEW, SOLVE_COUNT, STATUS)
+from model.solver import solve
 
 # testbench codes beyond the model's own
 OP_MBIST_LIVE = 6
 OP_SOLVE_TIME = 7
+OP_BUSY_WRITE = 8
+OP_READ_RANGE = 9
 
 # A solve that updates skew keeps the solver busy for 137 cycles. The
 # testbench polls STATUS every few cycles, which adds to the span it sees.
@@ -44,9 +48,25 @@ LIVE_SPAN = 5300
 # first vector it takes is the one sampled at the fifth rising edge.
 RESET_DROPPED = 4
 
+# 0.6 band signal for the narrow fit
+NARROW_BAND = 0.6
+NARROW_OFFSET = 0.15 / (2 * math.pi)     # 0.15 rad/sample
+SKEW_TOLERANCE = 0.10                    # samples
 
-def ctrl_word(adapt, manual, length):
-    return (adapt & 1) | (manual & 1) << 1 | (length - 1) << 8
+
+def ctrl_word(adapt, manual, length, narrow=0):
+    return (adapt & 1) | (manual & 1) << 1 | (narrow & 1) << 2 | (length - 1) << 8
+
+
+def skew_range(skew):
+    """READ_RANGE word for SKEW within SKEW_TOLERANCE samples of a skew, {high, low}."""
+    low = math.ceil(32 * (skew - SKEW_TOLERANCE))
+    high = math.floor(32 * (skew + SKEW_TOLERANCE))
+    return (high & 0xFFFF) << 16 | (low & 0xFFFF)
+
+
+def range_bounds(word):
+    return [half - 0x10000 if half & 0x8000 else half for half in (word & 0xFFFF, word >> 16)]
 
 
 # STIMULUS
@@ -148,12 +168,19 @@ class Case:
         self.ctrl = ctrl
         self.manual = manual
         self.operations = []
+        self.contrasts = set()
 
     def op(self, code, address=0, value=0):
         self.operations.append((self.stream.line, code, address, value & 0xFFFFFFFF))
 
-    def read(self, address):
+    def read(self, address, contrast=False):
+        """READ. With contrast, the SKEW word must differ under the other fit set."""
         self.op(OP_READ, address)
+        if contrast:
+            self.contrasts.add(len(self.operations) - 1)
+
+    def read_skew_near(self, skew):
+        self.op(OP_READ_RANGE, SKEW, skew_range(skew))
 
     def write(self, address, value):
         self.op(OP_WRITE, address, value)
@@ -170,7 +197,7 @@ def check_timing(case, events):
 
     starts = case.stream.block_starts
     for line, code, address, _ in case.operations:
-        if line == 0 or code in (OP_RESET, OP_TAP_RESET, OP_SOLVE_TIME) or line in resets:
+        if line == 0 or code in (OP_RESET, OP_TAP_RESET, OP_SOLVE_TIME, OP_BUSY_WRITE) or line in resets:
             continue
         ends = since_reset(line, ("block_end",))
         solves = since_reset(line, ("solve",))
@@ -210,6 +237,13 @@ class LiveCarpo(iqc.Carpo):
     def reset(self):
         super().reset()
         self.window = HeldWindow()
+        self.other_skew = self.skew
+
+    def _solve(self, totals, window_m1, block, narrow=False):
+        # the same solve with the other fit set, for the contrast checks
+        other = solve(list(totals), window_m1, self.solver_state, narrow=not narrow)
+        self.other_skew = int(other["skew"])
+        super()._solve(totals, window_m1, block, narrow)
 
     def select(self, high):
         if high:
@@ -228,7 +262,7 @@ def run_model(valid, lines_i, lines_q, operations):
             steps.append((address + SELECT_FALL, order, -OP_MBIST_LIVE, 0, 0))
     steps.sort(key=lambda step: (step[0], step[1], step[2] < 0))
 
-    outputs_i, outputs_q, reads, events, vector_lines = [], [], [], [], []
+    outputs_i, outputs_q, reads, others, events, vector_lines = [], [], [], [], [], []
     cursor = 0
 
     def advance(limit):
@@ -247,12 +281,24 @@ def run_model(valid, lines_i, lines_q, operations):
             events.append((kind, int(line)))
         model.events = []
 
+    # A BUSY_WRITE lands while the solve of the next block end runs.
+    def finish_block():
+        remaining = -model.vectors % BLOCK_LEN
+        assert remaining, "BUSY_WRITE on a block boundary"
+        last = np.flatnonzero(valid[cursor:])[remaining - 1] + cursor
+        advance(int(last) + 1)
+
     for line, _, code, address, value in steps:
+        assert line >= cursor, ("operation behind the stream", line, cursor)
         advance(line)
         if code == OP_WRITE:
             model.write(address, value)
-        elif code == OP_READ:
+        elif code == OP_BUSY_WRITE:
+            finish_block()
+            model.write(address, value)
+        elif code in (OP_READ, OP_READ_RANGE):
             reads.append(model.read(address))
+            others.append(model.other_skew)
         elif code == OP_RESET:
             collect()
             vector_lines = []
@@ -268,7 +314,7 @@ def run_model(valid, lines_i, lines_q, operations):
 
     out_i = np.concatenate(outputs_i) if outputs_i else np.zeros((0, SAMPLES), dtype=np.int64)
     out_q = np.concatenate(outputs_q) if outputs_q else np.zeros((0, SAMPLES), dtype=np.int64)
-    return out_i, out_q, model, reads, events
+    return out_i, out_q, model, reads, others, events
 
 
 # CASES
@@ -325,6 +371,28 @@ def case_solver():
     # the sign and high bits of the skew index and every root bit change.
     case.stream.vectors(*received(case.rng, 3 * BLOCK_LEN - 32, gain=0.8, phase_deg=-27.0, skew=-0.42,
                                   offset=0.001, rms=20.0), gaps=0.08)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    for address in (GAIN, PHASE, SKEW, FLAGS):
+        case.read(address)
+    for index in range(COEFS):
+        case.read(ACTIVE_COEF + index)
+
+    # Narrow fit written while the solve of block 7 runs
+    i_samples, q_samples = received(case.rng, 4 * BLOCK_LEN, gain=1.1, phase_deg=12.0, skew=-0.3,
+                                    offset=NARROW_OFFSET, bandwidth=NARROW_BAND)
+    busy = 2 * BLOCK_LEN - 72
+    settled = 2 * BLOCK_LEN + 32
+    case.stream.vectors(i_samples[:busy], q_samples[:busy], gaps=0.08)
+    case.op(OP_BUSY_WRITE, CTRL, ctrl_word(1, 0, 1, narrow=1))
+    case.stream.vectors(i_samples[busy:settled], q_samples[busy:settled], gaps=0.08)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    case.read(SKEW, contrast=True)
+    case.read(CTRL)
+    case.stream.vectors(i_samples[settled:settled + BLOCK_LEN], q_samples[settled:settled + BLOCK_LEN],
+                        gaps=0.08)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    case.read(SKEW, contrast=True)
+    case.stream.vectors(i_samples[settled + BLOCK_LEN:], q_samples[settled + BLOCK_LEN:], gaps=0.08)
     return case
 
 
@@ -340,6 +408,33 @@ def case_zerophase():
     case.stream.vectors(*received(case.rng, 4 * BLOCK_LEN + 32, gain=1.1, phase_deg=8.0, skew=0.45,
                                   offset=0.024), gaps=0.05)
     case.stream.idle(SOLVE_SETTLE + 10)
+    for address in (FLAGS, GAIN, PHASE, SKEW):
+        case.read(address)
+    for index in range(COEFS):
+        case.read(ACTIVE_COEF + index)
+    case.write(FLAGS, 0xFF)
+
+    # A 0.6 band signal with skew 0.3 (received() takes Q early, hence the
+    # minus). Blocks 8 and 9 are solved with the nominal fit, which misses the
+    # skew, and narrow_fit is written in block 10 without a window restart.
+    skew = 0.3
+    i_samples, q_samples = received(case.rng, 6 * BLOCK_LEN - 32, gain=0.9, phase_deg=10.0, skew=-skew,
+                                    offset=NARROW_OFFSET, bandwidth=NARROW_BAND)
+    nominal = 3 * BLOCK_LEN - 32
+    narrow = 4 * BLOCK_LEN - 32
+    case.stream.vectors(i_samples[:nominal], q_samples[:nominal], gaps=0.05)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    case.read(SKEW, contrast=True)
+    case.write(CTRL, ctrl_word(1, 0, 2, narrow=1))
+    case.stream.vectors(i_samples[nominal:narrow], q_samples[nominal:narrow], gaps=0.05)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    case.read_skew_near(skew)
+    case.read(SKEW, contrast=True)
+    case.read(SOLVE_COUNT)
+    case.stream.vectors(i_samples[narrow:], q_samples[narrow:], gaps=0.05)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    case.read_skew_near(skew)
+    case.stream.idle(16)
     return case
 
 
@@ -367,6 +462,10 @@ def case_window():
 def case_packet():
     case = Case("packet", ctrl_word(1, 0, 1))
     case.read(ID)
+    case.read(CTRL)
+    case.write(CTRL, ctrl_word(1, 0, 1, narrow=1))
+    case.read(CTRL)
+    case.write(CTRL, ctrl_word(1, 0, 1))
     case.read(CTRL)
     case.write(MANUAL_COEF + 3, -5)
     case.read(MANUAL_COEF + 3)
@@ -398,7 +497,8 @@ def case_reset():
     # in_valid stays high through the reset and the release, and the vectors
     # offered before the fifth rising edge are dropped.
     case.op(OP_RESET)
-    case.write(CTRL, ctrl_word(1, 0, 1))
+    case.write(CTRL, ctrl_word(1, 0, 1, narrow=1))
+    case.read(CTRL)
     case.read(BLOCK_COUNT)
     case.read(MOMENT + 0)
     case.stream.dropped(RESET_DROPPED)
@@ -413,6 +513,13 @@ def case_reset():
     case.stream.vectors(i_samples[middle:later], q_samples[middle:later], gaps=0.1)
     case.op(OP_TAP_RESET)
     case.stream.vectors(i_samples[later:], q_samples[later:], gaps=0.1)
+
+    # The narrow fit from the write after the reset, on a signal where it counts
+    case.stream.vectors(*received(case.rng, 2 * BLOCK_LEN - 32, gain=1.0, phase_deg=12.0, skew=-0.25,
+                                  offset=NARROW_OFFSET, bandwidth=NARROW_BAND), gaps=0.1)
+    case.stream.idle(SOLVE_SETTLE + 10)
+    case.read(SKEW, contrast=True)
+    case.stream.idle(16)
     return case
 
 
@@ -481,14 +588,23 @@ def build(case):
     if case.manual is not None:
         setup += [(0, OP_WRITE, MANUAL_COEF + k, c & 0xFFFFFFFF) for k, c in enumerate(case.manual)]
         setup += [(0, OP_WRITE, COMMIT, 1)]
-    out_i, out_q, model, reads, events = run_model(valid, lines_i, lines_q, setup + case.operations)
+    out_i, out_q, model, reads, others, events = run_model(valid, lines_i, lines_q, setup + case.operations)
     check_timing(case, events)
 
+    # The narrow fit checks must fail under the other fit set.
     operations = []
-    read_values = iter(reads)
-    for line, code, address, value in case.operations:
+    read_values = iter(zip(reads, others))
+    for index, (line, code, address, value) in enumerate(case.operations):
         if code == OP_READ:
-            value = next(read_values)
+            value, other = next(read_values)
+            if index in case.contrasts:
+                assert address == SKEW and value != other, (case.name, "SKEW same under both fit sets", line)
+        if code == OP_READ_RANGE:
+            seen, other = next(read_values)
+            low, high = range_bounds(value)
+            signed = iqc.wrap(seen, 32)
+            assert low <= signed <= high, (case.name, "SKEW off target", line, signed, low, high)
+            assert not low <= iqc.wrap(other, 32) <= high, (case.name, "SKEW on target under both fit sets", line)
         operations.append((line, code, address, value))
 
     valid_bits = np.zeros((len(valid), 4), dtype=np.uint8)

@@ -42,7 +42,7 @@ PHASE = 0x31
 SKEW = 0x32
 MOMENT = 0x40
 
-CTRL_MASK = 0x00007F03
+CTRL_MASK = 0x00007F07
 
 
 def wrap(value, bits):
@@ -297,10 +297,10 @@ class Carpo:
         totals = [int(x) for x in wrap(window.sum(axis=0), TOTAL_W)]
         self.moment = totals
         self.window_full_seen = 1
-        self._solve(totals, self.window.length - 1, block)
+        self._solve(totals, self.window.length - 1, block, narrow=bool((self.ctrl >> 2) & 1))
 
-    def _solve(self, totals, window_m1, block):
-        result = self.solver(list(totals), window_m1, self.solver_state)
+    def _solve(self, totals, window_m1, block, narrow=False):
+        result = self.solver(list(totals), window_m1, self.solver_state, narrow=narrow)
         self.solver_state = result["state"]
         self.solver_runs += 1
         self.events.append(("solve", self.vectors - 1))

@@ -11,6 +11,7 @@ STEP = Fraction(1, 64)
 HALF_RANGE = 16
 
 NOMINAL_BANDWIDTH = 0.8
+NARROW_BANDWIDTH = 0.6
 FIT_SHIFT = 7
 MAX_LAG = 3
 
@@ -71,9 +72,26 @@ def fit_weights(bandwidth=NOMINAL_BANDWIDTH):
 
 
 FIT_PHASE, FIT_CARRIER_SKEW, FIT_CARRIER, FIT_PHASE_SKEW = fit_weights()
+FIT_NARROW_PHASE, FIT_NARROW_CARRIER_SKEW, FIT_NARROW_CARRIER, FIT_NARROW_PHASE_SKEW = fit_weights(NARROW_BANDWIDTH)
+
+# Weight rows by the setting of CTRL[2]
+FIT_SETS = {
+    False: (FIT_PHASE, FIT_CARRIER_SKEW, FIT_CARRIER, FIT_PHASE_SKEW),
+    True: (FIT_NARROW_PHASE, FIT_NARROW_CARRIER_SKEW, FIT_NARROW_CARRIER, FIT_NARROW_PHASE_SKEW),
+}
 
 # The fit sums in the RTL are sized for 8-bit signed weights.
-assert all(abs(w) < 128 for row in fit_weights() for w in row)
+assert all(abs(w) < 128 for rows in FIT_SETS.values() for row in rows for w in row)
+
+
+def noise_variance(weights):
+    """Noise variance of one fit term in units of one lag total's variance.
+
+    Lag totals of independent I and Q are uncorrelated with equal variance,
+    and a pair weight applies to two of them.
+    """
+    scale = 1 << FIT_SHIFT
+    return (weights[0] ** 2 + 2 * sum(w * w for w in weights[1:])) / scale ** 2
 
 
 def package_text():
@@ -104,6 +122,11 @@ def package_text():
     lines.append(f"  localparam int FIT_SHIFT = {FIT_SHIFT};")
     for name, weights in (("FIT_PHASE", FIT_PHASE), ("FIT_CARRIER_SKEW", FIT_CARRIER_SKEW),
                           ("FIT_CARRIER", FIT_CARRIER), ("FIT_PHASE_SKEW", FIT_PHASE_SKEW)):
+        lines.append(f"  localparam int {name} [4] = '{{{', '.join(str(w) for w in weights)}}};")
+    lines.append("")
+    lines.append(f"  // The same for a flat spectrum over {NARROW_BANDWIDTH} of the sample rate, selected by CTRL[2].")
+    for name, weights in (("FIT_NARROW_PHASE", FIT_NARROW_PHASE), ("FIT_NARROW_CARRIER_SKEW", FIT_NARROW_CARRIER_SKEW),
+                          ("FIT_NARROW_CARRIER", FIT_NARROW_CARRIER), ("FIT_NARROW_PHASE_SKEW", FIT_NARROW_PHASE_SKEW)):
         lines.append(f"  localparam int {name} [4] = '{{{', '.join(str(w) for w in weights)}}};")
     lines.append("")
     lines.append("endpackage")

@@ -1,9 +1,7 @@
 try:
-    from .skew_table import (FIT_CARRIER, FIT_CARRIER_SKEW, FIT_PHASE, FIT_PHASE_SKEW, FIT_SHIFT,
-                             HALF_RANGE, TABLE)
+    from .skew_table import FIT_SETS, FIT_SHIFT, HALF_RANGE, TABLE
 except ImportError:
-    from skew_table import (FIT_CARRIER, FIT_CARRIER_SKEW, FIT_PHASE, FIT_PHASE_SKEW, FIT_SHIFT,
-                            HALF_RANGE, TABLE)
+    from skew_table import FIT_SETS, FIT_SHIFT, HALF_RANGE, TABLE
 
 COEF_MIN = -2048
 COEF_MAX = 2047
@@ -76,17 +74,18 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
-def skew_fit(totals, t0, t1, product, window_m1):
+def skew_fit(totals, t0, t1, product, window_m1, narrow=False):
+    fit_phase, fit_carrier_skew, fit_carrier, fit_phase_skew = FIT_SETS[bool(narrow)]
     shift = moment_shift(t0, t1)
     lag = [clamp(totals[2 + j] >> shift, -(1 << 15), (1 << 15) - 1) for j in range(7)]
     even = [lag[3]] + [lag[3 + k] + lag[3 - k] for k in (1, 2, 3)]
     odd = [0] + [lag[3 + k] - lag[3 - k] for k in (1, 2, 3)]
 
     # Index 0 is lag 0 and index k the pair of lags +k and -k.
-    a = sum(w * e for w, e in zip(FIT_PHASE, even)) >> FIT_SHIFT
-    q = sum(w * e for w, e in zip(FIT_CARRIER_SKEW, even)) >> FIT_SHIFT
-    b = sum(w * o for w, o in zip(FIT_CARRIER, odd)) >> FIT_SHIFT
-    p = sum(w * o for w, o in zip(FIT_PHASE_SKEW, odd)) >> FIT_SHIFT
+    a = sum(w * e for w, e in zip(fit_phase, even)) >> FIT_SHIFT
+    q = sum(w * e for w, e in zip(fit_carrier_skew, even)) >> FIT_SHIFT
+    b = sum(w * o for w, o in zip(fit_carrier, odd)) >> FIT_SHIFT
+    p = sum(w * o for w, o in zip(fit_phase_skew, odd)) >> FIT_SHIFT
 
     numerator = p * a + q * b
     denominator = a * a + b * b
@@ -110,7 +109,7 @@ def skew_index(numerator, denominator):
     return -index if numerator < 0 else index
 
 
-def solve(totals, window_m1, state, abandoned=False):
+def solve(totals, window_m1, state, abandoned=False, narrow=False):
     totals = [to_signed(t, 32) for t in totals]
     state = dict(state) if state else initial_state()
     flags = FLAG_ABANDONED if abandoned else 0
@@ -151,7 +150,7 @@ def solve(totals, window_m1, state, abandoned=False):
     phase = tangent if x0 >= 0 else -tangent
 
     # SKEW
-    fit = skew_fit(totals, t0, t1, product, window_m1)
+    fit = skew_fit(totals, t0, t1, product, window_m1, narrow)
     if fit["significant"]:
         skew = skew_index(fit["numerator"], fit["denominator"])
         if skew is None:

@@ -148,6 +148,8 @@ module carpo_iqc
 
   // COEFFICIENT BROADCAST
   logic [WINDOW_W-1:0]             window_m1;
+  logic                            narrow_fit;
+  logic                            narrow_fit_sent;
   logic                            set_request;
   logic [COEFS*COEF_W-1:0]         set_coef;
   logic                            set_pending;
@@ -168,12 +170,14 @@ module carpo_iqc
     .block_first    (block_first),
     .block_last     (block_last),
     .window_m1      (window_m1),
+    .narrow_fit     (narrow_fit),
     .set_request    (set_request),
     .set_coef       (set_coef),
     .set_pending    (set_pending),
     .commit_sent    (commit_sent),
     .pending_coef   (pending_coef),
     .window_sent    (window_sent),
+    .narrow_fit_sent (narrow_fit_sent),
     .coef_valid     (coef_valid),
     .coef_index     (coef_index),
     .coef_value     (coef_value),
@@ -218,6 +222,7 @@ module carpo_iqc
     .start     (solve_start),
     .totals    (totals),
     .window_m1 (totals_window),
+    .narrow_fit (narrow_fit_sent),
     .busy      (solver_busy),
     .done      (solver_done),
     .set_valid (solver_set_valid),
@@ -270,6 +275,7 @@ module carpo_iqc
     .read_data        (read_data),
     .packet_error     (packet_error),
     .window_m1        (window_m1),
+    .narrow_fit       (narrow_fit),
     .set_request      (set_request),
     .set_coef         (set_coef),
     .set_pending      (set_pending),

@@ -10,6 +10,7 @@ module iqc_broadcast
   input  logic                            block_first,
   input  logic                            block_last,
   input  logic [WINDOW_W-1:0]             window_m1,        // CTRL field
+  input  logic                            narrow_fit,       // CTRL field
 
   // new set to send, from a manual COMMIT or the solver
   input  logic                            set_request,
@@ -20,6 +21,7 @@ module iqc_broadcast
   output logic                            commit_sent,      // pulse, a commit left on the last edge
   output logic [COEFS*COEF_W-1:0]         pending_coef,     // the set being sent or committed
   output logic [WINDOW_W-1:0]             window_sent,      // L-1 sent with the last block end
+  output logic                            narrow_fit_sent,  // fit set taken at the last block end
 
   // to the slices
   output logic [SLICES-1:0]               coef_valid,
@@ -112,6 +114,16 @@ module iqc_broadcast
       window_sent <= '1;
     end else if (source_block_end) begin
       window_sent <= source_window;
+    end
+  end
+
+  // The fit set is taken on the edge where L is, and holds for the solve of
+  // the window that this block end closes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      narrow_fit_sent <= 1'b0;
+    end else if (vector_take && block_last) begin
+      narrow_fit_sent <= narrow_fit;
     end
   end
 

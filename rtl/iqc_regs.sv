@@ -17,6 +17,7 @@ module iqc_regs
 
   // control
   output logic [WINDOW_W-1:0]           window_m1,
+  output logic                          narrow_fit,       // skew fit for the 0.6 band
   output logic                          set_request,      // pulse, a new set for the broadcast
   output logic [COEFS*COEF_W-1:0]       set_coef,
 
@@ -66,10 +67,12 @@ module iqc_regs
     if (!rst_n) begin
       adapt_enable <= 1'b1;
       manual_mode <= 1'b0;
+      narrow_fit <= 1'b0;
       window_m1 <= '1;
     end else if (write_enable && write_address == ADDR_CTRL) begin
       adapt_enable <= write_data[0];
       manual_mode <= write_data[1];
+      narrow_fit <= write_data[2];
       window_m1 <= write_data[14:8];
     end
   end
@@ -181,7 +184,7 @@ module iqc_regs
     read_data = '0;
     case (read_address)
       ADDR_ID: read_data = IDCODE;
-      ADDR_CTRL: read_data = {17'd0, window_m1, 6'd0, manual_mode, adapt_enable};
+      ADDR_CTRL: read_data = {17'd0, window_m1, 5'd0, narrow_fit, manual_mode, adapt_enable};
       ADDR_STATUS: read_data = {29'd0, window_full_seen, set_pending, solver_busy};
       ADDR_FLAGS: read_data = {24'd0, flags};
       ADDR_BLOCK_COUNT: read_data = block_count;

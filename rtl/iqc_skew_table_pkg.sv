@@ -51,4 +51,10 @@ package iqc_skew_table_pkg;
   localparam int FIT_CARRIER [4] = '{0, -13, -78, 99};
   localparam int FIT_PHASE_SKEW [4] = '{0, -61, -7, 30};
 
+  // The same for a flat spectrum over 0.6 of the sample rate, selected by CTRL[2].
+  localparam int FIT_NARROW_PHASE [4] = '{72, 51, 1, -24};
+  localparam int FIT_NARROW_CARRIER_SKEW [4] = '{19, -21, -27, 32};
+  localparam int FIT_NARROW_CARRIER [4] = '{0, 30, -114, -42};
+  localparam int FIT_NARROW_PHASE_SKEW [4] = '{0, -46, -78, 3};
+
 endpackage

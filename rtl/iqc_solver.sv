@@ -8,6 +8,7 @@ module iqc_solver
   input  logic         start,
   input  logic [287:0] totals,
   input  logic [6:0]   window_m1,
+  input  logic         narrow_fit,     // fit weights for the 0.6 band
   output logic         busy,
   output logic         done,
   output logic         set_valid,
@@ -228,14 +229,25 @@ module iqc_solver
       sum_carrier <= '0;
       sum_phase_skew <= '0;
     end else begin
-      half_sum[0] <= 26'(FIT_PHASE[0]) * even[0] + 26'(FIT_PHASE[1]) * even[1];
-      half_sum[1] <= 26'(FIT_PHASE[2]) * even[2] + 26'(FIT_PHASE[3]) * even[3];
-      half_sum[2] <= 26'(FIT_CARRIER_SKEW[0]) * even[0] + 26'(FIT_CARRIER_SKEW[1]) * even[1];
-      half_sum[3] <= 26'(FIT_CARRIER_SKEW[2]) * even[2] + 26'(FIT_CARRIER_SKEW[3]) * even[3];
-      half_sum[4] <= 26'(FIT_CARRIER[0]) * odd[0] + 26'(FIT_CARRIER[1]) * odd[1];
-      half_sum[5] <= 26'(FIT_CARRIER[2]) * odd[2] + 26'(FIT_CARRIER[3]) * odd[3];
-      half_sum[6] <= 26'(FIT_PHASE_SKEW[0]) * odd[0] + 26'(FIT_PHASE_SKEW[1]) * odd[1];
-      half_sum[7] <= 26'(FIT_PHASE_SKEW[2]) * odd[2] + 26'(FIT_PHASE_SKEW[3]) * odd[3];
+      if (narrow_fit) begin
+        half_sum[0] <= 26'(FIT_NARROW_PHASE[0]) * even[0] + 26'(FIT_NARROW_PHASE[1]) * even[1];
+        half_sum[1] <= 26'(FIT_NARROW_PHASE[2]) * even[2] + 26'(FIT_NARROW_PHASE[3]) * even[3];
+        half_sum[2] <= 26'(FIT_NARROW_CARRIER_SKEW[0]) * even[0] + 26'(FIT_NARROW_CARRIER_SKEW[1]) * even[1];
+        half_sum[3] <= 26'(FIT_NARROW_CARRIER_SKEW[2]) * even[2] + 26'(FIT_NARROW_CARRIER_SKEW[3]) * even[3];
+        half_sum[4] <= 26'(FIT_NARROW_CARRIER[0]) * odd[0] + 26'(FIT_NARROW_CARRIER[1]) * odd[1];
+        half_sum[5] <= 26'(FIT_NARROW_CARRIER[2]) * odd[2] + 26'(FIT_NARROW_CARRIER[3]) * odd[3];
+        half_sum[6] <= 26'(FIT_NARROW_PHASE_SKEW[0]) * odd[0] + 26'(FIT_NARROW_PHASE_SKEW[1]) * odd[1];
+        half_sum[7] <= 26'(FIT_NARROW_PHASE_SKEW[2]) * odd[2] + 26'(FIT_NARROW_PHASE_SKEW[3]) * odd[3];
+      end else begin
+        half_sum[0] <= 26'(FIT_PHASE[0]) * even[0] + 26'(FIT_PHASE[1]) * even[1];
+        half_sum[1] <= 26'(FIT_PHASE[2]) * even[2] + 26'(FIT_PHASE[3]) * even[3];
+        half_sum[2] <= 26'(FIT_CARRIER_SKEW[0]) * even[0] + 26'(FIT_CARRIER_SKEW[1]) * even[1];
+        half_sum[3] <= 26'(FIT_CARRIER_SKEW[2]) * even[2] + 26'(FIT_CARRIER_SKEW[3]) * even[3];
+        half_sum[4] <= 26'(FIT_CARRIER[0]) * odd[0] + 26'(FIT_CARRIER[1]) * odd[1];
+        half_sum[5] <= 26'(FIT_CARRIER[2]) * odd[2] + 26'(FIT_CARRIER[3]) * odd[3];
+        half_sum[6] <= 26'(FIT_PHASE_SKEW[0]) * odd[0] + 26'(FIT_PHASE_SKEW[1]) * odd[1];
+        half_sum[7] <= 26'(FIT_PHASE_SKEW[2]) * odd[2] + 26'(FIT_PHASE_SKEW[3]) * odd[3];
+      end
       sum_phase <= half_sum[0] + half_sum[1];
       sum_carrier_skew <= half_sum[2] + half_sum[3];
       sum_carrier <= half_sum[4] + half_sum[5];

@@ -430,7 +430,7 @@ def build_parser():
     everything = commands.add_parser("all", help="every check on the default files")
     everything.add_argument("--top-def", default=FINAL_DEFS[1], help="the top's final DEF")
     everything.add_argument("--top-level", default=LEVELS[1],
-                            help="stem of the top's sign-off configurations, for example carpo_iqc_eco")
+                            help="stem of the top's sign-off configurations, for example carpo_iqc")
     return parser
 
 

@@ -7,6 +7,7 @@ listed. A pin or an arc that only one model has fails the comparison. Tables are
 compared at the first model's index points.
 """
 import argparse
+import lzma
 import re
 import sys
 from pathlib import Path
@@ -53,7 +54,8 @@ def index_of(text, start, end, name):
 
 
 def arcs(path):
-    text = Path(path).read_text()
+    path = Path(path)
+    text = lzma.open(path, "rt").read() if path.suffix == ".xz" else path.read_text()
     library = groups(text, 0, len(text))
     if not library or library[0][0] != "library":
         raise SystemExit(f"compare_liberty: {path} holds no library group")

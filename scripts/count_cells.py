@@ -46,7 +46,6 @@ RULES = [
     ("scan", "scan flops", lambda name, master: master.startswith("SDF")),
     ("logic", "registers off the chains", lambda name, master: synthesized(name) and master.startswith(("DFF", "DHL", "DLL"))),
     ("logic", "gates", lambda name, master: synthesized(name)),
-    ("logic", "functional ECO", lambda name, master: re.fullmatch(r"eco\d+", name)),
     ("logic", "cells placed in the RTL", lambda name, master: re.fullmatch(r"(u_\w+\.)*u_\w+", name)),
 ]
 

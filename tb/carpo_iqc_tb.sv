@@ -55,6 +55,8 @@ module carpo_iqc_tb;
   localparam int OP_MBIST     = 5;
   localparam int OP_MBIST_LIVE = 6;
   localparam int OP_SOLVE_TIME = 7;
+  localparam int OP_BUSY_WRITE = 8;
+  localparam int OP_READ_RANGE = 9;
 
   // MBIST TIMING
   // A BIST takes BIST_CYCLES clk cycles at the slice from start to done. The
@@ -166,6 +168,7 @@ module carpo_iqc_tb;
   // RUN STATE
   string       test_name = "";
   string       case_dir = "";
+  string       case_root = "";
   real         period_ns = 0.889;
   int unsigned failures = 0;
   int unsigned report_limit = 8;          // errors printed in full
@@ -279,7 +282,10 @@ module carpo_iqc_tb;
   endfunction
 
   task automatic load_case(input string name);
-    case_dir = {"tests/cases/", name};
+    // The folder of the case files can be moved, as for a patched copy.
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases/";
+    case_dir = {case_root, name};
     if (!file_exists({case_dir, "/params.hex"}) || !file_exists({case_dir, "/in.hex"})
         || !file_exists({case_dir, "/out.hex"})) begin
       fail($sformatf("case files missing in %s", case_dir));
@@ -784,11 +790,32 @@ module carpo_iqc_tb;
       $display("solver busy for %0d cycles", span);
   endtask
 
+  // Writes a word once the next solve has started. STATUS must still show
+  // the solver busy after the write, so the write met that solve.
+  task automatic busy_write(input int address, input logic [31:0] value);
+    logic [31:0] data [$];
+    longint started;
+    started = cycle;
+    do begin
+      read_regs(REG_STATUS, 1, data);
+      if (cycle - started > 2000) begin
+        fail("solver not busy within 2000 cycles");
+        return;
+      end
+    end while (data[0][0] !== 1'b1);
+    write_reg(address, value);
+    read_regs(REG_STATUS, 1, data);
+    if (data[0][0] !== 1'b1)
+      fail($sformatf("solver done before the write of %h to %h completed", value, address));
+  endtask
+
   // OPERATIONS
   task automatic perform(input int index);
     logic [31:0] data [$];
     int address;
     logic [31:0] value;
+    int low;
+    int high;
     address = operation_address(index);
     value = operation_data(index);
     case (operation_code(index))
@@ -829,6 +856,16 @@ module carpo_iqc_tb;
         run_mbist_live(index);
       OP_SOLVE_TIME:
         solve_time(int'(value));
+      OP_BUSY_WRITE:
+        busy_write(address, value);
+      OP_READ_RANGE: begin
+        low = int'(signed'(value[15:0]));
+        high = int'(signed'(value[31:16]));
+        read_regs(address, 1, data);
+        if ($isunknown(data[0]) || int'(data[0]) < low || int'(data[0]) > high)
+          fail($sformatf("operation %0d at line %0d: register %h expected from %0d to %0d, got %0d",
+                         index, operation_line(index), address, low, high, int'(data[0])));
+      end
       default:
         fail($sformatf("operation %0d: unknown code %0d", index, operation_code(index)));
     endcase

@@ -58,7 +58,7 @@ class FixedSolver:
     def __init__(self):
         self.calls = []
 
-    def __call__(self, totals, window_m1, state):
+    def __call__(self, totals, window_m1, state, narrow=False):
         self.calls.append((list(totals), window_m1))
         number = len(self.calls)
         coef = [number, 1024, 0, 0, 0, 1024, 0, 0, 8 * number]

@@ -49,6 +49,7 @@ def clamp32(value):
 
 def random_case(rng):
     kind = rng.random()
+    narrow = rng.random() < 0.5
     window_m1 = rng.choice([0, 0, 1, 3, 15, 63, 127, rng.randrange(128)])
     if kind < 0.55:
         totals = signal_totals(
@@ -58,6 +59,7 @@ def random_case(rng):
             skew=rng.uniform(-0.6, 0.6),
             carrier=rng.choice([0.0, rng.uniform(-0.4, 0.4)]),
             window_m1=window_m1,
+            bandwidth=rng.choice([0.6, 0.8]),
             noise=rng.random() < 0.8,
         )
     elif kind < 0.8:
@@ -73,7 +75,7 @@ def random_case(rng):
             totals[1] = abs(totals[1]) | 1
             totals[0] = min(totals[0], (1 << 31) - 1)
             totals[1] = min(totals[1], (1 << 31) - 1)
-    return window_m1, totals
+    return window_m1, totals, narrow
 
 
 def corner_cases(rng):
@@ -103,10 +105,51 @@ def corner_cases(rng):
         ("carrier only", 31, signal_totals(rng, 1.0, 0.0, 0.25, 0.3, 31, noise=False)),
         ("phase and carrier", 31, signal_totals(rng, 0.9, math.radians(-10.0), -0.3, -0.2, 31, noise=False)),
     ]
+    cases = [(name, window_m1, totals, False) for name, window_m1, totals in cases]
+
+    # 0.6 set
+    narrow = [
+        ("skew beyond table", 15, linear_skew_totals(1.5, bandwidth=0.6)),
+        ("skew at table edge", 15, linear_skew_totals(0.5, bandwidth=0.6)),
+        ("skew at negative edge", 15, linear_skew_totals(-0.5, bandwidth=0.6)),
+        ("skew held at zero phase", 127, signal_totals(rng, 1.1, 0.0, 0.3, 0.0, 127, bandwidth=0.6)),
+        ("skew held, one block", 0, signal_totals(rng, 1.0, math.radians(2.0), 0.3, 0.0, 0, bandwidth=0.6)),
+        ("skew held, full window", 127, [2048 * 128 * 400, 2048 * 128 * 400, 0, 0, 0, 1 << 20, 0, 0, 0]),
+        ("largest totals", 127, [big, big, big, -big, big, 0, -big, big, -(1 << 31)]),
+        ("largest odd lags", 127, [big, big, big, big, -(1 << 31), 0, big, -(1 << 31), -(1 << 31)]),
+        ("carrier only", 31, signal_totals(rng, 1.0, 0.0, 0.25, 0.3, 31, bandwidth=0.6, noise=False)),
+        ("phase and carrier", 31, signal_totals(rng, 0.9, math.radians(-10.0), -0.3, -0.2, 31, bandwidth=0.6, noise=False)),
+    ]
+    cases += [(name + ", 0.6 set", window_m1, totals, True) for name, window_m1, totals in narrow]
+    return cases
+
+
+def band_cases(rng, count):
+    # 0.6-band signals whose SKEW word depends on the weight set, each solved
+    # with both sets so that a swapped or ignored select fails.
+    cases = []
+    while len(cases) < 2 * count:
+        window_m1 = rng.choice([0, 3, 15, 31, 127])
+        totals = signal_totals(
+            rng,
+            gain=rng.uniform(0.7, 1.4),
+            phase=math.radians(rng.choice([-1, 1]) * rng.uniform(3.0, 15.0)),
+            skew=rng.uniform(-0.45, 0.45),
+            carrier=rng.uniform(-0.3, 0.3),
+            window_m1=window_m1,
+            bandwidth=0.6,
+            noise=rng.random() < 0.5,
+        )
+        nominal = solver.solve(totals, window_m1, None, narrow=False)
+        narrow = solver.solve(totals, window_m1, None, narrow=True)
+        if nominal["set_valid"] and narrow["set_valid"] and nominal["skew"] != narrow["skew"]:
+            cases.append(("0.6 band", window_m1, totals, False))
+            cases.append(("0.6 band, 0.6 set", window_m1, totals, True))
     return cases
 
 
 def encode(control, window_m1, totals, result):
+    # control: bit 0 restart, bit 1 0.6 set, bits 15:8 decoy cycles
     words = [control, window_m1] + [t & MASK for t in totals]
     words += [result["flags"], int(result["set_valid"])]
     words += [c & MASK for c in result["coef"]]
@@ -118,6 +161,7 @@ def encode(control, window_m1, totals, result):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--count", type=int, default=2400)
+    parser.add_argument("--band", type=int, default=40)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--out", default=str(HERE / "cases.hex"))
     args = parser.parse_args()
@@ -128,23 +172,28 @@ def main():
     seen_flags = 0
     names = []
 
-    plan = [(name, w, t, False) for name, w, t in corner_cases(rng)]
+    plan = [(name, w, t, n, False) for name, w, t, n in corner_cases(rng) + band_cases(rng, args.band)]
     for _ in range(args.count):
-        window_m1, totals = random_case(rng)
-        plan.append(("random", window_m1, totals, False))
+        window_m1, totals, narrow = random_case(rng)
+        plan.append(("random", window_m1, totals, narrow, False))
 
     # Restart cases: a decoy solve is cut short by the case's own start.
     for index in range(1, len(plan), 97):
-        name, window_m1, totals, _ = plan[index]
-        plan[index] = (name, window_m1, totals, True)
+        name, window_m1, totals, narrow, _ = plan[index]
+        plan[index] = (name, window_m1, totals, narrow, True)
 
-    for name, window_m1, totals, abandon in plan:
-        result = solver.solve(totals, window_m1, state, abandoned=abandon)
+    narrow_count = 0
+    differ = 0
+    for name, window_m1, totals, narrow, abandon in plan:
+        result = solver.solve(totals, window_m1, state, abandoned=abandon, narrow=narrow)
+        other = solver.solve(totals, window_m1, state, abandoned=abandon, narrow=not narrow)
         state = result["state"]
         delay = rng.randrange(2, 100) if abandon else 0
-        control = (delay << 8) | int(abandon)
+        control = (delay << 8) | (int(narrow) << 1) | int(abandon)
         words += encode(control, window_m1, totals, result)
         seen_flags |= result["flags"]
+        narrow_count += narrow
+        differ += result["skew"] != other["skew"]
         names.append(name)
 
     with open(args.out, "w") as handle:
@@ -153,10 +202,14 @@ def main():
             handle.write(f"{word:08x}\n")
 
     valid = sum(1 for i in range(len(plan)) if words[i * WORDS_PER_CASE + 12])
-    print(f"{len(plan)} cases, {valid} with a new set, flags seen {seen_flags:#04x}")
+    print(f"{len(plan)} cases, {valid} with a new set, {narrow_count} with the 0.6 set, "
+          f"{differ} with a SKEW word that depends on the set, flags seen {seen_flags:#04x}")
     missing = [bit for bit in range(7) if not seen_flags >> bit & 1]
     if missing:
         print(f"flag bits never raised: {missing}")
+        sys.exit(1)
+    if differ == 0:
+        print("no case tells the two weight sets apart")
         sys.exit(1)
 
 

@@ -12,6 +12,7 @@ module solver_tb;
   logic         start = 1'b0;
   logic [287:0] totals = '0;
   logic [6:0]   window_m1 = '0;
+  logic         narrow_fit = 1'b0;
   logic         busy;
   logic         done;
   logic         set_valid;
@@ -26,6 +27,7 @@ module solver_tb;
   int          errors = 0;
   int          longest = 0;
   int          restarts = 0;
+  int          narrow_solves = 0;
 
   iqc_solver dut (
     .clk       (clk),
@@ -33,6 +35,7 @@ module solver_tb;
     .start     (start),
     .totals    (totals),
     .window_m1 (window_m1),
+    .narrow_fit (narrow_fit),
     .busy      (busy),
     .done      (done),
     .set_valid (set_valid),
@@ -60,10 +63,12 @@ module solver_tb;
     end
   endtask
 
-  task automatic pulse_start(input logic [287:0] words, input logic [6:0] window);
+  // narrow_fit is set with start and held until the next start, so it stays put through the solve.
+  task automatic pulse_start(input logic [287:0] words, input logic [6:0] window, input logic narrow);
     @(negedge clk);
     totals = words;
     window_m1 = window;
+    narrow_fit = narrow;
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
@@ -74,6 +79,7 @@ module solver_tb;
     int base;
     int cycles;
     logic [287:0] words;
+    logic         narrow;
 
     if (!$value$plusargs("cases=%s", cases_file)) begin
       cases_file = "tests/solver/cases.hex";
@@ -94,9 +100,13 @@ module solver_tb;
         words[32*j +: 32] = vectors[base + 2 + j];
       end
 
+      narrow = vectors[base][1];
+      narrow_solves += narrow;
+
+      // The decoy runs with the other weight set, so the restart must take the case's own.
       if (vectors[base][0]) begin
         restarts++;
-        pulse_start(DECOY, 7'd0);
+        pulse_start(DECOY, 7'd0, !narrow);
         repeat (vectors[base][15:8] - 1) begin
           @(negedge clk);
           if (done) begin
@@ -106,7 +116,7 @@ module solver_tb;
         end
       end
 
-      pulse_start(words, vectors[base + 1][6:0]);
+      pulse_start(words, vectors[base + 1][6:0], narrow);
       cycles = 1;
       while (!done && cycles <= SOLVE_LIMIT + 20) begin
         if (flags !== 8'd0) begin
@@ -140,7 +150,8 @@ module solver_tb;
       end
     end
 
-    $display("RESULT cases %0d restarts %0d longest_solve_cycles %0d errors %0d", cases, restarts, longest, errors);
+    $display("RESULT cases %0d narrow_fit %0d restarts %0d longest_solve_cycles %0d errors %0d",
+             cases, narrow_solves, restarts, longest, errors);
     if (errors != 0) begin
       $fatal(1, "FAIL %0d mismatches", errors);
     end

@@ -25,20 +25,26 @@ corner beside the solver (`runs/img/eco_cells.png`).*
 
 ## Status
 
-**Release 1.1.** Release 1.1 is commit `d6f38c1` ("Carpo-IQC release 1.1"), a
-functional ECO on the routed top of release 1.0. The figures below come from
-`make signoff SIGNOFF_RECORD=--release` on a fresh clone of it with an empty
-`build/` (`runs/025`): it built both 1.0 layouts from the RTL to GDS, made
-the ECO on the routed top, ran the whole sign-off of `iqc_slice` and of the
-ECO'd top (`carpo_iqc-eco`) with the release bars and the locked limits,
-their shift-load runs, every own check of the project on the ECO'd
-netlists and the hand-off set of 1.1. Both say SIGNOFF PASS with the release bars and nothing
-pending (`iqc_slice` 28 checks, `carpo_iqc-eco` 31, the locked limits, the
-frozen table against 1.0 and its goals included), every own check passed,
-and the make took 132 minutes with no step failing. The commits after
-`d6f38c1` add the run records and this file and change no build input.
-Power, IR and the SRAM paths rest on the SRAMs' typical-only view and are
-estimates.
+**Main line after release 1.1.** The sources now hold the function of release
+1.1 (CTRL[2]), which that release built as a functional ECO on the routed 1.0
+top; the ECO stage and its patches have left the main line, and `make` lays
+out both levels from these sources. Release 1.2, which recovers area and power
+in the top and the slices without changing the function, the interface or the
+margins, is in progress (see Release 1.2 below). Until it is released the
+figures below are release 1.1's, from `make signoff SIGNOFF_RECORD=--release`
+on a fresh clone of `d6f38c1` with an empty `build/` (`runs/025`), which gave
+SIGNOFF PASS with the release bars at `iqc_slice` (28 checks) and at the ECO'd
+top (31 checks, the locked limits and the frozen table against 1.0 included),
+every own check passing. Power, IR and the SRAM paths rest on the SRAMs'
+typical-only view and are estimates.
+
+| release | commit | contents | record |
+|---|---|---|---|
+| 1.0 | `026f09c` | first release, both levels laid out from the RTL | `runs/019`, `runs/021` |
+| 1.1 | `d6f38c1` | CTRL[2] (`narrow_fit`) as a functional ECO on the routed 1.0 top | `runs/025` |
+
+Each release was rebuilt by one `make signoff SIGNOFF_RECORD=--release` from
+a fresh clone of its commit with an empty `build/`, and passed.
 
 | target | limit | measured (release 1.1) | run |
 |---|---|---|---|
@@ -47,10 +53,10 @@ estimates.
 | skew with CTRL[2] set, 0.6 band | within the 0.8 weights' figures on 0.8 (0.04, 0.10, 0.05 sample) | 0.013, 0.037 and 0.019 sample | `model/estimator_error.py` |
 | bench runs | all pass | 12 of 12 at both levels, and on both final netlists from random starts | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 100% and 100% at the slice; 98.2% and 97.3% at the top on the patched copy | sign-off `coverage` |
-| mutants caught | 26 of 30 and 14 of 20 | slice 27 and 19, top 29 and 19; the survivors proved unobservable | sign-off `mutants`, `make eco-formal` |
-| ECO against 1.0 | equal with CTRL[2] at reset | equal, register by register; fails on a wrong weight | `make eco-equiv`, `runs/024` |
-| ECO frozen figures | no 1.0 cell moved; cone-bound counts | 0 moved, 0 resized, 3,427 added, 1,960 removed, 7,470 nets rerouted | sign-off `frozen`, `goals`, `runs/023` |
-| block abstract | as 1.0 | LEF equal to 1.0's; models with the same pins and arcs | `make abstract-check` |
+| mutants caught | 26 of 30 and 14 of 20 | slice 27 and 19, top 29 and 19; the survivors proved unobservable | sign-off `mutants`, `runs/024` |
+| ECO against 1.0 | equal with CTRL[2] at reset | equal, register by register; fails on a wrong weight | `runs/024` |
+| ECO frozen figures | no 1.0 cell moved; cone-bound counts | 0 moved, 0 resized, 3,427 added, 1,960 removed, 7,470 nets rerouted | `runs/023` |
+| block abstract | as 1.0 | LEF equal to 1.0's; models with the same pins and arcs | `runs/025` |
 | block instances | about 208,000 | 220,545 routed without taps and fill (+6%; slice 21,742 each, top 46,617) | `make cell-count` |
 | setup, slice | no negative slack | +42.1 ps at SS, every mode | sign-off `slack` |
 | hold, slice | no negative slack | +8.2 ps at FF, every mode | sign-off `slack` |
@@ -73,52 +79,49 @@ estimates.
 
 Every figure in the table comes from the release run of `runs/025` on
 `d6f38c1`; the last column names the check or record that explains it.
-`signoff/pending` is empty. The run table is `runs/runs.csv`, and each run
+The pending list is `tb/pending`, and it is empty. The run table is `runs/runs.csv`, and each run
 that decided something has a record in `runs/`.
+
+## Release 1.2
+
+Release 1.2 is to recover area and power: the top holds 46,617 routed cells
+against the plan's 16,000, about 21,000 of them added by repair, and the block
+draws 102.96 mW in the functional workload. Its targets against release 1.1:
+
+| figure | 1.1 (`runs/025`) | 1.2 target |
+|---|---|---|
+| top routed cells without taps and fill (`make cell-count`) | 46,617 | at most 37,000 |
+| top cell area (sign-off `cell_area_um2`) | 5,998.55 um² | at most 5,400 um² |
+| block functional power (sign-off `power_mw`) | 102.96 mW | at most 97.8 mW |
+| block shift-load power | 54.50 mW | at most 54.50 mW |
+
+Everything else stays at 1.1's level or better: the function, latency and
+throughput, the pins, pin order, outline and abstract (`make abstract-check`
+compares them with 1.1's views, kept in `releases/1.1`), every port budget,
+the timing aims, IR, SLVT share, chain balance, slice utilization, DRC, LVS
+and every own check.
 
 ## Release 1.1
 
-Release 1.1 adds CTRL[2], `narrow_fit`, which selects a second set of skew-fit
-weights, derived for a flat spectrum over 0.6 of the sample rate, with the
-present set as the reset value. On a 0.6 spectrum it brings the skew error
-from up to 0.18 sample to within 0.02 with phase error alone, and from up to
-0.43 to within 0.04 with a 0.15 rad/sample carrier offset (`doc/solver.rst`).
-With the bit clear the block is release 1.0, as an equivalence proof against
-the 1.0 netlist shows.
-
-It is built as a functional ECO on the signed-off 1.0 database, and `make`
-still builds release 1.0 from the same files:
-
-- `eco/` holds the change as patches to a copy of the sources: the model
-  (`01`), the RTL (`02`), the testbench and its cases (`03`) and the solver's
-  unit test (`04`). `make eco-source` applies them in `build/eco/src`; `rtl/`,
-  `model/`, `tb/` and `tests/cases/` stay as released.
-- `make eco` synthesizes the copy with the released script, finds the 209
-  registers whose cones reach the two new registers (`scripts/eco_cones.py`),
-  and runs `flow/eco_function.tcl` on the routed 1.0 top: it removes the
-  fanout-free part of the old cones (1,960 cells), places the new cones where
-  fill stood with every 1.0 cell fixed, repairs only the patch, adds the new
-  registers to chain 0 on the existing tree, routes incrementally and fills
-  again (3,427 cells added, none moved or resized; `runs/023`).
-- `signoff/carpo_iqc_eco.toml` and its shift-load twin sign off the ECO'd top
-  against the patched copy, with the locked limits, a `[frozen]` table against
-  the 1.0 database (ports, pins, pin order, outline, clock tree) and goals on
-  the cells added, removed, moved and resized and the nets rerouted.
-- `make eco-equiv` proves the ECO'd netlist, with the new registers tied to
-  their reset value, equal to the 1.0 netlist, and `make eco-equiv-test` needs
-  the proof to fail on an ECO with one nominal weight changed (`runs/024`).
-- The block abstract equals 1.0's line for line, and the timing models have
-  the same pins and arcs; `doc/integration.rst` lists what changed for the
-  top-level team and `doc/test.rst` the chain change for the test team.
+Release 1.1 added CTRL[2], `narrow_fit`, which selects a second set of
+skew-fit weights, derived for a flat spectrum over 0.6 of the sample rate,
+with the 1.0 set as the reset value. On a 0.6 spectrum it brings the skew
+error from up to 0.18 sample to within 0.02 with phase error alone, and from
+up to 0.43 to within 0.04 with a 0.15 rad/sample carrier offset
+(`doc/solver.rst`). It was built as a functional ECO on the signed-off 1.0
+database: patches to a copy of the sources, the changed cones placed into the
+routed 1.0 top with no 1.0 cell moved or resized (3,427 cells added, 1,960
+removed; `runs/023`), a frozen table against 1.0 in its sign-off, and a proof
+that with CTRL[2] tied to its reset value the ECO'd netlist equals 1.0's
+(`runs/024`). Its abstract equals 1.0's, and `doc/integration.rst` lists the
+port arcs that moved. The ECO stage stays in its commit; the main line has
+applied the patches to the sources.
 
 ## Release 1.0
 
 Release 1.0 is commit `026f09c`, signed off from a fresh clone with the release
-bars (`runs/019`, again in `runs/021`). `make signoff RELEASE=1.0` still signs
-off its top, `make handoff RELEASE=1.0` builds its hand-off set, and
-`signoff/carpo_iqc.toml` is its configuration, which passed whole with the
-release bars again beside the 1.1 release run (`runs/025`). The hand-off set of either
-release holds:
+bars (`runs/019`, again in `runs/021`). The hand-off set of every release
+holds:
 
 - `carpo_iqc`: GDS with the slices merged, block abstract (LEF), timing
   models of `func`, `shift` and `capture` at SS, TT and FF (Liberty),
@@ -179,19 +182,19 @@ it (`runs/017`), and 6% with the ECO of release 1.1 (`runs/023`).
   reader ever sees (`runs/018`), and the window and block sums and the
   window's change step by induction on the two copies held equal
   (`runs/020`). `bash tb/formal/run.sh` runs the proofs and the checks that
-  must fail, and `make eco-formal` runs them on the patched copy of 1.1,
-  whose draw leaves the same two survivors at the top (`runs/024`).
+  must fail. The 1.1 draw leaves the same two survivors at the top
+  (`runs/024`).
 - The top's shift-load run is given each slice's shift power by hand; the
   result check fails if it differs from the slice's own run by over 2%.
 - The skew estimator assumes a flat signal band, over 0.8 of the sample rate
   or over 0.6 with CTRL[2] set, and a spectrum other than the selected one
   biases it (`doc/solver.rst`).
-- The ECO's detailed routing left port nets at the north edge open when it
-  ran over their old wires, as the 1.0 hold ECO did, so it routes all 1,047
-  port nets afresh from their guides. Sign-off passes every port budget, but
+- In release 1.1 the ECO's detailed routing left port nets at the north edge
+  open when it ran over their old wires, as the 1.0 hold ECO did, so it
+  routed all 1,047 port nets afresh from their guides. Sign-off passes every port budget, but
   the timing models' port arcs moved (`in_valid`'s hold requirement by
   +63 ps at SS, other ports by up to 16 ps; `doc/integration.rst`).
-- Two checks of the 1.1 bench were not seen to fail on a bad input: that the
+- Two checks of the bench were not seen to fail on a bad input: that the
   solver is still busy after the CTRL write of the `solver` run, which needs
   the write delayed in a rebuilt bench, and no run checks on its own that a
   core reset clears CTRL[2], since the `reset` run writes the bit again in the
@@ -208,12 +211,9 @@ module, Verilator and Python 3 with numpy.
     make ci                 # the test command: what CI runs
     tests/run_bench.sh      # the top-level testbench in Verilator
     make final-slice        # slice synthesis through routing and GDS
-    make final-top          # release 1.0's top: synthesis through routing, its hold ECO and GDS
-    make eco                # release 1.1: the patched copy, its synthesis and the ECO on the routed top
-    make eco-unit           # the solver's unit test on the patched copy
-    make eco-equiv          # the ECO'd netlist against 1.0's with CTRL[2] tied (eco-equiv-test: must fail)
-    make abstract-check     # 1.1's abstract and port arcs against 1.0's
-    make signoff            # both levels to GDS, the ECO, every sign-off run, own checks and hand-off
+    make final-top          # the top: synthesis through routing, its hold ECO and GDS
+    make abstract-check     # the top's abstract and port arcs against release 1.1's
+    make signoff            # both levels to GDS, every sign-off run, own checks and hand-off
     make signoff SIGNOFF_RECORD=--record   # the same, renewing runs/signoff.csv
     make signoff SIGNOFF_RECORD=--release  # the same, judged by the release bars
     make flat-timing        # flat timing across the levels on the sign-off runs' netlists
@@ -230,15 +230,15 @@ content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file (release 1.0) |
-| `eco/` | the release 1.1 ECO as patches to the model, RTL, testbench and unit test |
+| `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model, solver model, skew table and case generators |
-| `tb/` | top-level testbench, our SRAM model and the mutant miters |
+| `tb/` | top-level testbench (locked), the SRAM model, the mutant miters and the pending list |
 | `tests/` | generated cases, unit tests of the model, solver and BIST, netlist simulations, tests of our checks |
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, grid, pin, scan, tree, repair, routing, ECO, view and hand-off scripts and settings |
 | `scripts/` | floorplan and chain checks, flat timing, result checks, cell counts, view comparison, pictures |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits |
+| `releases/` | the abstract and timing models of release 1.1, to compare later layouts with |
 | `doc/` | specification, interface, solver, test, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | the synthesis, router, simulator and equivalence specifics |
