@@ -549,6 +549,39 @@ abstract-check: views-top
 	tests/compare_liberty/run.sh $(TOP_VIEWS)/carpo_iqc_fast.lib $(ABSTRACT_CHECK)/test || status=1; \
 	exit $$status
 
+# ATTRIBUTION
+# Cells, cell area and functional power of both levels by unit and class,
+# and the top's repair buffers by path kind, stage and net length. The
+# defaults read the current build; a release's inputs are given on the
+# command line (see runs/026_attribution.rst).
+ATTR_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+ATTR_TOP_SYNTH ?= $(TOP)/synth.v
+ATTR_STAGES ?= $(TOP_RESULTS)
+ATTR_LOGS ?= $(abspath $(TOP)/orfs)/logs/asap7/carpo_iqc/base
+ATTR_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+ATTR_SLICE_SYNTH ?= $(SLICE)/synth.v
+ATTR_TOP_RUN ?= build/signoff/carpo_iqc
+ATTR_TOP_CONFIG ?= signoff/carpo_iqc.toml
+ATTR_SLICE_RUN ?= build/signoff/iqc_slice
+ATTR_SLICE_CONFIG ?= signoff/iqc_slice.toml
+ATTR_LIBERTY ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib)
+ATTR_OUT ?= build/attribution
+
+.PHONY: attribution attribution-test
+attribution:
+	python3 scripts/attribute_cells.py --router "$(ROUTER)" --top-db $(ATTR_TOP_DB) --top-synth $(ATTR_TOP_SYNTH) \
+	  --top-rtl rtl/carpo_iqc.sv --slice-db $(ATTR_SLICE_DB) --slice-synth $(ATTR_SLICE_SYNTH) \
+	  --slice-rtl rtl/iqc_slice.sv --out $(ATTR_OUT) > $(ATTR_OUT).log
+	python3 scripts/repair_buffers.py --router "$(ROUTER)" --layout $(ATTR_TOP_DB) --cells $(ATTR_OUT)/cells.csv \
+	  --top-rtl rtl/carpo_iqc.sv --stages $(ATTR_STAGES) --logs $(ATTR_LOGS) --out $(ATTR_OUT) >> $(ATTR_OUT).log
+	python3 scripts/attribute_power.py --cells $(ATTR_OUT)/cells.csv --top-run $(ATTR_TOP_RUN) \
+	  --slice-run $(ATTR_SLICE_RUN) --top-config $(ATTR_TOP_CONFIG) --slice-config $(ATTR_SLICE_CONFIG) \
+	  --liberty $(ATTR_LIBERTY) --out $(ATTR_OUT) >> $(ATTR_OUT).log
+	@grep -h -A3 "^Top: cells" $(ATTR_OUT)/cells.txt; grep -h "PASS\|FAIL" $(ATTR_OUT)/*.txt
+
+attribution-test:
+	bash tests/attribution/run.sh build/unit/attribution
+
 # CELL COUNT
 # The routed cells of each level by class, the block's total against the
 # estimate, and the top's hold buffers by the class of path they delay.
@@ -597,6 +630,7 @@ unit:
 	python3 -m pytest -q -p no:cacheprovider tests/check_results tests/ir_maps tests/crossing_table
 	sh tests/solver/run.sh
 	OUT=build/unit/bist bash tests/bist/run.sh
+	bash tests/attribution/run.sh build/unit/attribution
 
 # FUNCTION
 # The testbench and its mutants at both levels; the slice is tested where it

@@ -1,0 +1,4 @@
+// Small slice for the attribution tests.
+module iqc_slice;
+  iqc_fir_lane u_lane0 ();
+endmodule
