@@ -1,8 +1,3 @@
-# Writes the instances of one database, and with DUMP_NETS set its nets and
-# their pins, as tab-separated lines for the attribution scripts.
-# DUMP_DB: the .odb to read
-# DUMP_OUT: the file to write
-# DUMP_NETS: 1 to list the nets too
 read_db $::env(DUMP_DB)
 set block [ord::get_db_block]
 set out [open $::env(DUMP_OUT) w]
