@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Stands in for the router in these tests: the dump of a database is the
 # stored file of the same name. BROKEN_DUMP spoils its third line.
-data=$(cd "$(dirname "$0")/data" && pwd)
+data=$(cd "$(dirname "$0")/../cases/attribution" && pwd)
 name=$(basename "$DUMP_DB" .odb)
 [ -f "$data/$name.tsv" ] || exit 1
 if [ -n "${BROKEN_DUMP:-}" ]; then

@@ -3,7 +3,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/attribution
-data=$here/data
+data=$here/../cases/attribution
 if [ $# -ne 1 ]; then
   echo "usage: $0 OUTDIR" >&2
   exit 2
