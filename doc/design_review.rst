@@ -366,3 +366,106 @@ and chain balance, and the CTRL read-back path.
        configuration.
      - The ECO's shift-load configuration, with the same frozen table.
      - Its ``power`` and ``ir`` run.
+
+Release 1.2 recovery
+--------------------
+
+The plan of section "Area and power" of the specification, with the causes of
+``runs/026``, was reviewed before it was built. Cases that showed no fault: the
+gates' enables against their sources at SS and FF (about 700 ps in hand, hold
+positive by construction), the test enable in shift, capture and MBIST, the
+lockups and group crossings, chain lengths (no gate sits on a chain), IR under
+both loads, SLVT share, latency and throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-34
+     - serious
+     - The enables as first written were not those of the RTL. The window sums
+       change three edges after a block end (``change_step``), on a restart, in
+       MBIST and in reset. The block sums have no reset, so a reset term would
+       load them where 1.1 holds them. A shared shadow gate needs the
+       per-word decode kept in the data path.
+     - The specification gives the four exact enables, and the RTL uses them.
+       No enable is registered, since every term is a flop or the reset input.
+     - Equivalence of the gated slice with the 1.1 RTL, gates read as enables
+       (``make equiv-1.1``); bench runs ``workload`` and ``reset``.
+   * - DR-35
+     - serious
+     - The tree hook joins each SRAM gate above the leaf of its nearest
+       register. If that register sat behind a new gate, the SRAM would be
+       clocked only while that gate is open, and the ring's reads and writes
+       would be lost in ``func``.
+     - The hook takes only registers whose clock reaches ``clk`` through
+       buffers and inverters alone.
+     - ``FLW-0094`` lines of the slice's tree step; sign-off ``gatesim`` and
+       ``rtl`` on the routed slice.
+   * - DR-36
+     - serious
+     - The gates replace about 580 hold muxes, so the slice's floorplan rule
+       narrows the slice by two steps of 0.432 um, and its LEF, pins and the
+       top's slice row move.
+     - The rule stands: with the old width the slice would fall to about 50.9%
+       by the plan's measure, below 51%. The top's die follows the slices'
+       height alone, so its outline, pins and abstract stay, and its channels
+       widen.
+     - ``make abstract-check`` (the top's LEF against 1.1's), the floorplan
+       and result checks (utilization).
+   * - DR-37
+     - serious
+     - The slice's tree now passes four more gates, which can lengthen its
+       latency and move the slice's views, the top's group balance and the
+       port arcs.
+     - The slice's tree is built through the gates and balanced; the top's
+       trees and repair are run again on the new views. The slice's latency
+       and the port arcs are recorded against 1.1's.
+     - Slice and top sign-off in every mode at SS and FF; ``make
+       abstract-check``.
+   * - DR-38
+     - moderate
+     - The reset input now also reaches the gates' enables, clocked about one
+       tree level earlier than the registers.
+     - None needed if the flow's aims hold; the gates' enable pins are
+       ordinary setup endpoints of the slice's repair.
+     - Slice ``func`` setup at SS, at least +15 ps register to register.
+   * - DR-39
+     - moderate
+     - The shift load of 1.1 sits at 54.499 mW against 54.50. The gates are
+       open in shift and add their own power and subtrees.
+     - The top's repair buffers that changes 1 to 3 remove also toggle in
+       shift, and are expected to cover the gates.
+     - Shift-load sign-off at both levels.
+   * - DR-40
+     - moderate
+     - Turning the router's noise cures off also ends its cure of the nets into
+       asynchronous set and reset pins (``RSZ-9970``, 5 nets in 1.1); sign-off
+       has no glitch check.
+     - The top's nets into asynchronous set and reset pins are routed at twice
+       the spacing (``flow/global_route_top.tcl``); the router settings are
+       logged, and the top's floorplan step fails without them.
+     - ``FLW-0156`` and the router settings line in the top's logs; sign-off
+       ``routing`` and ``drc``.
+   * - DR-41
+     - moderate
+     - The hold buffers reach only the repair after the trees; the repair
+       after global routing sets the barred cells again and uses BUFx2. Only
+       HB4xp67 is slower than BUFx2, at 1.4 times its area, with 23 fF of
+       load allowed.
+     - HB4xp67 of R and L alone, at the repair after the trees, followed by a
+       setup repair.
+     - Hold buffers by class and stage (``make attribution``); sign-off
+       ``electrical``.
+   * - DR-42
+     - moderate
+     - The cell figures rested on estimates, and a comment gave the share of
+       ``scan_en`` buffers wrongly.
+     - Each change is judged on a routed top with the counts by class, and
+       recorded in ``runs/``. The comment gives 1,740 of 9,656.
+     - ``runs/027``.

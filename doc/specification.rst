@@ -347,6 +347,66 @@ between two short wires. The slices' timing views are written from an SDC in whi
 ``scan_en`` and ``test_mode`` are free, so that the top sees scan and functional arcs
 in every mode.
 
+Area and power
+--------------
+
+Release 1.1 routed the top at 46,617 cells and 5,998.55 um² against an estimate
+of 16,000 cells, and the block drew 102.96 mW in the workload. Release 1.2
+aims at 37,000 cells, 5,400 um² and 97.8 mW, with the shift load at no more
+than 54.50 mW, and changes nothing that the ports, the registers or the
+timing budgets show. We traced the cells and the power to their causes on
+the 1.1 layout (``runs/026``) and planned the following changes, each against
+one cause.
+
+==  =========================================  ==========================================  ==============================
+#   cause (1.1 top or slice)                   change                                      expected
+==  =========================================  ==========================================  ==============================
+1   Timing-driven placement kept the buffers   Placement takes back its own repairs        top: about 9,000 fewer cells
+    of its own netlist repair: 9,656 at the    (``GPL_KEEP_OVERFLOW = 0``). The placed     before repair, a few thousand
+    top, 1,740 of them on ``scan_en`` and the  netlist is repaired once, and the           back from design repair, the
+    reset, whose scan-enable tree found the    scan-enable tree is built below the port    ``scan_en`` tree at fanout 24
+    net already buffered (``FLW-0023``, 0      as in the slice.                            (about 280 buffers)
+    levels).
+2   After global routing the router buffered   The router's noise cures are turned off;    top: up to 4,600 fewer cells,
+    4,579 nets into or over the slices         slew, load and timing repair stay. The      less the hold buffers that the
+    against crosstalk (``RSZ-9972``), which    asynchronous reset nets, which lose the     faster nets then need
+    no limit asks for.                         cure too, are routed at double spacing.
+3   Hold repair used BUFx2 of 13 ps at FF;     Hold repair after the top's trees may use   top: about 900 fewer cells
+    input hold misses of about 90 ps took      HB4xp67 (R and L, about 35 ps at FF);
+    five to six each (1,809 buffers on 397     setup repair may not, and setup is
+    input nets).                               repaired once more after hold.
+4   Clock pins draw 26.4 mW of the slices'     Four clock gates per slice, each on the     about 0.85 mW a slice, 6.5 to
+    82.8 mW. In each slice 675 flops load      exact condition under which its register    7 mW for the block; shift load
+    only on rare enables: the window sums      group may change, with ``scan_en`` on the   about unchanged, since the
+    (261), the block sums (198), the shadow    test enable. Every register keeps its       gates are open while
+    set (108) and the active set (108).        value sequence.                             ``scan_en`` is high
+==  =========================================  ==========================================  ==============================
+
+The enables of change 4 are those of the 1.1 RTL:
+
+==================  ====================================================  =====================================
+registers           gate enable                                           in the data path
+==================  ====================================================  =====================================
+window sums         ``!rst_n || bist_mode || restart || change_step``     clear, else add the change
+block sums          ``product_valid && product_end`` (no reset, as 1.1)   the block's sum
+shadow set          ``!rst_n || load``                                    reset set, else the word whose index
+                                                                          matches
+active set          ``!rst_n || commit``                                  reset set, else the shadow set
+==================  ====================================================  =====================================
+
+Each term is a flop of the slice or its reset input, so the gates' enables
+are settled long before the clock edge, and the wrapper ``iqc_clock_gate``
+places them as it places the SRAMs' gates. An equivalence proof of the gated
+slice against the 1.1 RTL, with each gate read as the enable of its
+registers, shows that no register's values change. The hold muxes that the
+gates replace take about 62 um² from the slice, and the slice's floorplan
+rule (section Floorplan) then narrows it by two steps to 51.104 um, which
+keeps the utilization within 51 to 53%. The top's outline follows the
+slices' height alone, so its die, pins and abstract stay, and its channels
+widen. Changes 1 to 3 are settings of the top's flow and change no budget,
+floorplan or clock structure. The review of this plan is in
+``doc/design_review.rst`` (DR-34 to DR-42).
+
 Size
 ----
 
