@@ -48,6 +48,13 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' in/findings.txt; then
   golden_x=dont_care
 fi
 
+# Against an earlier RTL without the clock gates, each gate of the netlist
+# stands for the enable of the registers behind it.
+clock_gates=""
+if [ -n "${EQUIV_CLOCK_GATES:-}" ]; then
+  clock_gates="clock_gates: $EQUIV_CLOCK_GATES"
+fi
+
 lib_list=$(printf "'%s', " $libs $lib_dir/fakeram7_64x256.lib)
 cat > job.yaml <<YAML
 input_paths:
@@ -61,6 +68,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
+$clock_gates
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 1200

@@ -9,6 +9,10 @@ ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 # The stock flow, run on the router. Each stage names its own thread count.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(ROUTER_EXE)
 
+# Settings of the router's own, which the top's floorplan step sources and
+# the database keeps
+ROUTER_SETTINGS = tools/router_settings.tcl
+
 # The router's tree builder spends skew on timing unless a bound stops it, and
 # aims the slew at the registers' clock pins by an option of its own.
 # $(call TREE_LIMITS,SKEW_PS,SINK_SLEW_PS)
