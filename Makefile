@@ -196,9 +196,9 @@ views-slice: $(SLICE_VIEWS) $(SLICE)/iqc_slice_typical.lib
 
 # TOP FLOORPLAN
 TOP_FLOW_FILES = flow/carpo_iqc/config.mk flow/floorplan_top.tcl flow/pdn_top.tcl flow/bumps_top.tcl \
-	flow/pin_order.csv flow/write_def.tcl flow/scan_swap.tcl
+	flow/pin_order.csv flow/write_def.tcl flow/scan_swap.tcl $(ROUTER_SETTINGS)
 TOP_ORFS = $(ORFS) NUM_CORES=$(PLACE_THREADS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/carpo_iqc/config.mk \
-	WORK_HOME=$(abspath $(TOP)/orfs) PROJECT_DIR=$(PROJECT_DIR) \
+	WORK_HOME=$(abspath $(TOP)/orfs) PROJECT_DIR=$(PROJECT_DIR) ROUTER_SETTINGS=$(abspath $(ROUTER_SETTINGS)) \
 	SDC_FILE=$(PROJECT_DIR)/$(TOP_FLOW_SDC) 'DONT_USE_CELLS=$$(TOP_DONT_USE_CELLS)'
 TOP_RESULTS = $(abspath $(TOP)/orfs)/$(call PLATFORM_RESULTS,carpo_iqc)
 TOP_FP = $(TOP_RESULTS)/2_floorplan.odb

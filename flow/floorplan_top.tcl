@@ -7,6 +7,13 @@ set south_band $::env(TOP_SOUTH_BAND)
 set west_column $::env(TOP_WEST_COLUMN)
 set channel_limit $::env(TOP_CHANNEL_LIMIT)
 
+# ROUTER SETTINGS
+# Settings of the router's own, which the database keeps for every later step
+if {![info exists ::env(ROUTER_SETTINGS)] || ![file exists $::env(ROUTER_SETTINGS)]} {
+  utl::error FLW 155 "ROUTER_SETTINGS names no file of router settings"
+}
+source $::env(ROUTER_SETTINGS)
+
 # SLICES
 set named {}
 foreach inst [$block getInsts] {

@@ -9,3 +9,32 @@
 set_global_routing_layer_adjustment M2 0.18
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.18
+
+# ASYNCHRONOUS RESETS
+# The router's noise cures are turned off for the top, and with them its cure
+# of the nets into asynchronous set and reset pins (the reset synchroniser and
+# the TAP). These nets are routed at twice the spacing instead, so that a
+# neighbour's edge cannot pulse them.
+create_ndr -name async_reset -spacing *2
+set block [ord::get_db_block]
+set reset_nets {}
+foreach inst [$block getInsts] {
+  if {![string match DFFASR* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {RESETN SETN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set reset_nets [$net getName] 1
+  }
+}
+foreach name [dict keys $reset_nets] {
+  assign_ndr -ndr async_reset -net $name
+}
+utl::info FLW 156 "asynchronous reset nets at double spacing: [dict size $reset_nets]"

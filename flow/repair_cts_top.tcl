@@ -111,8 +111,16 @@ report_worst_slack -min
 
 # TIMING REPAIR
 # Setup and hold at both corners, with the routed slice's views, and the
-# hold margin that the route's wires may take.
-repair_timing_helper
+# hold margin that the route's wires may take. Hold is repaired with the
+# kit's slowest hold buffer too, which setup repair must not take: a hold miss
+# of about 90 ps at an input register took six BUFx2 of 13 ps at FF, and takes
+# three HB4xp67 of about 35 ps. Setup is repaired once more after hold.
+repair_timing_helper -setup
+set hold_cells [get_lib_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
+repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
 utl::info FLW 109 "placement violations after repair: [check_placement -verbose]"

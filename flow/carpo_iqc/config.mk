@@ -42,6 +42,12 @@ export TOP_BUMP_PAD = 16
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement repairs the netlist on its way and would keep those
+# buffers, 9,656 at the 1.1 top, 1,740 of them on scan_en and the reset, so
+# that the scan-enable tree, which is built after placement, found scan_en
+# buffered already. Its repairs are taken back, and the placed netlist is
+# repaired once placement is done.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch_top.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
