@@ -1,13 +1,31 @@
 # SRAM CLOCK GATES
 # Each gate joins the register tree one level above the leaf of its nearest
 # register, because the gate's own delay into the SRAM is about one level of
-# the tree, so the SRAM is clocked close to the registers.
+# the tree, so the SRAM is clocked close to the registers. Registers behind a
+# clock gate of their own are passed over, since the SRAM would then be
+# clocked only when their gate is open.
 set block [ord::get_db_block]
+
+proc on_open_tree {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]] || [string match SDFH* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [on_open_tree $net]} {
       lassign [$inst getLocation] x y
       lappend registers [list $x $y $net [$inst getName]]
     }

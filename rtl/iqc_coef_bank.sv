@@ -4,6 +4,7 @@ module iqc_coef_bank
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     load,
   input  logic [3:0]               index,
   input  logic [COEF_W-1:0]        value,
@@ -31,23 +32,42 @@ module iqc_coef_bank
   end
 
   // SHADOW SET
-  always_ff @(posedge clk) begin
+  // Each set is clocked only on a reset, a load or a commit, the edges on
+  // which it can change.
+  logic shadow_clk;
+  logic active_clk;
+
+  iqc_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (!rst_n || load),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     for (int c = 0; c < COEFS; c++) begin
       if (!rst_n) begin
         shadow[c] <= RESET_COEF[c];
-      end else if (load && index == 4'(c)) begin
+      end else if (index == 4'(c)) begin
         shadow[c] <= value;
       end
     end
   end
 
   // ACTIVE SET
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (!rst_n || commit),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     for (int c = 0; c < COEFS; c++) begin
       if (!rst_n) begin
         active[c] <= RESET_COEF[c];
       end else begin
-        active[c] <= selected[c];
+        active[c] <= shadow[c];
       end
     end
   end

@@ -4,6 +4,7 @@ module iqc_moment_acc
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          valid,       // vector in the input register
   input  logic                          block_end,   // with the last vector of a block
   input  logic signed [IN_W-1:0]        center_i,    // I[n]
@@ -71,11 +72,22 @@ module iqc_moment_acc
   end
 
   // BLOCK RECORD
-  always_ff @(posedge clk) begin
+  // The record is clocked only on the edge that loads it, once a block.
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = product_valid && product_end;
+
+  iqc_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     for (int i = 0; i < MOMENTS; i++) begin
-      if (product_valid && product_end) begin
-        block_sum[BLOCK_W*i +: BLOCK_W] <= sum[i];
-      end
+      block_sum[BLOCK_W*i +: BLOCK_W] <= sum[i];
     end
   end
 

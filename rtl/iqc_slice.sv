@@ -79,6 +79,7 @@ module iqc_slice
   iqc_coef_bank u_coef_bank (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .load       (load),
     .index      (index),
     .value      (value),
@@ -156,6 +157,7 @@ module iqc_slice
   iqc_moment_acc u_moment_acc (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .valid     (valid_in),
     .block_end (block_end),
     .center_i  (samples_i[IN_W*HALO +: IN_W]),
@@ -175,6 +177,7 @@ module iqc_slice
   iqc_window u_window (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .block_end  (block_end),
     .window     (window),
     .bist_mode  (bist_select),

@@ -4,6 +4,7 @@ module iqc_window
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        block_end,   // in the input register
   input  logic [WINDOW_W-1:0]         window,      // L-1, with block_end
   input  logic                        bist_mode,
@@ -134,11 +135,24 @@ module iqc_window
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sums are clocked only when they clear or take a change.
+  logic sums_clear;
+  logic sums_clk;
+
+  assign sums_clear = !rst_n || bist_mode || restart;
+
+  iqc_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (sums_clear || change_step),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     for (int i = 0; i < MOMENTS; i++) begin
-      if (!rst_n || bist_mode || restart) begin
+      if (sums_clear) begin
         window_sum[i] <= '0;
-      end else if (change_step) begin
+      end else begin
         window_sum[i] <= window_sum[i] + SLICE_SUM_W'(change[i]);
       end
     end
