@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout abstract-check synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit function layout abstract-check equiv-1.1 equiv-1.1-test synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -160,6 +160,44 @@ $(SLICE)/equiv.pass: $(SLICE)/equiv.stamp
 	tail -1 $(SLICE)/equiv.log > $@
 
 equiv-slice: $(SLICE)/equiv.pass
+
+# EQUIVALENCE WITH RELEASE 1.1
+# The slice's RTL of release 1.1, as the sources of the commit that took in
+# its function hold it, against this placed slice, with each clock gate of
+# the netlist read as the enable of the registers behind it. The test builds
+# a slice whose block-sum gate opens on every valid vector, and needs the
+# proof to fail on it.
+RELEASE_1_1_SOURCES = e635a36
+REFERENCE := build/reference
+reference_list = python3 -c "import json, sys; print('\\n'.join(sys.argv[2] + f for f in json.load(open(sys.argv[1]))['files']))"
+
+$(REFERENCE)/slice_files.f:
+	rm -rf $(REFERENCE)/src
+	mkdir -p $(REFERENCE)/src
+	git archive $(RELEASE_1_1_SOURCES) rtl designs | tar -x -C $(REFERENCE)/src
+	$(reference_list) $(REFERENCE)/src/designs/iqc_slice.json $(REFERENCE)/src/ > $@
+
+$(REFERENCE)/equiv_slice.pass: $(SLICE)/place.def $(REFERENCE)/slice_files.f
+	rm -f $@
+	THREADS=$(THREADS) EQUIV_CLOCK_GATES=as_enables $(EQUIV) iqc_slice $(REFERENCE)/slice_files.f $(SLICE)/place.v \
+	  $(SLICE)/stages $(REFERENCE)/equiv_slice > $(REFERENCE)/equiv_slice.log 2>&1 || { tail -5 $(REFERENCE)/equiv_slice.log; exit 1; }
+	tail -1 $(REFERENCE)/equiv_slice.log > $@
+
+equiv-1.1: $(REFERENCE)/equiv_slice.pass
+
+EQUIV_BAD := build/reference/wrong_enable
+equiv-1.1-test: $(REFERENCE)/slice_files.f
+	rm -rf $(EQUIV_BAD)
+	mkdir -p $(EQUIV_BAD)/src
+	cp -r rtl $(EQUIV_BAD)/src/
+	patch -p1 -s -d $(EQUIV_BAD)/src < tests/cases/equiv_wrong_enable.patch
+	$(reference_list) designs/iqc_slice.json $(EQUIV_BAD)/src/ > $(EQUIV_BAD)/files.f
+	$(SYNTH) iqc_slice $(EQUIV_BAD)/synth.v $(SLICE_FLOW_SDC) $(EQUIV_BAD)/stages $(EQUIV_BAD)/files.f \
+	  > $(EQUIV_BAD)/synth.log 2>&1 || { tail -20 $(EQUIV_BAD)/synth.log; exit 1; }
+	THREADS=$(THREADS) EQUIV_CLOCK_GATES=as_enables $(EQUIV) iqc_slice $(REFERENCE)/slice_files.f $(EQUIV_BAD)/synth.v \
+	  $(EQUIV_BAD)/stages $(EQUIV_BAD)/equiv > $(EQUIV_BAD)/equiv.log 2>&1; status=$$?; tail -1 $(EQUIV_BAD)/equiv.log; \
+	  if [ $$status -eq 1 ]; then echo "equiv-1.1-test: the proof fails on the wrong enable, as it must"; \
+	  else echo "equiv-1.1-test: the proof ended with $$status on the wrong enable, not 1"; exit 1; fi
 
 # TOP SYNTHESIS
 # Each slice stays a box of its own at the top, to be placed as a macro. As
