@@ -136,10 +136,33 @@ $(SLICE)/route.done: $(SLICE)/route.stamp
 
 route-slice: $(SLICE)/route.done
 
+# SLICE ECO
+# The last hold misses under sign-off's constraints are mended on the routed
+# slice as on the routed top, in every mode, on extracted wires. With the
+# clock gates the slice's input registers stand up to 13 ps later in the tree
+# than the register its port budgets count from, and the repair's estimate
+# left one input at +4.6 ps at FF against the flow's aim of +5 ps. The stage
+# mends every end under 9 ps and must leave none under 5 ps, because laying
+# the slice's port nets again after the edit moved other inputs by up to
+# 7 ps.
+SLICE_ECO = ECO_ODB_IN=5_3_fillcell.odb ECO_ODB_OUT=5_route.odb ECO_REPORT=$(abspath $(SLICE))/eco_report.txt \
+	ECO_SDC=$(PROJECT_DIR)/$(SLICE_SDC) ECO_MODES='func shift capture mbist' \
+	ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=9 ECO_HOLD_FLOOR=5 ECO_EXTRACT_ARGS='$(ROUTER_EXTRACT_ARGS)'
+
+$(SLICE)/eco.stamp: $(SLICE)/route.done FORCE
+	$(call stamp,$(SLICE)/route.done flow/eco_routed.tcl $(SLICE_SDC),$(SLICE_ROUTE_SETTINGS) $(SLICE_ECO))
+
+$(SLICE)/eco.done: $(SLICE)/eco.stamp
+	rm -f $(SLICE_RESULTS)/6_*
+	$(SLICE_ECO) $(SLICE_ROUTE_ORFS) RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_routed.tcl \
+	  > $(SLICE)/eco_flow.log 2>&1 || { tail -30 $(SLICE)/eco_flow.log; exit 1; }
+	cat $(SLICE)/eco_report.txt
+	cp $< $@
+
 # The kit has no metal fill rules, so the fill step copies the routed database,
 # which holds the filler cells. The final step reports and merges the GDS,
 # which sign-off reads with the DEF.
-$(SLICE)/final.def $(SLICE)/final.gds &: $(SLICE)/route.done
+$(SLICE)/final.def $(SLICE)/final.gds &: $(SLICE)/eco.done
 	rm -f $(SLICE_RESULTS)/6_*
 	$(SLICE_ROUTE_ORFS) $(SLICE_OLD) -o $(SLICE_CTS) -o $(SLICE_RESULTS)/4_cts.sdc -o $(SLICE_GRT) \
 	  -o $(SLICE_RESULTS)/5_1_grt.sdc -o $(SLICE_ROUTE) -o $(SLICE_RESULTS)/5_route.sdc \

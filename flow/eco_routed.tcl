@@ -17,6 +17,9 @@ set signoff_sdc $::env(ECO_SDC)
 set modes $::env(ECO_MODES)
 set delay_cell $::env(ECO_DELAY_CELL)
 set hold_margin [env_or ECO_HOLD_MARGIN 0]
+# Rerouting the port nets after the edit moves other ends by a few ps, so a
+# stage may mend to a margin above the floor that it must leave.
+set hold_floor [env_or ECO_HOLD_FLOOR $hold_margin]
 set setup_margin [env_or ECO_SETUP_MARGIN 0]
 set max_cells [env_or ECO_MAX_CELLS 4]
 set allow_misses [env_or ECO_ALLOW_MISSES 0]
@@ -114,7 +117,7 @@ set report [open $report_file w]
 puts $report "Input: $input_odb"
 puts $report "Output: $::env(ECO_ODB_OUT)"
 puts $report "Modes: $modes"
-puts $report "Hold margin: $hold_margin at the fast corner. Setup margin: $setup_margin at the slow corner."
+puts $report "Hold margin: $hold_margin at the fast corner, none left under $hold_floor. Setup margin: $setup_margin at the slow corner."
 puts $report ""
 
 if {[dict size $hold_misses] == 0} {
@@ -278,7 +281,7 @@ global_connect
 
 # RESULT
 load_extracted_parasitics
-set hold_left [endpoint_slacks min fast $hold_margin]
+set hold_left [endpoint_slacks min fast $hold_floor]
 set setup_left [endpoint_slacks max slow $setup_margin]
 
 puts $report "Delay cell: $delay_cell. Routing violations after the edit: $violations."
