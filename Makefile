@@ -644,6 +644,8 @@ attribution-test:
 	bash tests/attribution/run.sh build/unit/attribution
 
 # CELL COUNT
+# The top's target of release 1.2 is 37,000 cells, against 46,617 in 1.1.
+TOP_CELL_TARGET = 37000
 # The routed cells of each level by class, the block's total against the
 # estimate, and the top's hold buffers by the class of path they delay.
 # The synthesized netlists tell which cells repair resized.
@@ -651,7 +653,8 @@ cell-count:
 	mkdir -p build/checks
 	@status=0; \
 	python3 scripts/count_cells.py --slice-def $(SLICE)/final.def --top-def $(TOP)/final.def \
-	  --slice-synth $(SLICE)/synth.v --top-synth $(TOP)/synth.v > build/checks/cell_count.txt || status=1; \
+	  --slice-synth $(SLICE)/synth.v --top-synth $(TOP)/synth.v --top-target $(TOP_CELL_TARGET) \
+	  > build/checks/cell_count.txt || status=1; \
 	python3 scripts/hold_buffers.py $(TOP)/final.def > build/checks/hold_buffers.txt || status=1; \
 	cat build/checks/cell_count.txt build/checks/hold_buffers.txt; exit $$status
 

@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--slice-synth", type=Path, help="the slice's synthesized netlist, to count resized cells")
     parser.add_argument("--top-synth", type=Path, help="the top's synthesized netlist, to count resized cells")
     parser.add_argument("--max-unclassified", type=int, default=10, help="cells of unknown class allowed a level")
+    parser.add_argument("--top-target", type=int, help="most cells of the top without taps, fillers and decaps")
     args = parser.parse_args()
 
     try:
@@ -184,6 +185,11 @@ def main():
     problems = []
     if placed_slices != SLICES:
         problems.append(f"the top places {placed_slices} slices, not {SLICES}")
+    if args.top_target is not None:
+        verdict = "within" if top_active <= args.top_target else "over"
+        print(f"Top target: {top_active} cells {verdict} the target of {args.top_target}")
+        if top_active > args.top_target:
+            problems.append(f"carpo_iqc: {top_active} cells, over the target of {args.top_target}")
     for level, counts in (("iqc_slice", slice_counts), ("carpo_iqc", top_counts)):
         unknown = counts[("unclassified", "unknown")]
         if unknown > args.max_unclassified:

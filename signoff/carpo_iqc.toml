@@ -11,3 +11,13 @@ gds = "build/carpo_iqc/final.gds"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Release 1.2 targets against release 1.1 (runs/025): the top's cell area
+# and the block's power in the functional workload
+[[goal]]
+figure = "cell_area_um2"
+max = 5400
+
+[[goal]]
+figure = "power_mw"
+max = 97.8

@@ -38,5 +38,7 @@ expect unknown fail "iqc_slice: 11 cells of unknown class" \
   --slice-def "$out/unknown.def" --top-def "$top_def"
 expect miscounted fail "COMPONENTS [0-9]* lists" --slice-def "$out/miscounted.def" --top-def "$top_def"
 expect absent fail "No such file" --slice-def "$out/none.def" --top-def "$top_def"
+expect over_target fail "cells, over the target of 1000" --slice-def "$slice_def" --top-def "$top_def" \
+  --top-target 1000
 
 exit $status
