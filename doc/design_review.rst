@@ -412,10 +412,11 @@ both loads, SLVT share, latency and throughput.
      - The gates replace about 580 hold muxes, so the slice's floorplan rule
        narrows the slice by two steps of 0.432 um, and its LEF, pins and the
        top's slice row move.
-     - The rule stands: with the old width the slice would fall to about 50.9%
-       by the plan's measure, below 51%. The top's die follows the slices'
-       height alone, so its outline, pins and abstract stay, and its channels
-       widen.
+     - The slice keeps release 1.1's width of 51.968 um. The narrower slice
+       of the rule measured 53.8% once routed, since the gated branches need
+       more hold buffers, and the rule's width for the growth measured then
+       (1.208) left a short beside the SRAMs' pins. The top's die follows the
+       slices' height alone, so its outline, pins and abstract stay.
      - ``make abstract-check`` (the top's LEF against 1.1's), the floorplan
        and result checks (utilization).
    * - DR-37

@@ -399,11 +399,10 @@ are settled long before the clock edge, and the wrapper ``iqc_clock_gate``
 places them as it places the SRAMs' gates. An equivalence proof of the gated
 slice against the 1.1 RTL, with each gate read as the enable of its
 registers, shows that no register's values change. The hold muxes that the
-gates replace take about 62 um² from the slice, and the slice's floorplan
-rule (section Floorplan) then narrows it by two steps to 51.104 um, which
-keeps the utilization within 51 to 53%. The top's outline follows the
-slices' height alone, so its die, pins and abstract stay, and its channels
-widen. Changes 1 to 3 are settings of the top's flow and change no budget,
+gates replace take about 62 um² from the slice's netlist, but the gated
+branches need more hold buffers, so the slice keeps release 1.1's width of
+51.968 um (section Floorplan). The top's outline, pins and abstract stay.
+Changes 1 to 3 are settings of the top's flow and change no budget,
 floorplan or clock structure. The review of this plan is in
 ``doc/design_review.rst`` (DR-34 to DR-42).
 

@@ -49,6 +49,18 @@ while 1 {
   }
   set die_width [expr {$die_width + 8 * $site_width}]
 }
+
+# A width that the configuration gives takes the place of the rule's, as long
+# as the expected utilisation stays within the band.
+if {[info exists ::env(SLICE_WIDTH)] && $::env(SLICE_WIDTH) ne ""} {
+  utl::info FLW 157 [format "slice width %.3f um by the rule, %.3f um as set" $die_width $::env(SLICE_WIDTH)]
+  set die_width $::env(SLICE_WIDTH)
+  set free [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $keepout_area}]
+  set band [expr {$::env(SLICE_UTILIZATION_BAND) / 100.0}]
+  if {abs($routed_area / $free - $target) > $band} {
+    utl::error FLW 158 [format "slice width %.3f um gives %.1f%% expected, outside the band" $die_width [expr {100 * $routed_area / $free}]]
+  }
+}
 set core_x0 [expr {round($margin / $site_width) * $site_width}]
 set core_y0 [expr {4 * $row_height}]
 set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site_width) * $site_width}]

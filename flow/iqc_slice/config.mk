@@ -20,12 +20,18 @@ export SLICE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # FLOORPLAN
 # The routed slice is held at 52% of its core less the SRAMs and their halos,
 # within one point either way. The growth from the netlist's cell area to the
-# routed cells and taps was measured on the routed slice of commit a1259f4:
-# 3,093.2 um2 over 2,654.7 um2. The height of 88 rows keeps the top's die,
-# with the bands as frozen, under its area goal.
+# routed cells and taps was measured on the routed slice with its register
+# clock gates: 3,131.7 um2 over 2,592.0 um2 (1.165 before the gates, whose
+# branches need more hold buffers). The height of 88 rows keeps the top's
+# die, with the bands as frozen, under its area goal.
 export SLICE_UTILIZATION = 52
 export SLICE_UTILIZATION_BAND = 1
-export SLICE_AREA_GROWTH = 1.165
+export SLICE_AREA_GROWTH = 1.208
+# The rule's width for that growth, 52.400 um, left a short on M5 in the
+# crowded column beside the SRAMs' pins after detailed routing. The slice
+# keeps release 1.1's width, which holds it at about 52.3%, so its outline
+# and the top's channels stay as they were.
+export SLICE_WIDTH = 51.968
 export SLICE_HEIGHT = 190.08
 # A first outline for the stock step, which floorplan_slice.tcl replaces.
 export CORE_UTILIZATION = 40
