@@ -132,6 +132,15 @@ value reaches a scan flop. ``rst_n`` reaches the registers directly, since the
 synchroniser is bypassed, and acts as a synchronous reset through their data
 inputs.
 
+From release 1.2 each slice has four clock gates (ICGx1, one each for the
+window sums, the block sums, the shadow set and the active set, 675 flops in
+all). Their test enable is ``scan_en``, so every gate is open in shift and the
+chains shift as before. In capture each gate follows its functional enable,
+which scan flops and ``rst_n`` drive, so ATPG must model the gates as clock
+gates with ``scan_en`` on their test enable. No gate sits on a chain. The
+chains keep their lengths, and their order follows the new placement, as the
+chain description lists it.
+
 Memory BIST
 -----------
 
