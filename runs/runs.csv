@@ -70,3 +70,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 025,2026-12-21,d6f38c1,carpo_iqc-eco,signoff_release_fresh,0.0,0.0,11.7,0,0,46617,5998.5,--release SIGNOFF PASS (31 passed incl. lock frozen goals; record 19 of 19); ECO DEF equal to runs/023's; shift 54.50 mW IR 0.77%
 025,2026-12-21,d6f38c1,both,own_checks_fresh,0.0,,11.7,,,,,all own checks pass on the ECO'd netlists; hand-off 1.1 built (39 files); eco-equiv EQUIVALENT; make exit 0 in 131 min 40 s
 025,2026-12-21,3be66c8,carpo_iqc,signoff_release_1_0_config,0.0,0.0,11.7,0,0,45142,5855.9,release 1.0's configuration after the base split; --release SIGNOFF PASS (30 passed; record 19 of 19) on the runs/021 layout
+026,2026-12-22,f0d9c1b,carpo_iqc-eco,attribution,,,,,,46609,5998.5,cells area and power of release 1.1 by unit class path kind and stage; 21332 repair buffers; clocking 51.7 of 102.96 mW
+027,2026-12-22,e635a36,carpo_iqc,signoff_merged_1_1_flow,0.0,0.0,14.1,0,0,45419,5952.8,merged sources with the 1.1 flow; 28 passed; levels and record fail outside make signoff; top's own power 20.149 mW
