@@ -401,6 +401,30 @@ def check_macro_power(args, table, levels):
                       f"{source}, {folder / 'report.json'}")
 
 
+# SHIFT-LOAD POWER
+# Release 1.2 must draw no more than release 1.1 under the shift load. The
+# shift-load run measures only power and IR, so sign-off cannot judge a goal
+# on it, and the figure is judged here.
+SHIFT_POWER_MW = 54.50
+
+
+def check_shift_power(args, table):
+    figure = "shift-load power, block"
+    try:
+        name = read_signoff_config(args.config)["name"]
+        folder = Path(args.runs) / name
+        report = read_report(folder, name)
+        mode = power_mode(report, folder / "report.json")
+        if mode != "shift":
+            raise Unreadable(f"the run {name} measured power in {mode}, not shift")
+        measured = figure_of(report, "power_mw", folder / "report.json")
+    except (Unreadable, KeyError) as error:
+        table.fail(figure, args.config, error)
+        return
+    table.add(figure, f"{measured:.2f} mW", f"at most {args.limit:.2f} mW", measured <= args.limit,
+              folder / "report.json")
+
+
 # COMMAND LINE
 def build_parser():
     parser = argparse.ArgumentParser(description="Project checks on the final layouts and sign-off results")
@@ -427,6 +451,11 @@ def build_parser():
     ir.add_argument("--runs", default="build/signoff")
     ir.add_argument("--level", dest="levels", action="append", help="level in the sum (default: both)")
 
+    shift = commands.add_parser("shift-power", help="the block's power under the shift load")
+    shift.add_argument("--config", default="signoff/carpo_iqc_shift.toml")
+    shift.add_argument("--runs", default="build/signoff")
+    shift.add_argument("--limit", type=float, default=SHIFT_POWER_MW)
+
     everything = commands.add_parser("all", help="every check on the default files")
     everything.add_argument("--top-def", default=FINAL_DEFS[1], help="the top's final DEF")
     everything.add_argument("--top-level", default=LEVELS[1],
@@ -434,7 +463,8 @@ def build_parser():
     return parser
 
 
-CHECKS = {"slvt": check_slvt, "utilization": check_utilization, "sram-power": check_sram_power, "ir": check_ir}
+CHECKS = {"slvt": check_slvt, "utilization": check_utilization, "sram-power": check_sram_power, "ir": check_ir,
+          "shift-power": check_shift_power}
 
 
 def main():
@@ -446,6 +476,7 @@ def main():
             "slvt": ["--def", FINAL_DEFS[0], "--def", args.top_def],
             "utilization": ["--report", "build/signoff/iqc_slice/report.json"],
             "ir": ["--level", LEVELS[0], "--level", args.top_level],
+            "shift-power": ["--config", f"signoff/{args.top_level}{LOADS[1][1]}.toml"],
         }
         for command, check in CHECKS.items():
             check(parser.parse_args([command] + extras.get(command, [])), table)

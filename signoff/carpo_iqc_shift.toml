@@ -15,8 +15,3 @@ gds = "build/carpo_iqc/final.gds"
 mode = "shift"
 workload = "test=shift"
 macro_mw.iqc_slice = 5.10
-
-# Release 1.2 target: no more than release 1.1's shift load (runs/025)
-[[goal]]
-figure = "power_mw"
-max = 54.50

@@ -246,3 +246,22 @@ def test_shift_macro_power_follows_the_slice_run(tmp_path, ir_configs, given, pa
     status, text = run(tmp_path, "ir", "--config-dir", ir_configs, "--runs", runs)
     assert (status == 0) == passes, text
     assert "macro power, carpo_iqc, iqc_slice" in text
+
+
+# SHIFT-LOAD POWER
+@pytest.mark.parametrize("power_mw, passes", [(54.49, True), (54.51, False)])
+def test_shift_power_against_the_target(tmp_path, ir_configs, power_mw, passes):
+    write_run(tmp_path / "runs", "carpo_iqc-shift", "shift", power_mw=power_mw)
+    status, text = run(tmp_path, "shift-power", "--config", ir_configs / "carpo_iqc_shift.toml", "--runs", tmp_path / "runs")
+    assert (status == 0) == passes, text
+
+
+@pytest.mark.parametrize("case, reason", [("func run", "in func, not shift"), ("no figure", "has no figure power_mw"),
+                                          ("no run", "report.json")])
+def test_shift_power_fails_on_unreadable_run(tmp_path, ir_configs, case, reason):
+    if case != "no run":
+        write_run(tmp_path / "runs", "carpo_iqc-shift", "func" if case == "func run" else "shift",
+                  power_mw=None if case == "no figure" else 50.0)
+    status, text = run(tmp_path, "shift-power", "--config", ir_configs / "carpo_iqc_shift.toml", "--runs", tmp_path / "runs")
+    assert status != 0
+    assert "not read" in text and reason in text
