@@ -731,7 +731,8 @@ ci:
 
 # FULL FLOW
 # Both levels to GDS, whole sign-off runs of both, the shift-load runs for IR,
-# the project's own checks on the final netlists, and the hand-off views.
+# the project's own checks on the final netlists, the hand-off views, and the
+# checks against release 1.1: abstract, port arcs and the slice's RTL.
 # Every step runs and reports before any failure fails the whole. The top is
 # laid out while the slice is signed off, and sign-off runs one at a time,
 # since the top's takes most of the memory.
@@ -757,7 +758,8 @@ signoff:
 	$(MAKE) -k crossing-table || status=1; \
 	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) -k view-check view-check-test eco-test chain-description-test abstract-check || status=1; \
+	$(MAKE) -k view-check view-check-test eco-test chain-description-test abstract-check equiv-1.1 \
+	  equiv-1.1-test || status=1; \
 	exit $$status
 
 clean:
