@@ -643,6 +643,17 @@ attribution:
 attribution-test:
 	bash tests/attribution/run.sh build/unit/attribution
 
+# POWER ESTIMATE
+# The top's power on a routed layout before its sign-off run, with the
+# toggles of an earlier sign-off run taken by pin name. Gates that the new
+# layout added or renamed take what the timer propagates, so this is an
+# estimate that only serves to compare layouts of one netlist.
+POWER_ESTIMATE_ACTIVITY ?= build/signoff/carpo_iqc/activity/activity.tcl
+.PHONY: power-estimate
+power-estimate:
+	POWER_ODB=$(TOP_RESULTS)/6_final.odb POWER_SDC=$(TOP_SDC) POWER_LIBS=$(abspath $(SLICE_FINAL_VIEWS))/iqc_slice_typical.lib \
+	POWER_SPEF=$(TOP_RESULTS)/6_final.spef POWER_ACTIVITY=$(POWER_ESTIMATE_ACTIVITY) $(ROUTER) scripts/power_estimate.tcl
+
 # CELL COUNT
 # The top's target of release 1.2 is 37,000 cells, against 46,617 in 1.1.
 TOP_CELL_TARGET = 37000
