@@ -255,6 +255,11 @@ the growth measured on a routed slice:
   narrowest width on the site grid that holds the expected area, 51.968 um. The
   routed slice then measures 51.9%. The sign-off measure counts the SRAMs as well
   and reads 66.4% for the same slice. Reports give both.
+- In release 1.2 the slice's clock gates take the netlist to 2,592.0 um², and
+  the gated branches need more hold buffers, so it routes to 3,131.7 um² of
+  cells and taps, a growth of 1.208. The rule would then take 52.400 um, at
+  which detailed routing left one short beside the SRAMs' pins, so the slice
+  keeps the width of 51.968 um, at 52.4% routed.
 - A north band of 30 um and a south band of 20 um bring the height to 240.08 um,
   rounded up to 241.92 um on the grid of eight rows. The 2:1 outline makes the
   die 483.84 um wide, and after the west column of 25 um and eight slices the
