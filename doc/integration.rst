@@ -9,10 +9,62 @@ contains, how the block is instanced, clocked, reset and powered, and which of
 its figures are estimates. Scan and memory BIST are described for the test team
 in the test description, which travels with the set.
 
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and a new layout of both levels,
+which recovers area and power (``runs/026`` to ``runs/029``): the top's flow
+no longer keeps placement's own repairs or the router's crosstalk buffering
+over the slices, hold repair may use the kit's slowest hold buffer, and each
+slice clocks its window sums, block sums and coefficient sets through four
+clock gates. For the top-level team 1.2 is a drop-in replacement of 1.1:
+
+- The outline, the pins, the pin order, the supply grid and bumps are those
+  of 1.1, and ``make abstract-check`` finds the 1.2 LEF equal to the 1.1 LEF
+  (``releases/1.1``) line for line. The slices keep 1.1's outline too.
+- The timing models have the same 1,053 pins and arcs as 1.1's. Every port
+  budget of the specification still holds in sign-off; the values moved
+  because the paths between the ports and the first or last registers now
+  hold fewer buffers.
+- The netlists, parasitics, GDS, SDC and chain description are new files.
+
+The largest changes against 1.1, read as ``make abstract-check`` reads them (up
+to 12 fF), SS figures with FF in parentheses, a positive change asking more
+of the chip:
+
+======================================  ====================  ==========================================
+arc                                     change                cause
+======================================  ====================  ==========================================
+``in_i``, ``in_q`` hold requirement     up to +191 ps         fewer hold and noise buffers on the input
+                                        (+111 ps)             nets; the inputs still meet the budget of
+                                                              0 ps from the mean clock arrival
+``in_i``, ``in_q`` setup requirement    down to -198 ps       the same
+                                        (-114 ps)
+``scan_in`` setup requirement (shift    up to +295 ps         hold buffers of 35 ps at FF, about 90 at
+and capture)                            (+117 ps)             SS, on the scan inputs; 990 ps against the
+                                                              budget of 3 ns
+``tdi`` hold requirement                +279 ps, to -4 ps     shorter path into the TAP
+``scan_out`` clock to output            down to -606 ps       the same
+                                        (-262 ps)
+``tdo`` clock to output                 down to -524 ps       the same
+``out_i``, ``out_q`` clock to output    up to +136 ps         the clock arrives up to 52 ps later, and
+                                                              the output nets hold fewer repeaters;
+                                                              within the budget of 360 ps before the
+                                                              clock
+``pkt_out_data`` clock to output        up to +122 ps         the same, within the budget of 490 ps
+other packet and TAP inputs             hold up to +110 ps,   shorter input paths
+                                        setup down to -116 ps
+``clk`` tree latency                    -46 to +52 ps         new tree
+======================================  ====================  ==========================================
+
+The shift and capture models change in the same way, with ``scan_clk0`` in
+place of ``clk``. Sign-off's setup and hold pass at every port with the
+budgets of 1.1.
+
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO of release 1.0 on its routed top. It adds
+Release 1.1 was a functional ECO of release 1.0 on its routed top. It adds
 CTRL[2], which selects skew-fit weights for a signal spectrum over 0.6 of the
 sample rate ("Carpo-IQC interface", section "Fit weights"). With the bit at its
 reset value the block behaves exactly as release 1.0. For the top-level team
