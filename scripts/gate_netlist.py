@@ -334,13 +334,18 @@ def clock_group(graph, net):
 
 
 def from_port(graph, net, port):
-    """True when net is the port itself, or the port through buffers."""
+    """True when net is the port itself, or the port through buffers and an
+    even number of inverters, which repair may put in pairs."""
+    inverted = False
     for _ in range(64):
         kind, name, _ = graph.source(net)
         if kind == "port":
-            return name == port
+            return name == port and not inverted
         cell, pins = graph.pins[name]
-        if not base_of(cell).startswith(("BUF", "HB")):
+        base = base_of(cell)
+        if base.startswith("INV"):
+            inverted = not inverted
+        elif not base.startswith(("BUF", "HB")):
             return False
         net = pins["A"]
     return False
