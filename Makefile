@@ -705,6 +705,7 @@ unit:
 	python3 -m pytest -q -p no:cacheprovider tests/check_results tests/ir_maps tests/crossing_table
 	sh tests/solver/run.sh
 	OUT=build/unit/bist bash tests/bist/run.sh
+	OUT=build/unit/coef_bank bash tests/coef_bank/run.sh
 	bash tests/attribution/run.sh build/unit/attribution
 
 # FUNCTION
