@@ -9,9 +9,9 @@ def = "build/carpo_iqc/final.def"
 gds = "build/carpo_iqc/final.gds"
 
 # Shift load with random scan data. Sign-off would count each slice at the
-# 10.35 mW of its functional run, so each one gets the 5.10 mW of its own
+# 9.28 mW of its functional run, so each one gets the 5.13 mW of its own
 # shift-load run (iqc_slice-shift) instead. The figure must follow that run.
 [power]
 mode = "shift"
 workload = "test=shift"
-macro_mw.iqc_slice = 5.10
+macro_mw.iqc_slice = 5.13
