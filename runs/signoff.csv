@@ -3,19 +3,19 @@ carpo_iqc,bench_latency_cycles,10
 carpo_iqc,bench_samples_per_cycle,32
 carpo_iqc,bench_shift_from_ns,116
 carpo_iqc,bench_shift_to_ns,1717
-carpo_iqc,cell_area_um2,5855.87
+carpo_iqc,cell_area_um2,5006.39
 carpo_iqc,core_area_um2,115513
 carpo_iqc,die_area_um2,117051
 carpo_iqc,excepted_endpoints,572
 carpo_iqc,exceptions,18
-carpo_iqc,hold_slack_ns,0.011654
+carpo_iqc,hold_slack_ns,0.013597
 carpo_iqc,max_delays_ns,0.889
 carpo_iqc,period_ns,0.889
-carpo_iqc,power_mw,102.934
+carpo_iqc,power_mw,93.3028
 carpo_iqc,setup_slack_ns,0
-carpo_iqc,synth_cells,23610
-carpo_iqc,timed_endpoints,58606
-carpo_iqc,wire_length_um,487748
+carpo_iqc,synth_cells,24707
+carpo_iqc,timed_endpoints,58630
+carpo_iqc,wire_length_um,477991
 carpo_iqc-eco,bench_latency_cycles,10
 carpo_iqc-eco,bench_samples_per_cycle,32
 carpo_iqc-eco,bench_shift_from_ns,116
@@ -37,15 +37,15 @@ iqc_slice,bench_latency_cycles,10
 iqc_slice,bench_samples_per_cycle,32
 iqc_slice,bench_shift_from_ns,116
 iqc_slice,bench_shift_to_ns,1717
-iqc_slice,cell_area_um2,3057.6
+iqc_slice,cell_area_um2,3090.36
 iqc_slice,core_area_um2,9356.16
 iqc_slice,die_area_um2,9878.08
 iqc_slice,excepted_endpoints,0
 iqc_slice,exceptions,6
-iqc_slice,hold_slack_ns,0.008175
+iqc_slice,hold_slack_ns,0.009363
 iqc_slice,period_ns,0.889
-iqc_slice,power_mw,10.348
-iqc_slice,setup_slack_ns,0.042126
-iqc_slice,synth_cells,19310
-iqc_slice,timed_endpoints,22703
-iqc_slice,wire_length_um,144449
+iqc_slice,power_mw,9.28444
+iqc_slice,setup_slack_ns,0.04538
+iqc_slice,synth_cells,18680
+iqc_slice,timed_endpoints,22719
+iqc_slice,wire_length_um,144919
