@@ -57,7 +57,9 @@ def read_instances(path):
                     if len(fields) != len(HEADER):
                         raise ValueError
                     values = [float(field) for field in fields[2:]]
-                    if any(math.isnan(value) or value < 0 for value in values):
+                    # A gate's internal power may read a little below zero
+                    # where its tables give back charge, as one AND3 did.
+                    if any(math.isnan(value) for value in values) or min(values[1:]) < 0 or values[0] < -1e-9:
                         raise ValueError
                 except ValueError:
                     raise at.Failure(f"{path}:{number}: cannot read {line.strip()[:80]!r}")
