@@ -92,6 +92,7 @@ module window_miter
 
   iqc_window u_original (
     .clk        (clk),
+    .scan_en    (1'b0),
     .rst_n      (rst_n),
     .block_end  (block_end),
     .window     (window),
@@ -111,6 +112,7 @@ module window_miter
 
   iqc_window_mutant u_mutant (
     .clk        (clk),
+    .scan_en    (1'b0),
     .rst_n      (rst_n),
     .block_end  (block_end),
     .window     (window),
@@ -174,6 +176,7 @@ module window_miter
       assert (u_mutant.mom_index == u_original.mom_index);
       for (int i = 0; i < MOMENTS; i++)
         assert (u_mutant.change[i] == u_original.change[i]);
+      assert (u_mutant.u_sums_gate.u_cell.enable_latched == u_original.u_sums_gate.u_cell.enable_latched);
 
 `ifdef WINDOW_90
       // Record taken in as select rises
@@ -254,6 +257,7 @@ module moment_miter
 
   iqc_moment_acc u_original (
     .clk       (clk),
+    .scan_en   (1'b0),
     .rst_n     (rst_n),
     .valid     (valid),
     .block_end (block_end),
@@ -264,6 +268,7 @@ module moment_miter
 
   iqc_moment_acc_mutant u_mutant (
     .clk       (clk),
+    .scan_en   (1'b0),
     .rst_n     (rst_n),
     .valid     (valid),
     .block_end (block_end),
@@ -275,6 +280,7 @@ module moment_miter
   for (genvar k = 0; k < 2; k++) begin : g_window
     iqc_window u_window (
       .clk        (clk),
+      .scan_en    (1'b0),
       .rst_n      (rst_n),
       .block_end  (block_end),
       .window     (window),
@@ -453,6 +459,7 @@ module coef_miter
 
   iqc_coef_bank u_original (
     .clk        (clk),
+    .scan_en    (1'b0),
     .rst_n      (slice_rst_n[0]),
     .load       (load),
     .index      (index),
@@ -464,6 +471,7 @@ module coef_miter
 
   iqc_coef_bank_mutant u_mutant (
     .clk        (clk),
+    .scan_en    (1'b0),
     .rst_n      (slice_rst_n[0]),
     .load       (load),
     .index      (index),

@@ -6,7 +6,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 out=${1:-build/formal/mutants}
 shift $(( $# > 0 ? 1 : 0 ))
-checks=${*:-coef_9 window_19 window_90 window_107 moment_29 window_19_proof window_90_proof window_107_proof moment_29_proof solver_2 window_90_any_select window_90_proof_any_select window_19_proof_strict window_90_proof_strict window_107_proof_strict moment_29_proof_strict solver_2_any_state solver_2_no_clear}
+# The window-sum and block-record survivors of release 1.1 (window_19,
+# moment_29) are not drawn on the gated RTL of 1.2, whose text they no
+# longer match, and are left out of the default list.
+checks=${*:-coef_9 window_90 window_107 window_90_proof window_107_proof solver_2 window_90_any_select window_90_proof_any_select window_90_proof_strict window_107_proof_strict solver_2_any_state solver_2_no_clear}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
@@ -68,14 +71,20 @@ make_mutant() {
 # Sixteen cycles take every input sequence through a full window (L = 1), the
 # first words of its moment stream, and MBIST and reset edges at any offset
 # from a block end.
-WINDOW_DEPTH=${WINDOW_DEPTH:-16}
+# With the clock gates every clock edge is a step of its own, so the depths
+# count two steps a cycle.
+WINDOW_DEPTH=${WINDOW_DEPTH:-32}
 
 # PROOF_DEPTH must exceed RESET_CYCLES of the input rules, because a shorter
 # induction trace can start in the middle of the first reset. A _strict check
 # leaves out the mutant's own difference from the invariants, and a check
 # ending in _any_select drops the rule on MBIST select. Both must fail, within
 # the first ten cycles.
-PROOF_DEPTH=${PROOF_DEPTH:-10}
+PROOF_DEPTH=${PROOF_DEPTH:-20}
+# The slice's register groups are clocked through clock gates, whose cell
+# latches the enable while the clock is low, so these proofs run with every
+# clock edge a step of their own.
+gates="tb/formal/clock_gate_cell.sv rtl/iqc_clock_gate.sv"
 passed=0
 failed=0
 for check in $checks; do
@@ -92,9 +101,9 @@ for check in $checks; do
   mode=prove
   engine="abc pdr"
   case $check in
-    coef_*)   top=coef_miter;   sources="rtl/iqc_reset_pipe.sv rtl/iqc_broadcast.sv rtl/iqc_coef_bank.sv" ;;
-    window_*) top=window_miter; sources="rtl/iqc_window.sv" ;;
-    moment_*) top=moment_miter; sources="rtl/iqc_moment_acc.sv rtl/iqc_window.sv" ;;
+    coef_*)   top=coef_miter;   sources="rtl/iqc_reset_pipe.sv rtl/iqc_broadcast.sv $gates rtl/iqc_coef_bank.sv" ;;
+    window_*) top=window_miter; sources="$gates rtl/iqc_window.sv" ;;
+    moment_*) top=moment_miter; sources="$gates rtl/iqc_moment_acc.sv rtl/iqc_window.sv" ;;
     solver_*) top=solver_top; sources="rtl/iqc_skew_table_pkg.sv rtl/iqc_multiplier.sv rtl/iqc_divider.sv rtl/iqc_sqrt.sv rtl/iqc_solver.sv" ;;
   esac
   case $check in
@@ -128,6 +137,10 @@ for check in $checks; do
   {
     echo "[options]"
     printf "mode $mode\n"
+    case $check in
+      solver_*) ;;
+      *) echo "multiclock on" ;;
+    esac
     echo "[engines]"
     echo "$engine"
     echo "[script]"
