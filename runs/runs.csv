@@ -72,3 +72,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 025,2026-12-21,3be66c8,carpo_iqc,signoff_release_1_0_config,0.0,0.0,11.7,0,0,45142,5855.9,release 1.0's configuration after the base split; --release SIGNOFF PASS (30 passed; record 19 of 19) on the runs/021 layout
 026,2026-12-22,f0d9c1b,carpo_iqc-eco,attribution,,,,,,46609,5998.5,cells area and power of release 1.1 by unit class path kind and stage; 21332 repair buffers; clocking 51.7 of 102.96 mW
 027,2026-12-22,e635a36,carpo_iqc,signoff_merged_1_1_flow,0.0,0.0,14.1,0,0,45419,5952.8,merged sources with the 1.1 flow; 28 passed; levels and record fail outside make signoff; top's own power 20.149 mW
+028,2026-12-22,810115d+,carpo_iqc,trial_top_flow_1_to_3,,,,0,0,33603,,placement keeps no repairs; noise cures off; HB hold buffers; hold at routes 2565 buffers where 879
+028,2026-12-22,3cd2508+,iqc_slice,trial_clock_gates,43.6,0.0,4.6,0,0,21978,,gated slice 9.251 mW against 10.348; hold +4.6 ps at FF below the +5 aim before the slice ECO
+028,2026-12-22,baa540d+,iqc_slice,trial_width_52_4,,,,0,1,,,rule width 52.400 um for growth 1.208 left one M5 short beside the SRAM pins; width kept at 51.968

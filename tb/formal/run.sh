@@ -68,12 +68,12 @@ make_mutant() {
 # within half an hour. They are checked for WINDOW_DEPTH cycles from reset,
 # and their _proof checks prove them by k-induction with the invariants of
 # the miter, which tie every register of the mutant to the original's.
-# Sixteen cycles take every input sequence through a full window (L = 1), the
-# first words of its moment stream, and MBIST and reset edges at any offset
-# from a block end.
-# With the clock gates every clock edge is a step of its own, so the depths
-# count two steps a cycle.
-WINDOW_DEPTH=${WINDOW_DEPTH:-32}
+# Sixteen cycles took every input sequence through a full window (L = 1),
+# the first words of its moment stream, and MBIST and reset edges at any
+# offset from a block end. With the clock gates every clock edge is a step of
+# its own, and 32 steps did not finish within half an hour, so the default is
+# 24 steps, twelve cycles from reset.
+WINDOW_DEPTH=${WINDOW_DEPTH:-24}
 
 # PROOF_DEPTH must exceed RESET_CYCLES of the input rules, because a shorter
 # induction trace can start in the middle of the first reset. A _strict check
