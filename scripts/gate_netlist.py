@@ -335,7 +335,7 @@ def clock_group(graph, net):
 
 def from_port(graph, net, port):
     """True when net is the port itself, or the port through buffers and an
-    even number of inverters, which repair may put in pairs."""
+    even number of inverters (INV or CKINV), which repair may put in pairs."""
     inverted = False
     for _ in range(64):
         kind, name, _ = graph.source(net)
@@ -343,7 +343,7 @@ def from_port(graph, net, port):
             return name == port and not inverted
         cell, pins = graph.pins[name]
         base = base_of(cell)
-        if base.startswith("INV"):
+        if base.startswith(("INV", "CKINV")):
             inverted = not inverted
         elif not base.startswith(("BUF", "HB")):
             return False
@@ -370,7 +370,7 @@ def trace_segment(graph, net, stop_port, on_slice):
         if base.startswith("SDFH"):
             steps.append(("flop", name, pins["CLK"]))
             net = pins["SI"]
-        elif base.startswith("INV"):
+        elif base.startswith(("INV", "CKINV")):
             steps.append(("inv", name))
             net = pins["A"]
         elif base.startswith(("BUF", "HB")):

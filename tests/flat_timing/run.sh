@@ -91,12 +91,12 @@ else
   status=1
 fi
 
-expect_failure boundary_missing "u_slice3/.* less than" "${routed[@]}" --slice-spef "SS=$spef" \
+expect_failure boundary_missing "u_slice[23]/.* less than" "${routed[@]}" --slice-spef "SS=$spef" \
   --slice-lib "SS=$slice_lib" --script tests/flat_timing/missing.tcl
 
 awk '/^\*D_NET/ { port = 0 } /^\*P / { port = 1 } /^\*CAP/ { cap = 1 } /^\*RES/ { cap = 0 }
   port && cap && NF >= 3 && $1 ~ /^[0-9]+$/ { $NF = 2 * $NF } { print }' "$spef" > "$out/twice.spef"
-FLAT_TEST_TWICE_SPEF="$out/twice.spef" expect_failure boundary_twice "u_slice3/.* more than" "${routed[@]}" \
+FLAT_TEST_TWICE_SPEF="$out/twice.spef" expect_failure boundary_twice "u_slice[23]/.* more than" "${routed[@]}" \
   --slice-spef "SS=$spef" --slice-lib "SS=$slice_lib" --script tests/flat_timing/twice.tcl
 
 # A top net that also holds wire up to a cell inside u_slice0, as a flat
