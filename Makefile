@@ -186,10 +186,12 @@ equiv-slice: $(SLICE)/equiv.pass
 
 # EQUIVALENCE WITH RELEASE 1.1
 # The slice's RTL of release 1.1, as the sources of the commit that took in
-# its function hold it, against this placed slice, with each clock gate of
-# the netlist read as the enable of the registers behind it. The test builds
-# a slice whose block-sum gate opens on every valid vector, and needs the
-# proof to fail on it.
+# its function hold it, against this synthesized slice, with each clock gate
+# of the netlist read as the enable of the registers behind it. Sign-off's
+# equivalence carries the proof on to the final netlist; on the placed one
+# the search had not ended after 13 minutes. The test builds a slice whose
+# block-sum gate opens on every valid vector, and needs the proof to fail on
+# it.
 RELEASE_1_1_SOURCES = e635a36
 REFERENCE := build/reference
 reference_list = python3 -c "import json, sys; print('\\n'.join(sys.argv[2] + f for f in json.load(open(sys.argv[1]))['files']))"
@@ -200,9 +202,9 @@ $(REFERENCE)/slice_files.f:
 	git archive $(RELEASE_1_1_SOURCES) rtl designs | tar -x -C $(REFERENCE)/src
 	$(reference_list) $(REFERENCE)/src/designs/iqc_slice.json $(REFERENCE)/src/ > $@
 
-$(REFERENCE)/equiv_slice.pass: $(SLICE)/place.def $(REFERENCE)/slice_files.f
+$(REFERENCE)/equiv_slice.pass: $(SLICE)/synth.v $(REFERENCE)/slice_files.f
 	rm -f $@
-	THREADS=$(THREADS) EQUIV_CLOCK_GATES=as_enables $(EQUIV) iqc_slice $(REFERENCE)/slice_files.f $(SLICE)/place.v \
+	THREADS=$(THREADS) EQUIV_CLOCK_GATES=as_enables $(EQUIV) iqc_slice $(REFERENCE)/slice_files.f $(SLICE)/synth.v \
 	  $(SLICE)/stages $(REFERENCE)/equiv_slice > $(REFERENCE)/equiv_slice.log 2>&1 || { tail -5 $(REFERENCE)/equiv_slice.log; exit 1; }
 	tail -1 $(REFERENCE)/equiv_slice.log > $@
 
