@@ -12,110 +12,109 @@ weights for a flat signal spectrum over 0.8 or, with CTRL[2] set, over 0.6 of
 the sample rate. The block has full scan with four staggered shift phases,
 memory BIST through an IEEE 1149.1 TAP, and is built in ASAP7.
 
-<img src="runs/img/top_units_1_1.png" alt="Routed top of release 1.1, cells coloured by unit" width="640">
+<img src="runs/img/top_units_1_2.png" alt="Routed top of release 1.2, cells coloured by unit" width="640">
 
-*The routed top of release 1.1, 483.84 by 241.92 um, with the cells of both
+*The routed top of release 1.2, 483.84 by 241.92 um, with the cells of both
 levels coloured by unit and no wire drawn: the eight slices in a row, each with
 its FIR lanes in the north, moments and window below them and the two SRAMs in
 the south-east corner; the top's sample path and return under the north pins,
 the moment sum and coefficient broadcast in the south band, the solver, packet
 interface and TAP in the west column, and the clock muxes at the middle of the
-south edge. The ECO's cells (grey, as other logic) lie in the north-west
-corner beside the solver (`runs/img/eco_cells.png`).*
+south edge.*
 
 ## Status
 
-**Main line after release 1.1.** The sources now hold the function of release
-1.1 (CTRL[2]), which that release built as a functional ECO on the routed 1.0
-top; the ECO stage and its patches have left the main line, and `make` lays
-out both levels from these sources. Release 1.2, which recovers area and power
-in the top and the slices without changing the function, the interface or the
-margins, is in progress (see Release 1.2 below). Until it is released the
-figures below are release 1.1's, from `make signoff SIGNOFF_RECORD=--release`
-on a fresh clone of `d6f38c1` with an empty `build/` (`runs/025`), which gave
-SIGNOFF PASS with the release bars at `iqc_slice` (28 checks) and at the ECO'd
-top (31 checks, the locked limits and the frozen table against 1.0 included),
-every own check passing. Power, IR and the SRAM paths rest on the SRAMs'
-typical-only view and are estimates.
+**Release 1.2.** Release 1.2 is commit `896a318` ("Carpo-IQC release 1.2"). It
+has the function of release 1.1 and recovers area and power with a new layout
+of both levels. The figures below come from `make signoff
+SIGNOFF_RECORD=--release` on a fresh clone of it with an empty `build/`
+(`runs/029`, 137 minutes): both levels built from the RTL to GDS, and the
+whole sign-off of `iqc_slice` (28 checks) and `carpo_iqc` (30 checks, the
+goals of 1.2 included) with the release bars and the locked limits gave
+SIGNOFF PASS with nothing pending. Six of the project's own steps failed in
+that run on faults of the checks themselves (a chain tracer that did not take
+a clock inverter for an inverter, two tests whose expectations the new
+layout broke, and a proof that ran out of its budget on the placed netlist);
+later commits fixed them, and run again on the release run's files they
+pass. A clean run from a fresh clone of the fixed commit has not been made.
+Power, IR and the SRAM paths rest on the SRAMs' typical-only view and are
+estimates.
+
+| target | limit | measured (release 1.2) | 1.1 | run |
+|---|---|---|---|---|
+| top cells without taps and fill | at most 37,000 | 34,103 | 46,617 | `make cell-count` |
+| top cell area | at most 5,400 um² | 5,006.4 um² | 5,998.55 um² | sign-off `goals` |
+| block power, functional workload | at most 97.8 mW | 93.30 mW (slice 9.28 mW) | 102.96 mW | sign-off `power`, `goals` |
+| block power, shift load | at most 54.50 mW | 53.45 mW (slice 5.13 mW) | 54.50 mW | `make check-results` |
+| throughput | 32 samples/cycle | 32 | 32 | bench `workload` |
+| latency | at most 12 cycles, constant | 10 on every vector | 10 | bench `workload` |
+| bench runs | all pass | 12 of 12 at both levels, and on both final netlists | same | sign-off `bench`, `gatesim` |
+| function against 1.1 | equal | synthesized slice equal to the 1.1 RTL with its clock gates read as enables; fails on a wrong enable | - | `make equiv-1.1` |
+| coverage | 90% of lines and branches | 100% and 100% at the slice; 98.2% and 97.3% at the top | same | sign-off `coverage` |
+| mutants caught | 26 of 30 and 14 of 20 | slice 29 and 18, top 29 and 19 | slice 27 and 19 | sign-off `mutants` |
+| block abstract | as 1.1 | LEF equal to 1.1's; models with the same pins and arcs | - | `make abstract-check` |
+| setup, slice | no negative slack; +15 ps register to register | +45.4 ps at SS, every mode | +42.1 ps | sign-off `slack` |
+| hold, slice | no negative slack; +5 ps | +9.4 ps at FF, every mode | +8.2 ps | sign-off `slack` |
+| setup, top | no negative slack | 0 ps at SS on the lockups (time borrowed) | same | sign-off `slack` |
+| hold, top | no negative slack; +5 ps | +13.6 ps at FF, every mode | +11.7 ps | sign-off `slack` |
+| slice utilization | 51 to 53% (plan's measure) | 52.4% routed (sign-off's 66.8%) | 51.9% | `make check-results` |
+| die area | at most 117,500 um² | 117,050 um² | same | sign-off `goals` |
+| SLVT share | at most 32% | 17.3% slice, 10.1% top | 19.8%, 15.4% | `make check-results` |
+| static IR, slice | 0.3% | 0.17% functional, 0.06% shift | 0.17%, 0.06% | sign-off `ir` |
+| static IR, top | 1.85% | 1.13% functional, 0.70% shift | 1.13%, 0.77% | sign-off `ir` |
+| sign-off | SIGNOFF PASS at both levels | PASS with the release bars at `iqc_slice` and `carpo_iqc` | PASS | `runs/029` |
+| own checks on the final netlists | all pass | all pass; six passed only when rerun with fixed scripts | all pass | `runs/029` |
+
+The last column names the check or record that explains each figure. The
+pending list is `tb/pending`, and it is empty. The run table is
+`runs/runs.csv`, and each run that decided something has a record in `runs/`.
 
 | release | commit | contents | record |
 |---|---|---|---|
 | 1.0 | `026f09c` | first release, both levels laid out from the RTL | `runs/019`, `runs/021` |
 | 1.1 | `d6f38c1` | CTRL[2] (`narrow_fit`) as a functional ECO on the routed 1.0 top | `runs/025` |
+| 1.2 | `896a318` | 1.1's function laid out again: top's repair buffers and slice clock power recovered | `runs/029` |
 
 Each release was rebuilt by one `make signoff SIGNOFF_RECORD=--release` from
-a fresh clone of its commit with an empty `build/`, and passed.
-
-| target | limit | measured (release 1.1) | run |
-|---|---|---|---|
-| throughput | 32 samples/cycle | 32 | bench `workload` |
-| latency | at most 12 cycles, constant | 10 on every vector | bench `workload` |
-| skew with CTRL[2] set, 0.6 band | within the 0.8 weights' figures on 0.8 (0.04, 0.10, 0.05 sample) | 0.013, 0.037 and 0.019 sample | `model/estimator_error.py` |
-| bench runs | all pass | 12 of 12 at both levels, and on both final netlists from random starts | sign-off `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 100% and 100% at the slice; 98.2% and 97.3% at the top on the patched copy | sign-off `coverage` |
-| mutants caught | 26 of 30 and 14 of 20 | slice 27 and 19, top 29 and 19; the survivors proved unobservable | sign-off `mutants`, `runs/024` |
-| ECO against 1.0 | equal with CTRL[2] at reset | equal, register by register; fails on a wrong weight | `runs/024` |
-| ECO frozen figures | no 1.0 cell moved; cone-bound counts | 0 moved, 0 resized, 3,427 added, 1,960 removed, 7,470 nets rerouted | `runs/023` |
-| block abstract | as 1.0 | LEF equal to 1.0's; models with the same pins and arcs | `runs/025` |
-| block instances | about 208,000 | 220,545 routed without taps and fill (+6%; slice 21,742 each, top 46,617) | `make cell-count` |
-| setup, slice | no negative slack | +42.1 ps at SS, every mode | sign-off `slack` |
-| hold, slice | no negative slack | +8.2 ps at FF, every mode | sign-off `slack` |
-| setup, top | no negative slack; ECO +15 ps register to register | 0 ps at SS on the lockups (time borrowed); +40.3 ps register to register | sign-off `slack`, `runs/023` |
-| hold, top | no negative slack; ECO +5 ps | +11.7 ps at FF, every mode | sign-off `slack` |
-| flat timing | no negative slack, every mode | setup 0.0 ps at SS on the lockups, hold +11.7 ps at FF | `make flat-timing` |
-| slice utilization | 51 to 53% (plan's measure) | 51.9% routed (sign-off's 66.4%) | `make check-results` |
-| die area | at most 117,500 um² | 117,050 um² | sign-off `goals` |
-| SLVT share | at most 32% | 19.8% slice, 15.4% top | `make check-results` |
-| chain balance | within 5% | slice 663 to 664, top 1,618 to 1,621 (chains of 6,922 to 6,930 bits) | `make scan-sim` |
-| SRAM power in func | 0.4 mW each | 0.41 and 0.40 mW | `make check-results` |
-| static IR, slice | 0.3% | 0.17% functional (10.35 mW), 0.06% shift (5.10 mW) | sign-off `ir` |
-| static IR, top | 1.85% | 1.13% functional (102.96 mW), 0.77% shift (54.50 mW) | sign-off `ir` |
-| IR at 1.25 x load, both levels | 19 mV | 11.4 mV functional, 7.3 mV shift (worst rail) | `make check-results` |
-| scan shift, final netlists | every chain, every bit | 4 of 4 chains, every bit, with the staggered phases | `make scan-sim` |
-| reset, four states | no control output unknown | pass on RTL and final netlists | `make reset-sim-netlist` |
-| MBIST, final netlists | 16 flags read through the TAP | 6 of 6 cases, one found on the last read | `make mbist-sim` |
-| hand-off views | agree with each other and the layout | both levels agree; a view with a pin moved or dropped fails | `make view-check` |
-| sign-off | SIGNOFF PASS at both levels | PASS with the release bars at `iqc_slice` and `carpo_iqc-eco` | `runs/025` |
-
-Every figure in the table comes from the release run of `runs/025` on
-`d6f38c1`; the last column names the check or record that explains it.
-The pending list is `tb/pending`, and it is empty. The run table is `runs/runs.csv`, and each run
-that decided something has a record in `runs/`.
+a fresh clone of its commit with an empty `build/`. For 1.0 and 1.1 everything
+passed; for 1.2 sign-off passed at both levels and six own steps passed only
+when rerun after their fixes (`runs/029`).
 
 ## Release 1.2
 
-Release 1.2 is to recover area and power: the top holds 46,617 routed cells
-against the plan's 16,000, about 21,000 of them added by repair, and the block
-draws 102.96 mW in the functional workload. Its targets against release 1.1:
+Release 1.1 routed its top at 46,617 cells against the plan's 16,000. We
+traced every cell and milliwatt to its cause (`runs/026`), laid the merged
+sources out with the 1.1 flow as the reference (`runs/027`), and planned four
+changes, which an independent review worked through before they were built
+(specification, section "Area and power"; DR-34 to DR-42):
 
-| figure | 1.1 (`runs/025`) | 1.2 target |
-|---|---|---|
-| top routed cells without taps and fill (`make cell-count`) | 46,617 | at most 37,000 |
-| top cell area (sign-off `cell_area_um2`) | 5,998.55 um² | at most 5,400 um² |
-| block functional power (sign-off `power_mw`) | 102.96 mW | at most 97.8 mW |
-| block shift-load power | 54.50 mW | at most 54.50 mW |
+- Timing-driven placement at the top takes back its own repairs, which had
+  left 9,656 buffers, and `scan_en` gets its own tree.
+- The router's noise cures, which buffered 4,579 nets into or over the slices
+  against crosstalk that no limit asks for, are off at the top; the nets into
+  asynchronous resets are routed at double spacing instead.
+- Hold repair after the top's trees may use HB4xp67.
+- Each slice clocks its window sums, block sums and coefficient sets, 675
+  flops that load only on rare enables, through four clock gates on their
+  exact load conditions. The slice keeps 1.1's outline, and the routed hold
+  ECO now mends its last input hold misses as at the top.
 
-Everything else stays at 1.1's level or better: the function, latency and
-throughput, the pins, pin order, outline and abstract (`make abstract-check`
-compares them with 1.1's views, kept in `releases/1.1`), every port budget,
-the timing aims, IR, SLVT share, chain balance, slice utilization, DRC, LVS
-and every own check.
+The top's own power fell from 20.18 to 19.03 mW and each slice's from 10.35 to
+9.28 mW, most of it in the gated flops' clock pins (`runs/029`). The function,
+the interface, the port budgets and the block abstract are those of 1.1; the
+port arcs that moved are listed in `doc/integration.rst`, and `doc/test.rst`
+says what the clock gates mean for ATPG. The trials and what failed on the way
+are in `runs/028`.
 
 ## Release 1.1
 
 Release 1.1 added CTRL[2], `narrow_fit`, which selects a second set of
 skew-fit weights, derived for a flat spectrum over 0.6 of the sample rate,
-with the 1.0 set as the reset value. On a 0.6 spectrum it brings the skew
-error from up to 0.18 sample to within 0.02 with phase error alone, and from
-up to 0.43 to within 0.04 with a 0.15 rad/sample carrier offset
-(`doc/solver.rst`). It was built as a functional ECO on the signed-off 1.0
-database: patches to a copy of the sources, the changed cones placed into the
-routed 1.0 top with no 1.0 cell moved or resized (3,427 cells added, 1,960
-removed; `runs/023`), a frozen table against 1.0 in its sign-off, and a proof
-that with CTRL[2] tied to its reset value the ECO'd netlist equals 1.0's
-(`runs/024`). Its abstract equals 1.0's, and `doc/integration.rst` lists the
-port arcs that moved. The ECO stage stays in its commit; the main line has
-applied the patches to the sources.
+with the 1.0 set as the reset value (`doc/solver.rst`). It was built as a
+functional ECO on the signed-off 1.0 database, with no 1.0 cell moved or
+resized (`runs/023`), and a proof that with CTRL[2] tied to its reset value
+the ECO'd netlist equals 1.0's (`runs/024`). The ECO stage stays in its
+commit; the main line has applied its patches to the sources.
 
 ## Release 1.0
 
@@ -137,10 +136,12 @@ holds:
 ## RTL freeze and outline
 
 The RTL is frozen from commit `a1259f4`. A later change needs a reason from a
-report, a review or a failing test, and is recorded in `runs/`. The slice is
-sized from the growth that the routed slice of that commit showed, so that it
-lands at the plan's 52% utilization, and the outline follows from it
-(derivation in the specification, section Floorplan):
+report, a review or a failing test, and is recorded in `runs/`: release 1.1
+added CTRL[2], and release 1.2 put the slice's rarely loaded registers behind
+clock gates, for the clock-pin power that `runs/026` measured. The slice is
+sized from the growth that its routed netlist shows, so that it lands near
+the plan's 52% utilization, and the outline follows from it (derivation in
+the specification, section Floorplan):
 
 | item | size |
 |---|---|
@@ -155,50 +156,62 @@ lands at the plan's 52% utilization, and the outline follows from it
 
 | count | plan | measured (routed, without taps and fill) |
 |---|---|---|
-| slice | about 24,000 | 21,742 (19,310 synthesized) |
-| top's own cells | about 16,000 | 46,617 in 1.1 (24,707 synthesized; solver about 13,000, repair and hold buffers about 24,000); 45,150 in 1.0 |
-| block, eight slices and the top | about 208,000 | 220,545 in 1.1 (+6%), 651,226 with taps and fill; 219,078 in 1.0 |
+| slice | about 24,000 | 22,107 in 1.2 (18,680 synthesized); 21,742 in 1.1 |
+| top's own cells | about 16,000 | 34,103 in 1.2 (24,707 synthesized; about 9,000 repair, hold and port buffers); 46,617 in 1.1 |
+| block, eight slices and the top | about 208,000 | 210,951 in 1.2 (+1%); 220,545 in 1.1 |
 
 The plan's sizes are corrected to the measured ones. The filters keep four taps
 per tributary: the tap count was set at the first synthesis to bring the block
-nearest the estimate, and at four taps the routed block is already 5% above
-it (`runs/017`), and 6% with the ECO of release 1.1 (`runs/023`).
+nearest the estimate (`runs/017`).
 
 ## Known open points
 
+- The release run of 1.2 passed sign-off at both levels, but six own steps
+  passed only when rerun after fixes to the checks (`runs/029`); the next
+  step is one `make signoff SIGNOFF_RECORD=--release` from a fresh clone of
+  the fixed commit.
 - Global routing keeps less reserve than the platform's 25% on some layers:
   18% on M3 and M5 of the slice, where the column beside the SRAMs' pins
   overflowed whatever the placement, and 18% on M2 and M6 and 15% on M4 of
   the top, under the north pins. Detailed routing meets both with no
-  violation (`runs/015`, `runs/016`).
-- The slice's own tree takes about 214 ps at SS, as before; stronger buffers
-  and larger clusters did not shorten it. The top's registers are clocked at
-  482 ps at SS by sign-off's mean.
+  violation (`runs/015`, `runs/016`). At the width that the slice's rule gave
+  for 1.2's growth, 52.4 um, one short stayed in that column, so the slice
+  keeps 51.968 um (`runs/028`).
+- The slice's own tree takes about 214 ps at SS, as before. The top's
+  registers are clocked at about 480 ps at SS by sign-off's mean.
 - The plan's skew of the boundary registers (DR-21) was tried and dropped,
   since it broke the clock slew limit and moved hold onto the paths leaving
   them (DR-24).
-- Six mutant survivors stay listed, each proved unobservable for all time:
-  the coefficient shadow reset, the solver's skew bit by a mark that no
-  reader ever sees (`runs/018`), and the window and block sums and the
-  window's change step by induction on the two copies held equal
-  (`runs/020`). `bash tb/formal/run.sh` runs the proofs and the checks that
-  must fail. The 1.1 draw leaves the same two survivors at the top
-  (`runs/024`).
+- The top's hold buffers rose from 2,834 to 4,443: with the noise cures off,
+  the nets into the slices are faster and need more hold delay, and the
+  gated branches doubled the slice's hold buffers (703 to about 1,400). Both
+  are in the cell and power figures above (`runs/028`, `runs/029`).
+- The routed hold ECO lays all of a level's port nets again after its edit.
+  On the slice that moved other inputs by up to 7 ps, so it mends to 9 ps and
+  must leave none under 5 ps.
+- Mutant survivors of the 1.2 draw: at the slice 10 (a coefficient address
+  bit at reset), 90 (MBIST select at a block end) and 107 (the active set's
+  gate without its reset term), at the top 2 (the solver's skew bit) and 108
+  (the window's change step at reset). 107 is observable: a core reset after
+  a commit keeps the committed set, and the locked testbench never resets the
+  core after a commit; `tests/coef_bank` checks it and fails on that mutant.
+  The others are the mutations that `bash tb/formal/run.sh` checks. On the
+  gated RTL it proves 10 and 2 for all time, checks 90 and 108 for twelve
+  cycles from reset, and its checks that must fail do; the window miter's
+  k-induction returns UNKNOWN (the clock gates' edge state is not tied by its
+  invariants), so 90 and 108 are proved for all time only on the 1.1 RTL
+  (`runs/020`, `runs/029`).
 - The top's shift-load run is given each slice's shift power by hand; the
   result check fails if it differs from the slice's own run by over 2%.
+- The top's nets into asynchronous resets are routed at double spacing in
+  place of the router's noise cure; sign-off has no crosstalk or glitch
+  check.
 - The skew estimator assumes a flat signal band, over 0.8 of the sample rate
   or over 0.6 with CTRL[2] set, and a spectrum other than the selected one
   biases it (`doc/solver.rst`).
-- In release 1.1 the ECO's detailed routing left port nets at the north edge
-  open when it ran over their old wires, as the 1.0 hold ECO did, so it
-  routed all 1,047 port nets afresh from their guides. Sign-off passes every port budget, but
-  the timing models' port arcs moved (`in_valid`'s hold requirement by
-  +63 ps at SS, other ports by up to 16 ps; `doc/integration.rst`).
 - Two checks of the bench were not seen to fail on a bad input: that the
-  solver is still busy after the CTRL write of the `solver` run, which needs
-  the write delayed in a rebuilt bench, and no run checks on its own that a
-  core reset clears CTRL[2], since the `reset` run writes the bit again in the
-  first cycle.
+  solver is still busy after the CTRL write of the `solver` run, and no run
+  checks on its own that a core reset clears CTRL[2].
 - Power, IR and the SRAM paths rest on the SRAMs' typical-only view.
 
 ## Using it
@@ -213,12 +226,15 @@ module, Verilator and Python 3 with numpy.
     make final-slice        # slice synthesis through routing and GDS
     make final-top          # the top: synthesis through routing, its hold ECO and GDS
     make abstract-check     # the top's abstract and port arcs against release 1.1's
+    make equiv-1.1          # the slice against the 1.1 RTL, clock gates as enables (equiv-1.1-test: must fail)
+    make attribution        # cells, area and power by unit and class; repair buffers by path and stage
+    make power-estimate     # the top's power on a new layout with an earlier run's toggles
     make signoff            # both levels to GDS, every sign-off run, own checks and hand-off
     make signoff SIGNOFF_RECORD=--record   # the same, renewing runs/signoff.csv
     make signoff SIGNOFF_RECORD=--release  # the same, judged by the release bars
     make flat-timing        # flat timing across the levels on the sign-off runs' netlists
-    make check-results      # SLVT share, utilization, SRAM power, IR under both loads
-    make cell-count         # routed cells by class and hold buffers by class of path
+    make check-results      # SLVT share, utilization, SRAM power, IR under both loads, shift power
+    make cell-count         # routed cells by class, the top against its target, hold buffers by path
     make handoff            # the hand-off set in build/handoff, with MANIFEST and SHA256SUMS
     make view-check         # hand-off views against each other and the layout
     make early              # constraints of both levels in every mode
@@ -233,10 +249,10 @@ content of its inputs changes.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model, solver model, skew table and case generators |
 | `tb/` | top-level testbench (locked), the SRAM model, the mutant miters and the pending list |
-| `tests/` | generated cases, unit tests of the model, solver and BIST, netlist simulations, tests of our checks |
+| `tests/` | generated cases, unit tests of the model, solver, BIST and coefficient bank, netlist simulations, tests of our checks |
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, grid, pin, scan, tree, repair, routing, ECO, view and hand-off scripts and settings |
-| `scripts/` | floorplan and chain checks, flat timing, result checks, cell counts, view comparison, pictures |
+| `scripts/` | floorplan and chain checks, flat timing, result checks, cell counts, attribution, view comparison, pictures |
 | `signoff/` | sign-off configurations and locked limits |
 | `releases/` | the abstract and timing models of release 1.1, to compare later layouts with |
 | `doc/` | specification, interface, solver, test, integration notes, design review |
