@@ -21,7 +21,7 @@ SLICE_FLOW_SDC := constraints/iqc_slice_flow.sdc
 TOP_SDC := constraints/carpo_iqc.sdc
 TOP_FLOW_SDC := constraints/carpo_iqc_flow.sdc
 
-.PHONY: all ci unit function layout abstract-check equiv-1.1 equiv-1.1-test synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
+.PHONY: all ci unit bench-fault-test function layout abstract-check equiv-1.1 equiv-1.1-test synth-slice place-slice cts-slice route-slice final-slice views-slice views-final-slice cts-top route-top eco-top eco-test final-top tree-report view-check view-check-test cell-count cell-count-test ir-maps crossing-table views-top handoff check-results flat-inputs flat-timing flat-estimate flat-test equiv-slice synth-top floorplan-top place-top ir pictures early check-floorplan signoff clean FORCE
 all: place-slice floorplan-top place-top
 
 # HASH STAMPS
@@ -708,7 +708,15 @@ unit:
 	sh tests/solver/run.sh
 	OUT=build/unit/bist bash tests/bist/run.sh
 	OUT=build/unit/coef_bank bash tests/coef_bank/run.sh
+	OUT=build/unit/regs bash tests/regs/run.sh
 	bash tests/attribution/run.sh build/unit/attribution
+
+# BENCH FAULTS
+# The top-level testbench on faulty copies of the RTL, for checks of the bench
+# that no mutant of sign-off's was seen to trip. It builds the bench once a
+# fault (about five minutes), so it runs with the full flow, not in CI.
+bench-fault-test:
+	OUT=build/unit/bench_faults BENCH_JOBS=$(THREADS) bash tests/bench_faults/run.sh
 
 # FUNCTION
 # The testbench and its mutants at both levels; the slice is tested where it
@@ -773,7 +781,7 @@ signoff:
 	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k view-check view-check-test eco-test chain-description-test abstract-check equiv-1.1 \
-	  equiv-1.1-test || status=1; \
+	  equiv-1.1-test bench-fault-test || status=1; \
 	exit $$status
 
 clean:
