@@ -77,3 +77,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 028,2026-12-22,baa540d+,iqc_slice,trial_width_52_4,,,,0,1,,,rule width 52.400 um for growth 1.208 left one M5 short beside the SRAM pins; width kept at 51.968
 029,2026-12-22,896a318,iqc_slice,signoff_release_fresh,45.4,0.0,9.4,0,0,22105,3090.4,--release SIGNOFF PASS (28 passed incl. lock and record 18 of 18); 9.284 mW; utilization 52.4%; shift 5.128 mW
 029,2026-12-22,896a318,carpo_iqc,signoff_release_fresh,0.0,0.0,13.6,0,0,34095,5006.4,--release SIGNOFF PASS (30 passed incl. lock levels goals 5 of 5 record 19 of 19); block 93.30 mW; shift 53.45 mW; six own steps failed on check faults and passed rerun after fixes
+030,2026-12-22,f1edbf7,iqc_slice,signoff_release_clean,45.4,0.0,9.4,0,0,22105,3090.4,--release from a fresh clone; SIGNOFF PASS (28 passed incl. lock and record 18 of 18); 9.284 mW; shift 5.128 mW; figures equal to 029
+030,2026-12-22,f1edbf7,carpo_iqc,signoff_release_clean,0.0,0.0,13.6,0,0,34095,5006.4,--release from a fresh clone; SIGNOFF PASS (30 passed incl. lock levels goals 5 of 5 record 19 of 19); 93.30 mW; shift 53.45 mW; every own step passed in the run

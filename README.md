@@ -24,21 +24,19 @@ south edge.*
 
 ## Status
 
-**Release 1.2.** Release 1.2 is commit `896a318` ("Carpo-IQC release 1.2"). It
-has the function of release 1.1 and recovers area and power with a new layout
-of both levels. The figures below come from `make signoff
-SIGNOFF_RECORD=--release` on a fresh clone of it with an empty `build/`
-(`runs/029`, 137 minutes): both levels built from the RTL to GDS, and the
-whole sign-off of `iqc_slice` (28 checks) and `carpo_iqc` (30 checks, the
-goals of 1.2 included) with the release bars and the locked limits gave
-SIGNOFF PASS with nothing pending. Six of the project's own steps failed in
-that run on faults of the checks themselves (a chain tracer that did not take
-a clock inverter for an inverter, two tests whose expectations the new
-layout broke, and a proof that ran out of its budget on the placed netlist);
-later commits fixed them, and run again on the release run's files they
-pass. A clean run from a fresh clone of the fixed commit has not been made.
-Power, IR and the SRAM paths rest on the SRAMs' typical-only view and are
-estimates.
+**Release 1.2.** Release 1.2 has the function of release 1.1 and recovers
+area and power with a new layout of both levels. It was tagged in commit
+`896a318` ("Carpo-IQC release 1.2"); commit `f1edbf7` carries the same layout
+inputs with fixes to four of the project's own checks, and is the commit that
+the release was rebuilt and signed off from. The figures below come from
+`make signoff SIGNOFF_RECORD=--release` on a fresh clone of `f1edbf7` with an
+empty `build/` (`runs/030`, 65 minutes): both levels built from the RTL to
+GDS, the whole sign-off of `iqc_slice` (28 checks) and `carpo_iqc` (30
+checks, the goals of 1.2 included) with the release bars and the locked
+limits gave SIGNOFF PASS with nothing pending, and every own step of the run
+passed. The figures equal those of the first release run of `896a318`
+(`runs/029`). Power, IR and the SRAM paths rest on the SRAMs' typical-only
+view and are estimates.
 
 | target | limit | measured (release 1.2) | 1.1 | run |
 |---|---|---|---|---|
@@ -62,8 +60,8 @@ estimates.
 | SLVT share | at most 32% | 17.3% slice, 10.1% top | 19.8%, 15.4% | `make check-results` |
 | static IR, slice | 0.3% | 0.17% functional, 0.06% shift | 0.17%, 0.06% | sign-off `ir` |
 | static IR, top | 1.85% | 1.13% functional, 0.70% shift | 1.13%, 0.77% | sign-off `ir` |
-| sign-off | SIGNOFF PASS at both levels | PASS with the release bars at `iqc_slice` and `carpo_iqc` | PASS | `runs/029` |
-| own checks on the final netlists | all pass | all pass; six passed only when rerun with fixed scripts | all pass | `runs/029` |
+| sign-off | SIGNOFF PASS at both levels | PASS with the release bars at `iqc_slice` and `carpo_iqc` | PASS | `runs/030` |
+| own checks on the final netlists | all pass | all pass | all pass | `runs/030` |
 
 The last column names the check or record that explains each figure. The
 pending list is `tb/pending`, and it is empty. The run table is
@@ -73,12 +71,12 @@ pending list is `tb/pending`, and it is empty. The run table is
 |---|---|---|---|
 | 1.0 | `026f09c` | first release, both levels laid out from the RTL | `runs/019`, `runs/021` |
 | 1.1 | `d6f38c1` | CTRL[2] (`narrow_fit`) as a functional ECO on the routed 1.0 top | `runs/025` |
-| 1.2 | `896a318` | 1.1's function laid out again: top's repair buffers and slice clock power recovered | `runs/029` |
+| 1.2 | `f1edbf7` | 1.1's function laid out again: top's repair buffers and slice clock power recovered (tagged in `896a318`) | `runs/029`, `runs/030` |
 
 Each release was rebuilt by one `make signoff SIGNOFF_RECORD=--release` from
-a fresh clone of its commit with an empty `build/`. For 1.0 and 1.1 everything
-passed; for 1.2 sign-off passed at both levels and six own steps passed only
-when rerun after their fixes (`runs/029`).
+a fresh clone of its commit with an empty `build/`, and everything passed.
+The first such run of 1.2, on `896a318`, passed sign-off at both levels but
+failed six own steps on faults of the checks (`runs/029`).
 
 ## Release 1.2
 
@@ -166,10 +164,6 @@ nearest the estimate (`runs/017`).
 
 ## Known open points
 
-- The release run of 1.2 passed sign-off at both levels, but six own steps
-  passed only when rerun after fixes to the checks (`runs/029`); the next
-  step is one `make signoff SIGNOFF_RECORD=--release` from a fresh clone of
-  the fixed commit.
 - Global routing keeps less reserve than the platform's 25% on some layers:
   18% on M3 and M5 of the slice, where the column beside the SRAMs' pins
   overflowed whatever the placement, and 18% on M2 and M6 and 15% on M4 of
@@ -209,9 +203,6 @@ nearest the estimate (`runs/017`).
 - The skew estimator assumes a flat signal band, over 0.8 of the sample rate
   or over 0.6 with CTRL[2] set, and a spectrum other than the selected one
   biases it (`doc/solver.rst`).
-- Two checks of the bench were not seen to fail on a bad input: that the
-  solver is still busy after the CTRL write of the `solver` run, and no run
-  checks on its own that a core reset clears CTRL[2].
 - Power, IR and the SRAM paths rest on the SRAMs' typical-only view.
 
 ## Using it
@@ -223,6 +214,7 @@ module, Verilator and Python 3 with numpy.
 
     make ci                 # the test command: what CI runs
     tests/run_bench.sh      # the top-level testbench in Verilator
+    make bench-fault-test   # the testbench on faulty RTL copies, for checks no mutant trips
     make final-slice        # slice synthesis through routing and GDS
     make final-top          # the top: synthesis through routing, its hold ECO and GDS
     make abstract-check     # the top's abstract and port arcs against release 1.1's
@@ -249,7 +241,7 @@ content of its inputs changes.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model, solver model, skew table and case generators |
 | `tb/` | top-level testbench (locked), the SRAM model, the mutant miters and the pending list |
-| `tests/` | generated cases, unit tests of the model, solver, BIST and coefficient bank, netlist simulations, tests of our checks |
+| `tests/` | generated cases, unit tests of the model, solver, BIST, coefficient bank and CTRL word, netlist simulations, tests of our checks |
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, grid, pin, scan, tree, repair, routing, ECO, view and hand-off scripts and settings |
 | `scripts/` | floorplan and chain checks, flat timing, result checks, cell counts, attribution, view comparison, pictures |
