@@ -5,7 +5,8 @@ The release run of ``896a318`` (``runs/029``) passed sign-off at both levels,
 but six of the project's own steps failed there on faults of the checks and
 passed only when run again after their fixes. This run repeats the whole
 release build on the commit with those fixes, ``f1edbf7``, from a fresh clone
-with an empty ``build/``, on a newly installed machine.
+with an empty ``build/``, on a newly installed machine (sign-off 1.6d, the
+other tools at the versions of ``tools/README.rst``).
 
 The run
 -------
@@ -81,4 +82,5 @@ Not done or open
 
 The open points of ``runs/029`` stand, except the clean run: the mutant
 survivor 107 of the slice (covered by ``tests/coef_bank``), the window proofs
-that are bounded on the gated RTL, and the top's 4,443 hold buffers.
+that were bounded on the gated RTL (proved for all time in ``runs/031``), and
+the top's 4,443 hold buffers.

@@ -79,3 +79,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 029,2026-12-22,896a318,carpo_iqc,signoff_release_fresh,0.0,0.0,13.6,0,0,34095,5006.4,--release SIGNOFF PASS (30 passed incl. lock levels goals 5 of 5 record 19 of 19); block 93.30 mW; shift 53.45 mW; six own steps failed on check faults and passed rerun after fixes
 030,2026-12-22,f1edbf7,iqc_slice,signoff_release_clean,45.4,0.0,9.4,0,0,22105,3090.4,--release from a fresh clone; SIGNOFF PASS (28 passed incl. lock and record 18 of 18); 9.284 mW; shift 5.128 mW; figures equal to 029
 030,2026-12-22,f1edbf7,carpo_iqc,signoff_release_clean,0.0,0.0,13.6,0,0,34095,5006.4,--release from a fresh clone; SIGNOFF PASS (30 passed incl. lock levels goals 5 of 5 record 19 of 19); 93.30 mW; shift 53.45 mW; every own step passed in the run
+031,2026-12-22,79cb39a+,iqc_slice,mutant_proof,,,,,,,,window survivors 90 and 108 proved unobservable by k-induction on the gated RTL with copies tied from the first reset edge; tb/formal/run.sh 12 of 12 as expected

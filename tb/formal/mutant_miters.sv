@@ -32,11 +32,15 @@ module input_rules #(
 
   assign settled = reset_count == 3'(RESET_CYCLES);
 
-  // An induction trace may start from any count. Bounding it keeps every
-  // trace longer than RESET_CYCLES settled throughout.
+  // An induction trace may start from any count, and with the clock stopped
+  // it can stay in the first reset for all of its steps. The count is bounded,
+  // and until it settles the last edge sampled reset low.
 `ifdef STATE_INVARIANTS
-  always_comb
+  always_comb begin
     assert (reset_count <= 3'(RESET_CYCLES));
+    if (reset_count != 3'd0 && !settled)
+      assert (!rst_q1);
+  end
 `endif
 
   always_comb begin
@@ -148,12 +152,19 @@ module window_miter
 
 `ifdef STATE_INVARIANTS
   // STATE INVARIANTS
-  // Induction needs the two copies tied together. Once settled, every
-  // register of the mutant equals the original's, except for the one
-  // difference that the define of its mutant allows. Each such difference
-  // starts on an edge at which select rises or reset falls, and the input
-  // rules then keep select high or reset low for one more cycle, which
-  // clears it in both copies.
+  // Induction needs the two copies tied together. Every register of the
+  // mutant equals the original's, except for the one difference that the
+  // define of its mutant allows. Each such difference starts on an edge at
+  // which select rises or reset falls, and the input rules then keep select
+  // high or reset low for one more cycle, which clears it in both copies.
+  //
+  // The clock can stop for any number of steps, so an induction trace may
+  // spend its whole length in the first reset, and every invariant must carry
+  // over a single cycle. The copies are tied from the first edge of that
+  // reset, which resets both and clears their sums (sums_clear holds the gate
+  // open). The registers without a reset are tied from the second edge, and
+  // so is change_step, which the mutant of window_107 loads from the
+  // power-up value of update_step on the first.
   logic select_rose;
   logic reset_fell;
 
@@ -161,21 +172,18 @@ module window_miter
   assign reset_fell = !u_rules.rst_q1 && u_rules.rst_q2;
 
   always_comb begin
-    if (settled) begin
+    // Registers with a reset, sums and gate
+    if (u_rules.reset_count != 3'd0) begin
       assert (u_mutant.length == u_original.length);
       assert (u_mutant.ram_ce0 == u_original.ram_ce0);
       assert (u_mutant.ram_ce1 == u_original.ram_ce1);
       assert (u_mutant.write_step == u_original.write_step);
       assert (u_mutant.pointer == u_original.pointer);
-      assert (u_mutant.ram_addr == u_original.ram_addr);
-      assert (u_mutant.leaving_sel == u_original.leaving_sel);
       assert (u_mutant.fill == u_original.fill);
       assert (u_mutant.full == u_original.full);
       assert (u_mutant.send == u_original.send);
       assert (u_mutant.mom_valid == u_original.mom_valid);
       assert (u_mutant.mom_index == u_original.mom_index);
-      for (int i = 0; i < MOMENTS; i++)
-        assert (u_mutant.change[i] == u_original.change[i]);
       assert (u_mutant.u_sums_gate.u_cell.enable_latched == u_original.u_sums_gate.u_cell.enable_latched);
 
 `ifdef WINDOW_90
@@ -186,6 +194,25 @@ module window_miter
       assert (u_mutant.update_step == u_original.update_step);
 `endif
 
+`ifdef WINDOW_19
+      // Sum 3 takes the change in as select rises or reset falls
+      for (int i = 0; i < MOMENTS; i++)
+        assert (u_mutant.window_sum[i] == u_original.window_sum[i]
+                || (i == 3 && (select_rose || reset_fell)));
+`else
+      for (int i = 0; i < MOMENTS; i++)
+        assert (u_mutant.window_sum[i] == u_original.window_sum[i]);
+`endif
+    end
+
+    // Original after an edge in reset or MBIST
+    if (u_rules.reset_count != 3'd0 && (!u_rules.rst_q1 || u_rules.mode_q1)) begin
+      assert (!u_original.write_step && !u_original.update_step);
+      assert (!u_original.full);
+    end
+
+    // From the second edge
+    if (u_rules.reset_count >= 3'd2) begin
 `ifdef WINDOW_107
       // Change step held over the first reset cycle
       assert (u_mutant.change_step == u_original.change_step
@@ -194,17 +221,16 @@ module window_miter
       assert (u_mutant.change_step == u_original.change_step);
 `endif
 
-`ifdef WINDOW_19
-      // Sum 3 takes the change in as select rises or reset falls. A word
-      // read from it in that cycle is loaded with valid low.
+      assert (u_mutant.ram_addr == u_original.ram_addr);
+      assert (u_mutant.leaving_sel == u_original.leaving_sel);
       for (int i = 0; i < MOMENTS; i++)
-        assert (u_mutant.window_sum[i] == u_original.window_sum[i]
-                || (i == 3 && (select_rose || reset_fell)));
+        assert (u_mutant.change[i] == u_original.change[i]);
+
+`ifdef WINDOW_19
+      // A word read from sum 3 as it differs is loaded with valid low
       assert (u_mutant.mom_data == u_original.mom_data
               || (!u_original.mom_valid && (u_rules.mode_q1 || !u_rules.rst_q1)));
 `else
-      for (int i = 0; i < MOMENTS; i++)
-        assert (u_mutant.window_sum[i] == u_original.window_sum[i]);
       assert (u_mutant.mom_data == u_original.mom_data);
 `endif
     end

@@ -75,11 +75,13 @@ make_mutant() {
 # 24 steps, twelve cycles from reset.
 WINDOW_DEPTH=${WINDOW_DEPTH:-24}
 
-# PROOF_DEPTH must exceed RESET_CYCLES of the input rules, because a shorter
-# induction trace can start in the middle of the first reset. A _strict check
-# leaves out the mutant's own difference from the invariants, and a check
-# ending in _any_select drops the rule on MBIST select. Both must fail, within
-# the first ten cycles.
+# An induction trace can hold the clock for any number of steps, so the
+# invariants of the window miter hold from the first edge of the first reset
+# and carry over a single cycle. Its two proofs pass for all time, at 4 steps
+# as well. PROOF_DEPTH sets the base case, ten cycles from power-up. A _strict
+# check leaves out the mutant's own difference from the invariants, and a
+# check ending in _any_select drops the rule on MBIST select. Both must fail,
+# within the first ten cycles.
 PROOF_DEPTH=${PROOF_DEPTH:-20}
 # The slice's register groups are clocked through clock gates, whose cell
 # latches the enable while the clock is low, so these proofs run with every

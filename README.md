@@ -189,12 +189,10 @@ nearest the estimate (`runs/017`).
   (the window's change step at reset). 107 is observable: a core reset after
   a commit keeps the committed set, and the locked testbench never resets the
   core after a commit; `tests/coef_bank` checks it and fails on that mutant.
-  The others are the mutations that `bash tb/formal/run.sh` checks. On the
-  gated RTL it proves 10 and 2 for all time, checks 90 and 108 for twelve
-  cycles from reset, and its checks that must fail do; the window miter's
-  k-induction returns UNKNOWN (the clock gates' edge state is not tied by its
-  invariants), so 90 and 108 are proved for all time only on the 1.1 RTL
-  (`runs/020`, `runs/029`).
+  The other four are proved unobservable for all time on the gated RTL by
+  `bash tb/formal/run.sh`, 90 and 108 by k-induction with invariants that
+  tie the two copies from the first reset edge, and its checks that must
+  fail do (`runs/031`).
 - The top's shift-load run is given each slice's shift power by hand; the
   result check fails if it differs from the slice's own run by over 2%.
 - The top's nets into asynchronous resets are routed at double spacing in
