@@ -34,8 +34,33 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# SPEED GRADES
+# One layout is signed off at 889 ps (1.125 GHz) and at 833 ps (1.2 GHz). The
+# flow closes it at the shorter period, which the flow's SDCs set; every
+# stage that reads the main SDCs gets it here. Sign-off's configurations set
+# it for each grade.
+LAYOUT_PERIOD := 833
+
+# The grade's design files: the design JSONs with the clock at 833 ps, so
+# that sign-off's bench runs at the grade's clock. They are written on every
+# call, from the committed files.
+GRADE_DESIGNS = build/grade_1200/design.json build/grade_1200/iqc_slice.json
+.PHONY: grade-designs
+grade-designs:
+	mkdir -p build/grade_1200
+	python3 scripts/grade_design.py design.json clk 0.833 > build/grade_1200/design.json
+	python3 scripts/grade_design.py designs/iqc_slice.json clk 0.833 > build/grade_1200/iqc_slice.json
+
 # SLICE SYNTHESIS
-SLICE_SYNTH_CMD = $(SYNTH) iqc_slice $(SLICE)/synth.v $(SLICE_FLOW_SDC) $(SLICE)/stages $(SLICE)/files.f
+# Synthesis maps the slice for 889 ps. Its estimate of the layout was 42 ps
+# short of sign-off's slack at both periods (+3 ps estimated against +45 ps
+# signed off at 889 ps in release 1.2; +2 ps against +44 ps at 833 ps), so
+# mapping for 833 ps bought about 40 ps that no path needed, for 66 um2 more
+# of logic and inverters on the routed slice, which took it over its
+# utilization band. The placement's and the tree's repair close the rest at
+# 833 ps.
+SLICE_SYNTH_PERIOD := 889
+SLICE_SYNTH_CMD = IQC_PERIOD=$(SLICE_SYNTH_PERIOD) $(SYNTH) iqc_slice $(SLICE)/synth.v $(SLICE_FLOW_SDC) $(SLICE)/stages $(SLICE)/files.f
 $(SLICE)/synth.stamp: FORCE
 	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_FLOW_SDC) tools/synth.tcl designs/iqc_slice.json,$(SLICE_SYNTH_CMD))
 
@@ -146,7 +171,7 @@ route-slice: $(SLICE)/route.done
 # the slice's port nets again after the edit moved other inputs by up to
 # 7 ps.
 SLICE_ECO = ECO_ODB_IN=5_3_fillcell.odb ECO_ODB_OUT=5_route.odb ECO_REPORT=$(abspath $(SLICE))/eco_report.txt \
-	ECO_SDC=$(PROJECT_DIR)/$(SLICE_SDC) ECO_MODES='func shift capture mbist' \
+	ECO_SDC=$(PROJECT_DIR)/$(SLICE_SDC) IQC_PERIOD=$(LAYOUT_PERIOD) ECO_MODES='func shift capture mbist' \
 	ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=9 ECO_HOLD_FLOOR=5 ECO_EXTRACT_ARGS='$(ROUTER_EXTRACT_ARGS)'
 
 $(SLICE)/eco.stamp: $(SLICE)/route.done FORCE
@@ -298,7 +323,7 @@ $(TOP)/place.def: $(TOP)/place.stamp
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PLACE) \
 	  > $(TOP)/place_flow.log 2>&1 || { tail -30 $(TOP)/place_flow.log; exit 1; }
 	grep -h FLW-0072 $(TOP_LOGS)/3_3_place_gp.log
-	PLACE_ODB=$(TOP_PLACE) PLACE_SDC=$(TOP_SDC) PLACE_DEF=$(TOP)/place.def.new PLACE_NETLIST=$(TOP)/place.v \
+	PLACE_ODB=$(TOP_PLACE) PLACE_SDC=$(TOP_SDC) IQC_PERIOD=$(LAYOUT_PERIOD) PLACE_DEF=$(TOP)/place.def.new PLACE_NETLIST=$(TOP)/place.v \
 	PLACE_LIBS=$(abspath $(SLICE)/iqc_slice_slow.lib) $(ROUTER) flow/report_place.tcl > $(TOP)/place_report.txt 2>&1 \
 	  || { grep -E 'FLW|Error' $(TOP)/place_report.txt; exit 1; }
 	grep -E '^(wns|tns)|^Design area' $(TOP)/place_report.txt
@@ -349,7 +374,7 @@ $(TOP)/cts.done: $(TOP)/cts.stamp
 	grep -hE 'FLW-010[05]' $(TOP_LOGS)/4_1_cts.log
 	for corner in SS:slow FF:fast; do \
 	  TREE_CORNER=$${corner%%:*} TREE_SLICE_LIB=$(SLICE_FINAL_VIEWS)/iqc_slice_$${corner##*:}.lib \
-	  TREE_ODB=$(TOP_RESULTS)/4_cts.odb TREE_SDC=$(TOP_SDC) $(ROUTER) flow/report_tree_top.tcl \
+	  TREE_ODB=$(TOP_RESULTS)/4_cts.odb TREE_SDC=$(TOP_SDC) IQC_PERIOD=$(LAYOUT_PERIOD) $(ROUTER) flow/report_tree_top.tcl \
 	    > $(TOP)/cts_tree_$${corner%%:*}.txt 2>&1 || exit 1; \
 	  grep -h 'FLW-010[23]' $(TOP)/cts_tree_$${corner%%:*}.txt; \
 	done
@@ -361,7 +386,7 @@ cts-top: views-final-slice $(TOP)/cts.done
 tree-report: $(TOP)/final.def
 	for corner in SS:slow FF:fast; do \
 	  TREE_CORNER=$${corner%%:*} TREE_SLICE_LIB=$(SLICE_FINAL_VIEWS)/iqc_slice_$${corner##*:}.lib \
-	  TREE_ODB=$(TOP_RESULTS)/6_final.odb TREE_SPEF=$(TOP_RESULTS)/6_final.spef TREE_SDC=$(TOP_SDC) \
+	  TREE_ODB=$(TOP_RESULTS)/6_final.odb TREE_SPEF=$(TOP_RESULTS)/6_final.spef TREE_SDC=$(TOP_SDC) IQC_PERIOD=$(LAYOUT_PERIOD) \
 	  $(ROUTER) flow/report_tree_top.tcl > $(TOP)/final_tree_$${corner%%:*}.txt 2>&1 || exit 1; \
 	  grep -h 'FLW-010[23]' $(TOP)/final_tree_$${corner%%:*}.txt; \
 	done
@@ -395,7 +420,7 @@ route-top: $(TOP)/route.done
 # The stage reads the stock route's filled database and writes 5_route.odb,
 # which the final step reads, so that a rerun starts from the same input.
 TOP_ECO = ECO_ODB_IN=5_3_fillcell.odb ECO_ODB_OUT=5_route.odb ECO_REPORT=$(abspath $(TOP))/eco_report.txt \
-	ECO_SDC=$(PROJECT_DIR)/$(TOP_SDC) ECO_MODES='func shift capture mbist' \
+	ECO_SDC=$(PROJECT_DIR)/$(TOP_SDC) IQC_PERIOD=$(LAYOUT_PERIOD) ECO_MODES='func shift capture mbist' \
 	ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=5 ECO_EXTRACT_ARGS='$(ROUTER_EXTRACT_ARGS)'
 
 $(TOP)/eco.stamp: $(TOP)/route.done FORCE
@@ -489,9 +514,11 @@ pictures: $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png $(SLICE)/fina
 # EARLY SIGN-OFF
 # Constraints and taps in every mode, on the slice's placed DEF and on the
 # top's netlist.
-early: $(SLICE)/place.def $(TOP)/synth.v
+early: $(SLICE)/place.def $(TOP)/synth.v grade-designs
 	signoff run signoff/iqc_slice.toml --early $(SLICE)/place.def --out $(SLICE)/early -j $(THREADS)
+	signoff run signoff/iqc_slice_1200.toml --early $(SLICE)/place.def --out $(SLICE)/early_1200 -j $(THREADS)
 	signoff run signoff/carpo_iqc.toml --early $(TOP)/synth.v --out $(TOP)/early -j $(THREADS)
+	signoff run signoff/carpo_iqc_1200.toml --early $(TOP)/synth.v --out $(TOP)/early_1200 -j $(THREADS)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(SLICE)/place.def
@@ -503,7 +530,8 @@ include flow/handoff.mk
 # FLAT TIMING
 # The top's final netlist with each slice linked as its own gate netlist, on
 # each level's extracted wires from its sign-off run, in every mode at SS and
-# FF, one session a mode and corner. The inputs are copied first, since a
+# FF, one session a mode and corner, at both grades' periods: build/flat at
+# 889 ps and build/flat_1200 at 833 ps. The inputs are copied first, since a
 # later sign-off run empties its folder.
 FLAT := build/flat
 FLAT_TOP_NETLIST ?= build/signoff/carpo_iqc/layout/final.v
@@ -540,8 +568,10 @@ flat-timing: flat-inputs
 	cp $(FLAT_TOP_NETLIST) $(FLAT)/inputs/top.v
 	cp $(FLAT_TOP_SPEF)/SS.spef $(FLAT)/inputs/top_SS.spef
 	cp $(FLAT_TOP_SPEF)/FF.spef $(FLAT)/inputs/top_FF.spef
-	python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT)/inputs/top.v \
+	IQC_PERIOD=889 python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT)/inputs/top.v \
 	  --top-spef SS=$(FLAT)/inputs/top_SS.spef --top-spef FF=$(FLAT)/inputs/top_FF.spef --out $(FLAT)
+	IQC_PERIOD=833 python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT)/inputs/top.v \
+	  --top-spef SS=$(FLAT)/inputs/top_SS.spef --top-spef FF=$(FLAT)/inputs/top_FF.spef --out $(FLAT)_1200
 
 # Before the top's sign-off run, the placed top without its wires gives an
 # estimate, which is never a pass.
@@ -587,21 +617,26 @@ view-check-test: views-top
 	  build/signoff/carpo_iqc/layout/final.pg.v $(TOP_VIEWS)/carpo_iqc_slow.lib \
 	  $(TOP_VIEWS)/carpo_iqc_typical.lib $(TOP_VIEWS)/carpo_iqc_fast.lib flow/pin_order.csv
 
-# ABSTRACT AGAINST 1.1
-# The top's abstract must equal release 1.1's, pins and obstructions alike,
-# and its timing models' port arcs are listed against 1.1's models, which
-# releases/1.1 keeps. A pin or an arc that only one model has fails. Tables
-# are read up to 12 fF of output net capacitance, the port's own wire and
-# sign-off's 4 fF load, since the writer reaches 184 fF, far beyond any load
-# in the chip.
+# ABSTRACT AGAINST 1.2
+# The top's abstract must equal release 1.2's, pins and obstructions alike
+# (1.2's equals 1.1's), and its timing models' port arcs are listed against
+# 1.2's models, which releases/1.2 keeps. A pin or an arc that only one model
+# has fails. Tables are read up to 12 fF of output net capacitance, the
+# port's own wire and sign-off's 4 fF load, since the writer reaches 184 fF,
+# far beyond any load in the chip. The reference views carry no line that
+# names the program that wrote them, and the first comment line of the
+# current LEF, which does, is left out of the comparison.
 ABSTRACT_CHECK = build/checks/abstract
 ABSTRACT_MAX_LOAD = 12
-ABSTRACT_REFERENCE = releases/1.1
+ABSTRACT_REFERENCE = releases/1.2
 abstract-check: views-top
 	mkdir -p $(ABSTRACT_CHECK)
+	! grep -l 'generated-by' releases/*/carpo_iqc.lef
+	for lib in releases/*/*.lib.xz; do ! xz -dc $$lib | grep -q 'generated-by' || { echo "$$lib names its writer"; exit 1; }; done
 	grep -v '^#' $(ABSTRACT_REFERENCE)/carpo_iqc.lef > $(ABSTRACT_CHECK)/released.lef
 	grep -v '^#' $(TOP_VIEWS)/carpo_iqc.lef > $(ABSTRACT_CHECK)/current.lef
-	cmp $(ABSTRACT_CHECK)/released.lef $(ABSTRACT_CHECK)/current.lef && echo "abstract: the LEF equals release 1.1's"
+	cmp $(ABSTRACT_CHECK)/released.lef $(ABSTRACT_CHECK)/current.lef && echo "abstract: the LEF equals release 1.2's"
+	cmp releases/1.1/carpo_iqc.lef releases/1.2/carpo_iqc.lef && echo "abstract: release 1.2's LEF equals release 1.1's"
 	@status=0; \
 	for lib in $(notdir $(TOP_VIEW_LIBS)); do \
 	  echo "$$lib:"; \
@@ -645,6 +680,56 @@ attribution:
 attribution-test:
 	bash tests/attribution/run.sh build/unit/attribution
 
+# HOLD ON THE SLICES' OUTPUTS
+# The worst hold path through every sample and moment output of the slices,
+# on the routed top and the extracted wires of its sign-off run, at FF and SS,
+# with the clock arrivals, the slices' output arcs and the hold buffers
+# summed up. A release's inputs are given on the command line.
+HOLD_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+HOLD_TOP_SPEF ?= build/signoff/carpo_iqc/parasitics
+HOLD_SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
+HOLD_OUT ?= build/checks/slice_output_hold
+.PHONY: slice-output-hold
+slice-output-hold:
+	mkdir -p $(HOLD_OUT)
+	for corner in SS:slow FF:fast; do \
+	  HOLD_CORNER=$${corner%%:*} HOLD_SLICE_LIB=$(HOLD_SLICE_VIEWS)/iqc_slice_$${corner##*:}.lib HOLD_ODB=$(HOLD_TOP_ODB) \
+	  HOLD_SPEF=$(HOLD_TOP_SPEF)/$${corner%%:*}.spef HOLD_SDC=$(TOP_SDC) HOLD_OUT=$(HOLD_OUT)/$${corner%%:*} \
+	  $(ROUTER) scripts/slice_output_hold.tcl > $(HOLD_OUT)_$${corner%%:*}.log 2>&1 || exit 1; \
+	done
+	python3 scripts/slice_output_hold.py $(HOLD_OUT)/FF $(HOLD_OUT)/SS | tee $(HOLD_OUT).txt
+
+# CROSSTALK BOUND
+# An estimate, not sign-off: the worst 200 setup endpoints at SS and hold
+# endpoints at FF of each level in func at 833 ps, with the extraction's
+# coupling capacitance read at a Miller factor of 2 for setup and 0 for hold
+# in place of sign-off's grounded reading. It leaves out timing windows,
+# slew changes on the victim beyond the lumped load, and the slices' own
+# nets at the top, which their views hold.
+XTALK = build/checks/crosstalk
+XTALK_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+# $(call xtalk_session,LEVEL,CORNER,DELAY,FACTOR,COUNT,ODB,SDC,LIBS)
+xtalk_session = IQC_PERIOD=833 XTALK_CORNER=$(2) XTALK_DELAY=$(3) XTALK_FACTOR=$(4) XTALK_COUNT=$(5) \
+	XTALK_ODB=$(6) XTALK_SPEF=build/signoff/$(1)_1200/parasitics/$(2).spef XTALK_SDC=$(7) XTALK_LIBS="$(8)" \
+	XTALK_OUT=$(XTALK)/$(1)_$(2)_$(4).tsv $(ROUTER) scripts/crosstalk_bound.tcl > $(XTALK)/$(1)_$(2)_$(4).log 2>&1
+.PHONY: crosstalk-bound
+crosstalk-bound:
+	mkdir -p $(XTALK)
+	$(call xtalk_session,iqc_slice,SS,max,1,200,$(SLICE_RESULTS)/6_final.odb,$(SLICE_SDC),$(XTALK_SRAM_LIB))
+	$(call xtalk_session,iqc_slice,SS,max,2,5000,$(SLICE_RESULTS)/6_final.odb,$(SLICE_SDC),$(XTALK_SRAM_LIB))
+	$(call xtalk_session,iqc_slice,FF,min,1,200,$(SLICE_RESULTS)/6_final.odb,$(SLICE_SDC),$(XTALK_SRAM_LIB))
+	$(call xtalk_session,iqc_slice,FF,min,0,5000,$(SLICE_RESULTS)/6_final.odb,$(SLICE_SDC),$(XTALK_SRAM_LIB))
+	$(call xtalk_session,carpo_iqc,SS,max,1,200,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib)
+	$(call xtalk_session,carpo_iqc,SS,max,2,5000,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(SLICE_FINAL_VIEWS)/iqc_slice_slow.lib)
+	$(call xtalk_session,carpo_iqc,FF,min,1,200,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(SLICE_FINAL_VIEWS)/iqc_slice_fast.lib)
+	$(call xtalk_session,carpo_iqc,FF,min,0,5000,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(SLICE_FINAL_VIEWS)/iqc_slice_fast.lib)
+	@status=0; rm -f $(XTALK).txt; for level in iqc_slice carpo_iqc; do \
+	  python3 scripts/crosstalk_bound.py --label $$level --kind setup \
+	    --nominal $(XTALK)/$${level}_SS_1.tsv --bounded $(XTALK)/$${level}_SS_2.tsv >> $(XTALK).txt || status=1; \
+	  python3 scripts/crosstalk_bound.py --label $$level --kind hold \
+	    --nominal $(XTALK)/$${level}_FF_1.tsv --bounded $(XTALK)/$${level}_FF_0.tsv >> $(XTALK).txt || status=1; \
+	done; cat $(XTALK).txt; exit $$status
+
 # POWER ESTIMATE
 # The top's power on a routed layout before its sign-off run, with the
 # toggles of an earlier sign-off run taken by pin name. Gates that the new
@@ -676,12 +761,16 @@ cell-count-test:
 
 # IR MAPS
 # Static IR drop of both levels under both loads from the sign-off runs, with
-# the densest scan flops of each phase group outlined.
+# the densest scan flops of each phase group outlined, for each grade.
 ir-maps:
 	python3 scripts/ir_maps.py --run build/signoff/iqc_slice --run build/signoff/iqc_slice-shift \
 	  --run build/signoff/carpo_iqc --run build/signoff/carpo_iqc-shift \
 	  --top-def $(TOP)/final.def --slice-def $(SLICE)/final.def --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --out build/ir_maps
+	python3 scripts/ir_maps.py --run build/signoff/iqc_slice_1200 --run build/signoff/iqc_slice_1200-shift \
+	  --run build/signoff/carpo_iqc_1200 --run build/signoff/carpo_iqc_1200-shift \
+	  --top-def $(TOP)/final.def --slice-def $(SLICE)/final.def --lef $(SLICE_FINAL_VIEWS)/iqc_slice.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --out build/ir_maps_1200
 
 # CROSSING TABLE
 # Setup and hold into and out of every lockup in shift and capture at SS and
@@ -693,10 +782,15 @@ crossing-table:
 
 # RESULT CHECKS
 # SLVT share, slice utilization, SRAM power and IR of both levels under both
-# loads, read from the final layouts and the sign-off runs.
+# loads, read from the final layouts and the sign-off runs, once for each
+# grade: build/checks/results.txt at 1.125 GHz and results_1200.txt at 1.2.
 check-results:
+	@status=0; \
 	python3 scripts/check_results.py --out build/checks/results.txt all --top-def $(TOP)/final.def \
-	  --top-level carpo_iqc
+	  --top-level carpo_iqc || status=1; \
+	python3 scripts/check_results.py --out build/checks/results_1200.txt all --top-def $(TOP)/final.def \
+	  --slice-level iqc_slice_1200 --top-level carpo_iqc_1200 || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs and reports, and any failure fails the whole, so that a red
@@ -710,6 +804,7 @@ unit:
 	OUT=build/unit/coef_bank bash tests/coef_bank/run.sh
 	OUT=build/unit/regs bash tests/regs/run.sh
 	bash tests/attribution/run.sh build/unit/attribution
+	bash tests/reg_slack/run.sh
 
 # BENCH FAULTS
 # The top-level testbench on faulty copies of the RTL, for checks of the bench
@@ -751,32 +846,58 @@ ci:
 	cat build/ci_function.log; \
 	exit $$status
 
+# REGISTER-TO-REGISTER SETUP
+# Target of release 1.3: at least +15 ps register to register at SS in
+# every mode, at both levels and in both grades, read from the sign-off
+# runs' timing tables. Sign-off's own worst figure also counts the lockup
+# latches, which borrow time and stand at 0 ps.
+REG_SLACK_MIN_PS = 15
+REG_SLACK_RUNS = iqc_slice iqc_slice_1200 carpo_iqc carpo_iqc_1200
+.PHONY: reg-slack
+reg-slack:
+	mkdir -p build/checks
+	@status=0; \
+	for run in $(REG_SLACK_RUNS); do \
+	  python3 scripts/reg_slack.py --run build/signoff/$$run --min-ps $(REG_SLACK_MIN_PS) \
+	    > build/checks/reg_slack_$$run.txt || status=1; \
+	  cat build/checks/reg_slack_$$run.txt; \
+	done; exit $$status
+
 # FULL FLOW
-# Both levels to GDS, whole sign-off runs of both, the shift-load runs for IR,
-# the project's own checks on the final netlists, the hand-off views, and the
-# checks against release 1.1: abstract, port arcs and the slice's RTL.
-# Every step runs and reports before any failure fails the whole. The top is
-# laid out while the slice is signed off, and sign-off runs one at a time,
-# since the top's takes most of the memory.
+# Both levels to GDS, whole sign-off runs of both in both speed grades, the
+# shift-load runs for IR, the project's own checks on the final netlists, the
+# hand-off views, and the checks against earlier releases: abstract, port
+# arcs and the slice's RTL. Every step runs and reports before any failure
+# fails the whole. The top is laid out while the slice is signed off. The two
+# grades' runs of a level go side by side, each logged in build/signoff_NAME.log,
+# and the top's after the slice's, whose reports they read.
 FINAL_NETLISTS = TEST_TOP_NETLIST=build/signoff/carpo_iqc/layout/final.v \
 	TEST_SLICE_NETLIST=build/signoff/iqc_slice/layout/final.v TEST_OUT=build/dft/final
-SIGNOFF_THREADS ?= 4
-TOP_SIGNOFF_THREADS ?= 12
+SIGNOFF_THREADS ?= 6
+TOP_SIGNOFF_THREADS ?= 7
 # After a change that moves the main figures, SIGNOFF_RECORD=--record renews
 # runs/signoff.csv, which is then committed.
 SIGNOFF_RECORD ?=
 
 signoff:
 	@status=0; \
-	$(MAKE) final-slice views-final-slice || exit 1; \
+	$(MAKE) final-slice views-final-slice grade-designs || exit 1; \
 	$(MAKE) final-top > build/final_top.log 2>&1 & top_pid=$$!; \
-	signoff run signoff/iqc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/iqc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff_iqc_slice.log 2>&1 & first=$$!; \
+	signoff run signoff/iqc_slice_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff_iqc_slice_1200.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 3 build/signoff_iqc_slice.log build/signoff_iqc_slice_1200.log; \
 	signoff run signoff/iqc_slice_shift.toml --only power,ir --out build/signoff/iqc_slice-shift -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/iqc_slice_1200_shift.toml --only power,ir --out build/signoff/iqc_slice_1200-shift -j $(SIGNOFF_THREADS) || status=1; \
 	wait $$top_pid || { tail -30 build/final_top.log; exit 1; }; \
-	signoff run signoff/carpo_iqc.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/carpo_iqc_shift.toml --only power,ir --out build/signoff/carpo_iqc-shift \
-	  -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) -k flat-timing flat-test check-results cell-count ir-maps $(TOP)/units.png || status=1; \
+	signoff run signoff/carpo_iqc.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff_carpo_iqc.log 2>&1 & first=$$!; \
+	signoff run signoff/carpo_iqc_1200.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff_carpo_iqc_1200.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 3 build/signoff_carpo_iqc.log build/signoff_carpo_iqc_1200.log; \
+	signoff run signoff/carpo_iqc_shift.toml --only power,ir --out build/signoff/carpo_iqc-shift -j $(TOP_SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/carpo_iqc_1200_shift.toml --only power,ir --out build/signoff/carpo_iqc_1200-shift -j $(TOP_SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k reg-slack flat-timing flat-test check-results cell-count ir-maps slice-output-hold crosstalk-bound \
+	  $(TOP)/units.png || status=1; \
 	$(MAKE) -k crossing-table || status=1; \
 	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) handoff || status=1; \

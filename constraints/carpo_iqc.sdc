@@ -22,9 +22,27 @@ if {[info exists ::IQC_TEST_PINS_FREE]} {
 set scan_clocks [expr {$test_pins_free || $mode in {shift capture}}]
 set core_clocks [expr {$test_pins_free || $mode in {func mbist}}]
 
+# CORE PERIOD
+# One layout serves two speed grades: 889 ps at SS (1.125 GHz, the
+# specification's limits) and 833 ps (1.2 GHz, the grade of release 1.3).
+# IQC_PERIOD picks one, as an environment or Tcl variable, as sign-off's
+# mode variables set it; without it the period is 889 ps. The functional
+# port budgets, the one-period bounds on the resets and the tck-to-clk
+# bound follow it, as said where each is set.
+set period 889
+if {[info exists ::env(IQC_PERIOD)]} {
+  set period $::env(IQC_PERIOD)
+}
+if {[info exists ::IQC_PERIOD]} {
+  set period $::IQC_PERIOD
+}
+if {$period ni {889 833}} {
+  error "IQC_PERIOD is $period, and must be 889 or 833"
+}
+
 # CLOCKS
 if {$core_clocks} {
-  create_clock -name clk -period 889 [get_ports clk]
+  create_clock -name clk -period $period [get_ports clk]
   set_clock_uncertainty -setup 27 [get_clocks clk]
   set_clock_uncertainty -hold 8 [get_clocks clk]
 }
@@ -97,13 +115,20 @@ set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tap -max 5000 [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
+# The functional budgets are the specification's at 889 ps: samples in
+# 400 ps, samples out 360 ps, packets 490 ps. The ADC interface, the
+# equalizer and the sequencer close on the same clock, so at another period
+# each scales with it: at 833 ps, 375, 337 and 459 ps.
+set sample_in_budget [expr {round(400.0 * $period / 889)}]
+set sample_out_budget [expr {round(360.0 * $period / 889)}]
+set packet_budget [expr {round(490.0 * $period / 889)}]
 if {$core_clocks} {
   set core [at_mean_arrival clk]
-  set_input_delay {*}$core -max 400 $sample_inputs
+  set_input_delay {*}$core -max $sample_in_budget $sample_inputs
   set_input_delay {*}$core -min 0 $sample_inputs
-  set_output_delay {*}$core -max 360 $sample_outputs
+  set_output_delay {*}$core -max $sample_out_budget $sample_outputs
   set_output_delay {*}$core -min 0 $sample_outputs
-  set_input_delay {*}$core -max 490 $packet_inputs
+  set_input_delay {*}$core -max $packet_budget $packet_inputs
   set_input_delay {*}$core -min 0 $packet_inputs
   if {$test_pins_free} {
     # Flow and sign-off both count from the register nearest the mean arrival
@@ -114,7 +139,7 @@ if {$core_clocks} {
     # flow asks 10 ps more hold of the inputs.
     set_input_delay {*}$core -min -10 [get_ports {in_valid in_i[*] in_q[*] pkt_in_valid pkt_in_last pkt_in_data[*] pkt_out_ready}]
   }
-  set_output_delay {*}$core -max 490 $packet_outputs
+  set_output_delay {*}$core -max $packet_budget $packet_outputs
   set_output_delay {*}$core -min 0 $packet_outputs
 }
 
@@ -132,7 +157,18 @@ if {$scan_clocks} {
     set_input_delay {*}$first_group -max 1000 -add_delay $ports
     set_input_delay {*}$first_group -min 0 -add_delay $ports
   }
-  foreach ports [list $sample_outputs $packet_outputs] {
+  # In the layout flow pkt_in_ready keeps only its functional budget, so
+  # that the flow times rst_n into it against the functional bound that
+  # sign-off applies in func (the period less the packet budget). With the
+  # 1 ns test budget as well, that path would have to arrive before the
+  # clock edge, so it was left out of the flow, and at 833 ps it came out
+  # of placement at -84 ps. Sign-off's capture mode still times it against
+  # the test budget.
+  set test_outputs_here [list $sample_outputs $packet_outputs]
+  if {$test_pins_free} {
+    set test_outputs_here [list $sample_outputs [get_ports {pkt_out_valid pkt_out_last pkt_out_data[*]}]]
+  }
+  foreach ports $test_outputs_here {
     set_output_delay {*}$first_group -max 1000 -add_delay $ports
     set_output_delay {*}$first_group -min 0 -add_delay $ports
   }
@@ -172,11 +208,12 @@ if {$scan_clocks} {
 # tck is asynchronous to the core clock. MBIST select and start enter the
 # core through two-flop synchronisers, and done returns through one on tck,
 # while the fail flags are read only after done. Each crossing is bounded to
-# one core period so that the two control bits land within one sampling cycle.
+# one core period, of the grade in hand, so that the two control bits land
+# within one sampling cycle.
 # In test mode the same registers run on scan_clk0.
 foreach peer $tap_peers {
-  set_max_delay 889 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $peer]
-  set_max_delay 889 -ignore_clock_latency -from [get_clocks $peer] -to [get_clocks tck]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $peer]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks $peer] -to [get_clocks tck]
   # No hold check across the asynchronous boundary, since the synchronisers accept any arrival
   set_false_path -hold -from [get_clocks tck] -to [get_clocks $peer]
   set_false_path -hold -from [get_clocks $peer] -to [get_clocks tck]
@@ -185,15 +222,17 @@ foreach peer $tap_peers {
 # RESETS
 # trst_n clears every TAP register asynchronously in every mode. Its wire is
 # bounded, and removal is not checked because TMS is held high at its release,
-# where every TAP register reloads its reset value.
-set_max_delay 889 -ignore_clock_latency -from [get_ports trst_n]
+# where every TAP register reloads its reset value. The bound is one core
+# period of the grade in hand.
+set_max_delay $period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Outside test mode rst_n clears the core's reset synchroniser
-# asynchronously, so it is bounded in the same way. In test mode the
-# synchroniser is bypassed and rst_n is timed above as a clocked input.
+# asynchronously, so it is bounded in the same way, to one core period. In
+# test mode the synchroniser is bypassed and rst_n is timed above as a
+# clocked input.
 if {$core_clocks} {
-  set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 }
 if {$core_clocks && !$test_pins_free} {
   # Its release is taken through the synchroniser, so removal is not checked
@@ -203,9 +242,4 @@ if {$scan_clocks} {
   # In test mode the synchroniser's two stages feed only the unselected side
   # of the bypass mux, so their release against scan_clk0 is never observed
   set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.u_stage1/RESETN u_reset_sync.u_stage2/SETN}]
-}
-if {$test_pins_free} {
-  # Sign-off times rst_n into pkt_in_ready in capture against the 1 ns
-  # output budget, which the flow's one-period bound on rst_n cannot hold
-  set_false_path -from [get_ports rst_n] -to [get_ports pkt_in_ready]
 }

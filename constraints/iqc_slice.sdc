@@ -24,11 +24,28 @@ foreach {name knob} {IQC_TEST_PINS_FREE test_pins_free IQC_PORT_DRIVERS port_dri
   }
 }
 
+# CORE PERIOD
+# One layout serves two speed grades: 889 ps at SS (1.125 GHz, the
+# specification's limits) and 833 ps (1.2 GHz, the grade of release 1.3).
+# IQC_PERIOD picks one, as an environment or Tcl variable, as sign-off's
+# mode variables set it; without it the period is 889 ps. Every bound below
+# that follows the period is derived from it.
+set period 889
+if {[info exists ::env(IQC_PERIOD)]} {
+  set period $::env(IQC_PERIOD)
+}
+if {[info exists ::IQC_PERIOD]} {
+  set period $::IQC_PERIOD
+}
+if {$period ni {889 833}} {
+  error "IQC_PERIOD is $period, and must be 889 or 833"
+}
+
 # CLOCK
 # The slice has one clock pin. The top feeds it with the core clock, or in
 # test mode with its phase group's scan clock.
 if {!$scan_mode} {
-  create_clock -name clk -period 889 [get_ports clk]
+  create_clock -name clk -period $period [get_ports clk]
   set_clock_uncertainty -setup 27 [get_clocks clk]
 } else {
   create_clock -name clk -period 4000 [get_ports clk]
@@ -76,15 +93,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 # Every slice port is registered inside the slice, and the top registers
 # each one again in the band beside the slice, so a top-to-slice path is
 # clock-to-output, a wire of at most 40 um across the channel and a setup.
-# Of the 862 ps that the core period leaves after setup uncertainty, the
+# Of the 862 ps that the 889 ps period leaves after setup uncertainty, the
 # outside gets 450 ps: about 60 ps clock-to-output, 150 ps of buffered wire,
 # 50 ps of tree skew between the levels and the rest as margin. The slice
-# keeps 412 ps for its own pin-to-register wire. In test mode a later phase
-# group captures 1 ns after an earlier one launches, and the same split
-# gives the outside 1 ns of the 4 ns period.
+# keeps 412 ps for its own pin-to-register wire. At another period the split
+# keeps the same proportion of what is left after uncertainty: at 833 ps,
+# 421 ps of the 806 ps outside and 385 ps inside. In test mode a later
+# phase group captures 1 ns after an earlier one launches, and the same
+# split gives the outside 1 ns of the 4 ns period in both grades.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set outside [expr {$scan_mode ? 1000 : 450}]
+set outside [expr {$scan_mode ? 1000 : round(450.0 * ($period - 27) / 862)}]
 
 set sample_inputs [get_ports {smp_valid smp_i[*] smp_q[*]}]
 set coef_inputs [get_ports {coef_valid coef_index[*] coef_value[*] coef_commit coef_block_end coef_window[*]}]

@@ -2,6 +2,11 @@
 # The flow copies this file into its results, so the main file is also looked
 # for under the project's constraints folder.
 set ::IQC_TEST_PINS_FREE 1
+# Both speed grades are signed off on one layout, which the flow closes at
+# the shorter period, 833 ps, unless IQC_PERIOD says otherwise.
+if {![info exists ::IQC_PERIOD] && ![info exists ::env(IQC_PERIOD)]} {
+  set ::IQC_PERIOD 833
+}
 set constraints [file dirname [file normalize [info script]]]
 if {![file exists $constraints/iqc_slice.sdc] && [info exists ::env(PROJECT_DIR)]} {
   set constraints $::env(PROJECT_DIR)/constraints

@@ -65,6 +65,23 @@ foreach inst $slices {
   set slice_x [expr {$slice_x + $slice_width + $channel}]
 }
 
+# CHANNELS
+# The slices' pins are all on their north and south edges, so no cell needs
+# to stand in a channel between two slices. At 833 ps the placement's repair
+# put about 290 solver cells and buffers into the channel between slices 2
+# and 3, 50 um up from the south band, against about 25 in release 1.2, and
+# global routing overflowed there on the vertical layers (141% of what
+# detailed routing can fill). Soft blockages keep global placement out of
+# each channel, and leave legalisation free to use it.
+set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+for {set index 0} {$index < [llength $ordered] - 1} {incr index} {
+  set west_box [[lindex $ordered $index] getBBox]
+  set east_box [[lindex $ordered [expr {$index + 1}]] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $blockage setSoft
+}
+utl::info FLW 43 "soft placement blockages in [expr {[llength $ordered] - 1}] channels"
+
 # PINS
 proc place_edge_pins {pins edge from to} {
   upvar die_width die_width die_height die_height

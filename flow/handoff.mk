@@ -1,6 +1,6 @@
 # RELEASE
 # The release that the hand-off's manifest names
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 
 # TOP VIEWS
 # The routed top's LEF and its timing models of func, shift and capture at
@@ -92,8 +92,14 @@ define handoff_level
 	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_session,$(1)_$$mode,HANDOFF_DEF=$(HANDOFF_SIGNOFF)/$(5)/layout/final.def \
 	    HANDOFF_MACRO_LEFS="$(2)" HANDOFF_MACRO_LIBS="$(3)" HANDOFF_SDC=$(4) HANDOFF_MODE=$$mode \
-	    HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc); \
+	    IQC_PERIOD=889 HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc); \
+	  $(call handoff_session,$(1)_1200_$$mode,HANDOFF_DEF=$(HANDOFF_SIGNOFF)/$(5)/layout/final.def \
+	    HANDOFF_MACRO_LEFS="$(2)" HANDOFF_MACRO_LIBS="$(3)" HANDOFF_SDC=$(4) HANDOFF_MODE=$$mode \
+	    IQC_PERIOD=833 HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_1200_$$mode.sdc); \
 	done
+	grep -q 'create_clock.*-period 889' $(HANDOFF)/$(1)/$(1)_func.sdc \
+	  && grep -q 'create_clock.*-period 833' $(HANDOFF)/$(1)/$(1)_1200_func.sdc \
+	  || { echo "$(1): the func SDC of a grade has not its period"; exit 1; }
 endef
 
 # Every file of the set, with what it is. The check below fails on a file
@@ -127,10 +133,15 @@ file                                               contents
 ``carpo_iqc/carpo_iqc_SS.spef``                    parasitics of the top at SS
 ``carpo_iqc/carpo_iqc_TT.spef``                    parasitics of the top at TT
 ``carpo_iqc/carpo_iqc_FF.spef``                    parasitics of the top at FF
-``carpo_iqc/carpo_iqc_func.sdc``                   constraints of func, port budgets resolved
+``carpo_iqc/carpo_iqc_func.sdc``                   constraints of func in the 1.125 GHz grade (889 ps), port
+                                                   budgets resolved
 ``carpo_iqc/carpo_iqc_shift.sdc``                  constraints of shift, port budgets resolved
 ``carpo_iqc/carpo_iqc_capture.sdc``                constraints of capture, port budgets resolved
 ``carpo_iqc/carpo_iqc_mbist.sdc``                  constraints of mbist, port budgets resolved
+``carpo_iqc/carpo_iqc_1200_func.sdc``              constraints of func in the 1.2 GHz grade (833 ps)
+``carpo_iqc/carpo_iqc_1200_shift.sdc``             constraints of shift in the 1.2 GHz grade
+``carpo_iqc/carpo_iqc_1200_capture.sdc``           constraints of capture in the 1.2 GHz grade
+``carpo_iqc/carpo_iqc_1200_mbist.sdc``             constraints of mbist in the 1.2 GHz grade (833 ps)
 ``carpo_iqc/carpo_iqc_pin_order.csv``              north-edge pins from west to east, by bit plane
 ``carpo_iqc/carpo_iqc_scan_chains.txt``            chain description: ports, lengths, groups, lockups with
                                                    their places, capture pulse order, register order
@@ -150,6 +161,10 @@ file                                               contents
 ``iqc_slice/iqc_slice_shift.sdc``                  constraints of the slice in shift
 ``iqc_slice/iqc_slice_capture.sdc``                constraints of the slice in capture
 ``iqc_slice/iqc_slice_mbist.sdc``                  constraints of the slice in mbist
+``iqc_slice/iqc_slice_1200_func.sdc``              constraints of the slice in func, 1.2 GHz grade
+``iqc_slice/iqc_slice_1200_shift.sdc``             constraints of the slice in shift, 1.2 GHz grade
+``iqc_slice/iqc_slice_1200_capture.sdc``           constraints of the slice in capture, 1.2 GHz grade
+``iqc_slice/iqc_slice_1200_mbist.sdc``             constraints of the slice in mbist, 1.2 GHz grade
 =================================================  ===========================================================
 endef
 export HANDOFF_MANIFEST

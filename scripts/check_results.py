@@ -402,7 +402,9 @@ def check_macro_power(args, table, levels):
 
 
 # SHIFT-LOAD POWER
-# Release 1.2 must draw no more than release 1.1 under the shift load. The
+# From release 1.2 on, the block must draw no more than release 1.1 under the
+# shift load, in both speed grades of 1.3, since shift runs at 250 MHz in
+# both. The
 # shift-load run measures only power and IR, so sign-off cannot judge a goal
 # on it, and the figure is judged here.
 SHIFT_POWER_MW = 54.50
@@ -460,6 +462,8 @@ def build_parser():
     everything.add_argument("--top-def", default=FINAL_DEFS[1], help="the top's final DEF")
     everything.add_argument("--top-level", default=LEVELS[1],
                             help="stem of the top's sign-off configurations, for example carpo_iqc")
+    everything.add_argument("--slice-level", default=LEVELS[0],
+                            help="stem of the slice's sign-off configurations, for example iqc_slice_1200")
     return parser
 
 
@@ -474,8 +478,9 @@ def main():
     if args.command == "all":
         extras = {
             "slvt": ["--def", FINAL_DEFS[0], "--def", args.top_def],
-            "utilization": ["--report", "build/signoff/iqc_slice/report.json"],
-            "ir": ["--level", LEVELS[0], "--level", args.top_level],
+            "utilization": ["--report", f"build/signoff/{args.slice_level}/report.json"],
+            "sram-power": ["--config", f"signoff/{args.slice_level}.toml"],
+            "ir": ["--level", args.slice_level, "--level", args.top_level],
             "shift-power": ["--config", f"signoff/{args.top_level}{LOADS[1][1]}.toml"],
         }
         for command, check in CHECKS.items():

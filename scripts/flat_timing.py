@@ -456,6 +456,8 @@ def write_summary(out, inputs, estimate, references, results, problems, failures
     lines += ["Inputs:"]
     for key in ("top_netlist", "slice_netlist", "sdc", "sram_lib"):
         lines.append(f"  {key}: {inputs[key]} ({digest(inputs[key])})")
+    period = os.environ.get("IQC_PERIOD")
+    lines.append(f"  core period: {period + ' ps (IQC_PERIOD)' if period else 'the SDC default'}")
     for key in ("slice_spef", "slice_lib", "top_spef"):
         for corner, path in sorted(inputs[key].items()):
             lines.append(f"  {key} {corner}: {path} ({digest(path)})")

@@ -4,33 +4,12 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 [vars]
 slice_views = "build/iqc_slice/final_views"    # the routed slice's LEF and Liberty views, one corner a session
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/carpo_iqc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/carpo_iqc.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/carpo_iqc.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/carpo_iqc.sdc"]
-
 # MACROS
+# The slice's entry names the slice run of the same grade, so it stands in
+# each grade's file.
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "iqc_slice"
-lef = "$slice_views/iqc_slice.lef"
-gds = "build/iqc_slice/final.gds"
-lib = { slow = "$slice_views/iqc_slice_slow.lib", typical = "$slice_views/iqc_slice_typical.lib", fast = "$slice_views/iqc_slice_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

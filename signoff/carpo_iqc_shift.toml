@@ -1,7 +1,5 @@
-include = ["signoff/carpo_iqc.limits.toml", "signoff/carpo_iqc_base.toml"]
+include = ["signoff/carpo_iqc.limits.toml", "signoff/carpo_iqc_base.toml", "signoff/carpo_iqc_grade_1125.toml"]
 name = "carpo_iqc-shift"
-
-design = "design.json"
 
 [files]
 synth = "build/carpo_iqc/synth.v"

@@ -1,4 +1,4 @@
-include = ["signoff/iqc_slice.limits.toml", "signoff/iqc_slice_base.toml"]
+include = ["signoff/iqc_slice.limits.toml", "signoff/iqc_slice_base.toml", "signoff/iqc_slice_grade_1125.toml"]
 
 # Functional peak load, from slice 0 in the top's workload run. The SRAM
 # view charges leakage and access energy only, so each macro gets the rest
@@ -8,3 +8,8 @@ include = ["signoff/iqc_slice.limits.toml", "signoff/iqc_slice_base.toml"]
 mode = "func"
 workload = "test=workload"
 macro_mw.fakeram7_64x256 = 0.27
+
+# Release 1.3: hold at least +5 ps at FF in every mode
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

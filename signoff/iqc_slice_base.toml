@@ -1,40 +1,16 @@
-design = "designs/iqc_slice.json"
-
 [files]
 synth = "build/iqc_slice/synth.v"
 def = "build/iqc_slice/final.def"
 gds = "build/iqc_slice/final.gds"
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/iqc_slice.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/iqc_slice.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/iqc_slice.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/iqc_slice.sdc"]
-
 # PORT BUDGETS
 # The split of each top-to-slice cycle is derived in the slice's SDC. Drivers
-# and loads follow the top's ports.
+# and loads follow the top's ports. The functional budgets follow the speed
+# grade and stand in its own file; the test budgets are the same in both.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-[[timing.port]]
-name = "*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,12 @@
+include = ["signoff/iqc_slice_1200.limits.toml", "signoff/iqc_slice_base.toml", "signoff/iqc_slice_grade_1200.toml"]
+
+# Functional peak load, from slice 0 in the top's workload run. The SRAM
+# view charges leakage and access energy only, so each macro gets the rest
+# of its 0.4 mW. The view gave 0.142 and 0.131 mW in the sign-off run of
+# the routed slice, so 0.27 mW more brings the smaller to 0.4 mW.
+[power]
+mode = "func"
+workload = "test=workload"
+macro_mw.fakeram7_64x256 = 0.27
+
+# The grade's hold goal stands in its limits file.
