@@ -334,12 +334,13 @@ Timing budgets
 ==================  ===============================================
 item                value
 ==================  ===============================================
-clk                 889 ps at SS (0.63 V, 100 C), hold also at FF
+clk                 889 ps at SS (0.63 V, 100 C), hold also at FF; 833 ps
+                    in the 1.2 GHz grade (section Speed grade 1.2 GHz)
 setup uncertainty   27 ps on clk, 120 ps on the scan clocks and tck
 hold uncertainty    8 ps
-in_*                400 ps after the clock
-out_*               360 ps before the clock
-pkt_*               490 ps on both sides
+in_*                400 ps after the clock (375 ps at 833 ps)
+out_*               360 ps before the clock (337 ps at 833 ps)
+pkt_*               490 ps on both sides (459 ps at 833 ps)
 TAP ports           5 ns of the 20 ns tck period
 shift and capture   1 ns of the 4 ns period outside, every port
 drivers and loads   BUFx4_ASAP7_75t_R, 4 fF
@@ -410,6 +411,111 @@ branches need more hold buffers, so the slice keeps release 1.1's width of
 Changes 1 to 3 are settings of the top's flow and change no budget,
 floorplan or clock structure. The review of this plan is in
 ``doc/design_review.rst`` (DR-34 to DR-42).
+
+Speed grade 1.2 GHz
+-------------------
+
+A faster part of the DSP runs its ADC at 38.4 GS/s, so release 1.3 also runs
+at 1.2 GHz: a core period of 833 ps at SS (0.63 V, 100 C), every other
+condition unchanged (setup uncertainty 27 ps, hold 8 ps at FF, 5% OCV, shift
+at 250 MHz in four phases, TAP at 50 MHz). Both grades are one layout of both
+levels, closed at 833 ps and signed off twice: under the locked limits at
+889 ps and under the grade's limits at 833 ps. Pins, pin order, outline,
+abstract and latency stay as in release 1.2.
+
+Budgets. The SDCs take the period as a setting, ``IQC_PERIOD``, of 889 ps
+(the default) or 833 ps, and derive from it:
+
+=====================================  ==========  ==========  ===================================================
+item                                   889 ps      833 ps      derivation
+=====================================  ==========  ==========  ===================================================
+``in_*`` input budget                  400 ps      375 ps      x period / 889: the ADC interface closes on clk
+``out_*`` output budget                360 ps      337 ps      x period / 889: the equalizer closes on clk
+``pkt_*`` budgets                      490 ps      459 ps      x period / 889: the sequencer closes on clk
+``rst_n``, ``trst_n`` bounds           889 ps      833 ps      one core period
+``tck``-to-``clk`` control bound       889 ps      833 ps      one core period, so that select and start land
+                                                               within one sampling cycle
+slice split, outside / inside          450 / 412   421 / 385   of the period less 27 ps (862 or 806 ps), in the
+                                                               proportion set at 889 ps
+test and TAP budgets                   unchanged   unchanged   shift and TAP clocks do not change
+layout flow's setup margin             20 ps       20 ps       guards against later wire and netlist changes,
+                                                               which do not scale with the period; it covers the
+                                                               +15 ps register-to-register target
+=====================================  ==========  ==========  ===================================================
+
+The slice's budgets at 806 ps after uncertainty are thus 421 ps outside, of
+which clock-to-output (about 60 ps), a buffered channel wire (about 150 ps)
+and the skew between the levels (up to 50 ps) take about 260 ps, and 385 ps
+inside for the slice's own pin-to-register wire.
+
+Expected worst paths. From release 1.2's sign-off at 889 ps (``runs/030``,
+``scripts/reg_slack.py``), each path that keeps its delay loses 56 ps at
+833 ps, and a port path also gains the smaller budget:
+
+=========================================================  ============  =================
+path (1.2 layout)                                          at 889 ps     expected at 833 ps
+=========================================================  ============  =================
+slice, FIR accumulate: ``u_lane2.acc_q_delayed[2]`` to     +45.4 ps      -10.6 ps
+``u_lane2.result_q[1]``
+top, solver: ``u_solver.odd[3][1]`` to                     +44.1 ps      -11.9 ps
+``u_solver.half_sum[5][22]``
+top, packet input: ``pkt_in_data[10]`` to                  +10.3 ps      -14.7 ps (25 ps
+``u_packet.slot_data[10]``                                               less of the period
+                                                                         after the budget)
+top, ``rst_n`` to ``pkt_in_ready`` (asynchronous reset     +96.0 ps      +71 ps if placed as
+drops ready at once)                                                     in 1.2; the flow
+                                                                         did not time it
+slice outputs into the lockups                             0 ps          0 ps (the latches
+                                                                         borrow)
+=========================================================  ============  =================
+
+Next in the slice stand the window's SRAM read into ``u_window.change``
+(+53.0 ps, expected -3 ps, on the typical-only SRAM view) and the moment
+products, ``samples_i[22]`` to ``u_moment_acc.product[7][12]`` (+56.6 ps,
+expected +0.6 ps). No path is more than 15 ps short, so no RTL change is
+planned; the flow re-maps and repairs at 833 ps.
+
+Changes, each with its cause:
+
+==  ==============================================  ===========================================================
+#   cause                                           change
+==  ==============================================  ===========================================================
+1   The layout was closed at 889 ps.                The flow's SDCs set 833 ps, and every stage that reads the
+                                                    main SDCs (repair, ECO, reports) gets it.
+2   Mapped for 833 ps, the slice came out 66 um2    The slice is synthesized for 889 ps and repaired at 833 ps.
+    larger on the routed layout (53.6% against the  Synthesis's layout estimate was 42 ps short of sign-off's
+    band's 53%), for about 40 ps of slack that no   slack at both periods (+3 estimated, +45 signed off at
+    path needed.                                    889 ps; +2 and +44 at 833 ps).
+3   At 833 ps placement's repair put about 290      Soft placement blockages over every channel between slices;
+    solver cells and buffers into the channel       the slices' pins are all on their north and south edges.
+    between slices 2 and 3, and global routing
+    overflowed there (141% of the tracks).
+4   ``rst_n`` into ``pkt_in_ready`` was left out    In the flow ``pkt_in_ready`` keeps only its functional
+    of the flow's timing, since its test budget     budget, so the flow times the path against the period less
+    made the path impossible there; at 833 ps it    459 ps, as sign-off does in func.
+    came out of placement at -84 ps.
+5   Repair at 833 ps swaps thresholds.              The record gives the SLVT share per level and unit and the
+                                                    leakage it costs, against the limit of 32%.
+==  ==============================================  ===========================================================
+
+Hold buffers on the slices' outputs. In release 1.2, 2,775 of the top's hold
+buffers sit on the 788 nets from the slices' sample (520) and moment (268)
+outputs into the top's registers. At FF (``runs/030``'s layout,
+``scripts/slice_output_hold.tcl``) a sample output changes at the slice's
+clock pin (110 ps) plus its output arc (227 ps), 337 ps, while the capturing
+register in the north band is clocked at 321 ps; with 23 ps of top wire,
+8 ps of uncertainty and 2.5 ps of hold time, the mean slack without the
+buffers is +33 ps, but 98 of the 520 paths miss (at worst by 16 ps) and 274
+are under the flow's 15 ps hold margin. The moment outputs change 38 ps after
+their capture clock and none would miss (the worst at +4.4 ps). The buffers
+add 57 and 67 ps a path at FF, against at most 21 ps that the worst sample
+path needs: 2,934 of the top's hold buffers came from the repair after global
+routing, on that stage's estimated wires, which saw misses that sign-off's
+extraction does not (a session with both corners loaded gives the same figures
+as one with FF alone, so the corners do not mix here). At SS the same buffers
+add 113 to 138 ps to these slice-to-top paths, which keep over 100 ps of
+setup slack at 833 ps. Release 1.3 keeps the stage as it is and records the
+count; a hold repair on extracted wires alone is the next step.
 
 Size
 ----
