@@ -677,6 +677,13 @@ attribution:
 	  --liberty $(ATTR_LIBERTY) --out $(ATTR_OUT) >> $(ATTR_OUT).log
 	@grep -h -A3 "^Top: cells" $(ATTR_OUT)/cells.txt; grep -h "PASS\|FAIL" $(ATTR_OUT)/*.txt
 
+# The SLVT share per level and unit, from the attribution's cell table.
+.PHONY: slvt-by-unit
+slvt-by-unit: attribution
+	mkdir -p build/checks
+	python3 scripts/slvt_by_unit.py $(ATTR_OUT)/cells.csv > build/checks/slvt_by_unit.txt; \
+	  status=$$?; cat build/checks/slvt_by_unit.txt; exit $$status
+
 attribution-test:
 	bash tests/attribution/run.sh build/unit/attribution
 
@@ -897,7 +904,7 @@ signoff:
 	signoff run signoff/carpo_iqc_shift.toml --only power,ir --out build/signoff/carpo_iqc-shift -j $(TOP_SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/carpo_iqc_1200_shift.toml --only power,ir --out build/signoff/carpo_iqc_1200-shift -j $(TOP_SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k reg-slack flat-timing flat-test check-results cell-count ir-maps slice-output-hold crosstalk-bound \
-	  $(TOP)/units.png || status=1; \
+	  slvt-by-unit $(TOP)/units.png || status=1; \
 	$(MAKE) -k crossing-table || status=1; \
 	$(MAKE) -k scan-sim reset-sim-netlist mbist-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) handoff || status=1; \

@@ -247,7 +247,7 @@ def check_utilization(args, table):
     table.add("utilization, sign-off's measure", f"{signoff:.1f}%", "none", None, args.def_file)
     if args.report:
         try:
-            report = read_report(Path(args.report).parent, design_name(args.def_file))
+            report = read_report(Path(args.report).parent, args.run_name or design_name(args.def_file))
             reported = figure_of(report, "utilisation_pct", args.report)
         except Unreadable as error:
             table.fail("utilization, sign-off report", args.report, error)
@@ -442,6 +442,7 @@ def build_parser():
     utilization.add_argument("--lef-dir", help="platform LEF folder (default: $FLOW_HOME/platforms/asap7/lef)")
     utilization.add_argument("--lef", action="append", default=[])
     utilization.add_argument("--report", help="sign-off report.json whose utilisation_pct is shown alongside")
+    utilization.add_argument("--run-name", help="name of that sign-off run (default: the DEF's design)")
 
     sram = commands.add_parser("sram-power", help="power of each SRAM in the slice's func run")
     sram.add_argument("--config", default="signoff/iqc_slice.toml")
@@ -478,7 +479,7 @@ def main():
     if args.command == "all":
         extras = {
             "slvt": ["--def", FINAL_DEFS[0], "--def", args.top_def],
-            "utilization": ["--report", f"build/signoff/{args.slice_level}/report.json"],
+            "utilization": ["--report", f"build/signoff/{args.slice_level}/report.json", "--run-name", args.slice_level],
             "sram-power": ["--config", f"signoff/{args.slice_level}.toml"],
             "ir": ["--level", args.slice_level, "--level", args.top_level],
             "shift-power": ["--config", f"signoff/{args.top_level}{LOADS[1][1]}.toml"],
