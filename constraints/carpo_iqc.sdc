@@ -207,10 +207,10 @@ if {$scan_clocks} {
 
 # tck is asynchronous to the core clock. MBIST select and start enter the
 # core through two-flop synchronisers, and done returns through one on tck,
-# while the fail flags are read only after done. Each crossing is bounded to
-# one core period, of the grade in hand, so that the two control bits land
-# within one sampling cycle.
-# In test mode the same registers run on scan_clk0.
+# while the fail flags are read only after done. Each crossing's wire is
+# bounded to one core period of the grade in hand, so that a level settles
+# within one sampling period of its synchroniser. In test mode the same
+# registers run on scan_clk0.
 foreach peer $tap_peers {
   set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $peer]
   set_max_delay $period -ignore_clock_latency -from [get_clocks $peer] -to [get_clocks tck]

@@ -470,3 +470,101 @@ both loads, SLVT share, latency and throughput.
      - Each change is judged on a routed top with the counts by class, and
        recorded in ``runs/``. The comment gives 1,740 of 9,656.
      - ``runs/027``.
+
+Release 1.3, the 1.2 GHz grade
+------------------------------
+
+Section "Speed grade 1.2 GHz" of the specification was reviewed against the
+requirements on release 1.2's sign-off reports and on the first layout closed
+at 833 ps, by a reviewer who had no part in it. Cases that showed no fault:
+the slice's worst FIR path (+39.0 ps at 833 ps, ``u_lane2.product_i[1][0]``
+to ``u_lane2.acc_i[15]``) and moment path (+50.0 ps, ``total[1][0]`` to
+``total[1][21]``), the top's register-to-register paths (+45.0 ps in the
+solver), top-to-slice and slice-to-top setup at SS (at least +146 ps) and hold
+at FF (at least +38 ps), hold into the lockups in shift at FF (+209.6 ps
+against +211.1 ps in 1.2), IR at the grade's power (11.8 mV at 1.25 times
+the load against 19 mV), the chain lengths (663 to 664 in a slice, 1,618 to
+1,619 at the top, 12 lockups) and the budgets' arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-43
+     - moderate
+     - The grade's port budgets scale with the period, which gives the ADC
+       interface, the equalizer and the sequencer 25, 23 and 31 ps more of
+       the cycle, while their delays are mostly wire.
+     - The scaled budgets are the grade's, as its limits state. The record
+       also gives the top's slack against the unscaled 400, 360 and 490 ps
+       at 833 ps, so that the neighbours can see the margin (the packet
+       inputs keep +8 ps there).
+     - ``runs/032``, port paths of ``carpo_iqc_1200``.
+   * - DR-44
+     - moderate
+     - The slice split of 421 ps outside does not bound the layout: eight
+       slice pins use more than 421 ps outside at 833 ps (slice 7's
+       ``smp_i[28]``, 459.5 ps), so a slice that passes its own sign-off
+       could fail the top.
+     - Flat timing of both levels together in both grades is the check of
+       every top-to-slice and slice-to-top path, and runs in ``make
+       signoff``. A split per port class is left open.
+     - ``make flat-timing`` (``build/flat`` and ``build/flat_1200``); open
+       point in the README.
+   * - DR-45
+     - moderate
+     - The split has no hold term. The top's north-band registers capture
+       about 42 ps after the slices' registers launch at FF, so the sample
+       outputs need hold delay at the top, and the buffers then add 113 to
+       138 ps to the slice-to-top setup paths at SS.
+     - The cause is recorded in the specification. A negative early output
+       delay on the slices' outputs, or capture registers balanced to the
+       slices' registers, is the next step and is not in 1.3.
+     - ``make slice-output-hold`` on the 1.3 layout (``runs/032``); open
+       point in the README.
+   * - DR-46
+     - moderate
+     - The grade's limits files are the project's own, and the 103.0 mW goal
+       has no derivation in the plan.
+     - The limits differ from the locked ones only in the period, the
+       functional budgets and the goals, which the record shows as a diff.
+       The power goal is a target of release 1.3, at most 103.0 mW, above
+       1.2's 93.30 mW scaled by 1.2/1.125 (99.5 mW).
+     - ``signoff lock``; ``runs/032`` (diff of the limits files).
+   * - DR-47
+     - minor
+     - Repair at 833 ps raised the slice's SLVT share from 17.3% to 27.7%
+       and its leakage by 7.6%, 4.3 points under the limit of 32%.
+     - The record gives the share per level and unit and the leakage.
+     - ``make check-results``; ``scripts/check_results.py slvt --by-unit``
+       (``runs/032``).
+   * - DR-48
+     - minor
+     - The reason given for tying the ``tck``-to-``clk`` bound to the period
+       does not hold: MBIST select and start are written in separate TAP
+       updates, many ``tck`` cycles apart, and ``trst_n`` reaches only
+       ``tck`` registers.
+     - The bounds still follow the period, as the grade asks, and the SDC
+       gives the reason that holds: each bound keeps a static level's wire
+       within one sampling period of its synchroniser.
+     - Sign-off ``exceptions`` and ``slack`` in both grades.
+   * - DR-49
+     - minor
+     - The plan said that the flow re-maps at 833 ps, while the slice is
+       synthesized for 889 ps, and its expected paths were not set against
+       the trial.
+     - Sentence corrected; the trial's figures stand beside the estimates.
+     - Specification, section Speed grade 1.2 GHz.
+   * - DR-50
+     - minor
+     - The new layout fails the record check in both grades until it is
+       recorded, and the shift load's slice figure of 5.13 mW must come from
+       the new slice's own shift run.
+     - Both grades recorded (``SIGNOFF_RECORD=--record``); the slice's shift
+       run gives 5.10 mW, within the 2% that ``check-results`` allows.
+     - ``runs/032``; ``make check-results``.

@@ -9,6 +9,48 @@ contains, how the block is instanced, clocked, reset and powered, and which of
 its figures are estimates. Scan and memory BIST are described for the test team
 in the test description, which travels with the set.
 
+Release 1.3
+-----------
+
+Release 1.3 is one layout of both levels that serves two speed grades, the
+1.125 GHz part (889 ps) and the 1.2 GHz part (833 ps), with the function of
+release 1.2. The layout was closed at 833 ps and signed off in both grades
+(``runs/032``). For the top-level team 1.3 is a drop-in replacement of 1.2 in
+either grade:
+
+- The outline, the pins, the pin order, the supply grid and bumps are those
+  of 1.2, and ``make abstract-check`` finds the 1.3 LEF equal to 1.2's
+  (``releases/1.2``), which equals 1.1's.
+- The timing models have the same 1,053 pins and arcs as 1.2's, and are the
+  same for both grades, since the delays do not depend on the period. The
+  grades differ only in their constraints: the hand-off set holds
+  ``carpo_iqc_1200_*.sdc`` and ``iqc_slice_1200_*.sdc`` beside the 1.125 GHz
+  files.
+- The netlists, parasitics, GDS and chain description are new files.
+
+The largest changes against 1.2, read as ``make abstract-check`` reads them (up
+to 12 fF), SS figures with FF in parentheses, a positive change asking more
+of the chip:
+
+======================================  ====================  ==========================================
+arc                                     change                cause
+======================================  ====================  ==========================================
+``in_i``, ``in_q`` setup requirement    up to +145 ps         the input registers and their repair moved
+                                        (+35 ps)              with the layout at 833 ps; within the
+                                                              budgets of both grades
+``in_i``, ``in_q`` hold requirement     down to -137 ps       the same
+                                        (-64 ps)
+``rst_n`` to ``pkt_in_ready``           down to -115 ps       the layout flow now times the path
+                                        (-52 ps)
+``out_i``, ``out_q`` clock to output    about -18 ps (-11 ps)  new tree and output repair
+``tck`` minimum period                  +287 ps (+104 ps),    the TAP's own paths; far under the 20 ns
+                                        to 1.42 ns at SS      period of ``tck``
+======================================  ====================  ==========================================
+
+The shift and capture models change in the same way, with ``scan_clk0`` in
+place of ``clk``. Sign-off's setup and hold pass at every port with the
+budgets of each grade.
+
 Release 1.2
 -----------
 
@@ -210,7 +252,8 @@ Clocks
 ==============  =========  =============================================  ===========
 clock           frequency  waveform                                       modes
 ==============  =========  =============================================  ===========
-``clk``         1.125 GHz  889 ps period                                  func, mbist
+``clk``         1.125 GHz  889 ps period; 1.2 GHz and 833 ps in the       func, mbist
+                           faster grade
 ``tck``         50 MHz     20 ns period, asynchronous to ``clk``          every mode
 ``scan_clkN``   250 MHz    4 ns period, rises at N ns, falls at N + 2 ns  shift,
                                                                           capture
@@ -225,18 +268,17 @@ is part of the design and must be kept by the tester and by the chip's scan
 clock distribution, since the twelve lockup latches rely on each group rising
 after the one before it.
 
-The mean clock arrival at the top's registers, from the sign-off run of
-``runs/017`` (release 1.0; release 1.1 gives 482.5 ps for ``clk`` at SS, 0.1 ps
-later):
+The mean clock arrival at the top's registers, from the sign-off runs of
+``runs/032`` (the same in both grades):
 
 ==============================  ======  ======  ======
 clock (mode)                    SS      TT      FF
 ==============================  ======  ======  ======
-``clk`` (func, mbist)           482 ps  347 ps  270 ps
-``tck`` (every mode)            294 ps  217 ps  171 ps
-``scan_clk0`` (shift, capture)  478 ps  344 ps  267 ps
-``scan_clk1`` (shift, capture)  314 ps  210 ps  154 ps
-``scan_clk2`` (shift, capture)  304 ps  203 ps  148 ps
+``clk`` (func, mbist)           508 ps  365 ps  283 ps
+``tck`` (every mode)            280 ps  202 ps  157 ps
+``scan_clk0`` (shift, capture)  504 ps  362 ps  281 ps
+``scan_clk1`` (shift, capture)  235 ps  159 ps  118 ps
+``scan_clk2`` (shift, capture)  233 ps  157 ps  116 ps
 ==============================  ======  ======  ======
 
 ``scan_clk1`` and ``scan_clk2`` reach the top only at the lockups, and
@@ -295,43 +337,54 @@ clock port. Each resolved SDC names that register with ``-reference_pin``, and
 the models fold the latency into their arcs. The budget is the part of the
 period that the chip may use outside the block.
 
-=============================================  =========  ===========  ===========
-ports                                          clock      input delay  output delay
-=============================================  =========  ===========  ===========
-``in_valid``, ``in_i``, ``in_q``               ``clk``    400 ps
-``out_valid``, ``out_i``, ``out_q``            ``clk``                 360 ps
-``pkt_in_*``, ``pkt_out_ready``                ``clk``    490 ps
-``pkt_in_ready``, ``pkt_out_*``                ``clk``                 490 ps
-``tms``, ``tdi``, ``tdo``                      ``tck``    5 ns         5 ns
-sample, packet, ``rst_n``, ``scan_in`` (test)  scan_clk0  1 ns         1 ns
-``scan_out`` (test)                            scan_clk3               1 ns
-=============================================  =========  ===========  ===========
+=============================================  =========  ===============  ===============
+ports                                          clock      input delay      output delay
+=============================================  =========  ===============  ===============
+``in_valid``, ``in_i``, ``in_q``               ``clk``    400 ps (375 ps)
+``out_valid``, ``out_i``, ``out_q``            ``clk``                     360 ps (337 ps)
+``pkt_in_*``, ``pkt_out_ready``                ``clk``    490 ps (459 ps)
+``pkt_in_ready``, ``pkt_out_*``                ``clk``                     490 ps (459 ps)
+``tms``, ``tdi``, ``tdo``                      ``tck``    5 ns             5 ns
+sample, packet, ``rst_n``, ``scan_in`` (test)  scan_clk0  1 ns             1 ns
+``scan_out`` (test)                            scan_clk3                   1 ns
+=============================================  =========  ===============  ===============
+
+The figures in parentheses are the 1.2 GHz grade's, the 1.125 GHz budgets
+scaled by 833/889.
 
 The hold budget is 0 on every port. ``rst_n`` outside test mode and ``trst_n``
 in every mode are asynchronous, with their wires bounded to one ``clk`` period
-(889 ps). Sign-off timed the ports with a BUFx4_ASAP7_75t_R driving every input
+(889 ps, or 833 ps in the faster grade). Sign-off timed the ports with a BUFx4_ASAP7_75t_R driving every input
 and 4 fF on every output, so a weaker driver or a heavier load must be timed
 again with the models.
 
-At the release 1.1 sign-off run (``runs/025``) the worst slack was 0 ps for
-setup at SS in ``func`` and ``mbist``, where a lockup lends time, +40.3 ps from
-register to register in sign-off's path list (+54.2 ps in 1.0's, where the
-flow's extraction gave +44.5 ps), and +207.5 ps in ``shift`` and ``capture``.
-The worst hold slack was +11.7 ps at FF in every mode.
+In the sign-off runs of release 1.3 (``runs/032``) the worst setup slack at SS
+was 0 ps in ``func`` and ``mbist`` in both grades, where a lockup lends time.
+From register to register it was +101.0 ps at 889 ps and +45.0 ps at 833 ps
+(``u_solver.even[2][0]`` to ``u_solver.half_sum[3][20]``), and +241.4 ps in
+``shift`` and ``capture``. The worst port path at 833 ps was +39.1 ps
+(``pkt_out_ready`` into ``u_packet.pkt_out_valid``), which would be +8.1 ps
+against the 1.125 GHz budget of 490 ps. The worst hold slack was +12.2 ps at
+FF in every mode, and flat timing of both levels linked gave the same setup
+and +12.0 ps of hold.
 
 Power
 -----
 
 Power was computed by sign-off at TT (0.70 V) from the bench's activity.
 
-=======  ==================================  ========================================
-mode     block                               of which
-=======  ==================================  ========================================
-func     103.0 mW                            top 20.2 mW, each slice 10.35 mW
-shift    54.5 mW                             top 13.7 mW, each slice 5.10 mW
-capture  not measured                        one pulse of each scan clock a pattern
-mbist    not measured                        see below
-=======  ==================================  ========================================
+=========================  ====================  ========================================
+mode                       block                 of which
+=========================  ====================  ========================================
+func, 1.125 GHz            94.06 mW              top 18.7 mW, each slice 9.42 mW
+func, 1.2 GHz              99.71 mW              top 19.9 mW, each slice 9.97 mW
+shift                      53.07 mW              top 12.0 mW, each slice 5.13 mW as given
+capture                    not measured          one pulse of each scan clock a pattern
+mbist                      not measured          see below
+=========================  ====================  ========================================
+
+The figures are those of ``runs/032``; the shift load at the 1.2 GHz grade's
+bench clock gave 53.20 mW.
 
 The functional figure is the sustained full-scale workload, and the shift
 figure the random-data shift run. The top's shift-load run counts each slice
@@ -351,12 +404,15 @@ slice, fed over its own M6 straps, and 1.85% (12.95 mV) for the top, fed at its
 bumps. Together that is 15.05 mV at the simulated load, or 18.8 mV at 1.25
 times it.
 
-=========  ==========  ==========  ============================
-load       slice       top         both, 1.25 x, worst rail
-=========  ==========  ==========  ============================
-func       1.20 mV     7.91 mV     11.39 mV (VSS)
-shift      0.44 mV     5.38 mV     7.28 mV (VSS)
-=========  ==========  ==========  ============================
+=================  ==========  ==========  ============================
+load               slice       top         both, 1.25 x, worst rail
+=================  ==========  ==========  ============================
+func, 1.125 GHz    0.96 mV     7.89 mV     11.07 mV (VSS)
+func, 1.2 GHz      1.03 mV     8.39 mV     11.78 mV (VSS)
+shift              0.41 mV     5.45 mV     7.32 mV (VSS)
+=================  ==========  ==========  ============================
+
+The drops are those of ``runs/032``.
 
 The analysis takes every bump as an ideal source. The drop in the package, the
 bumps and the chip's supply network up to the bumps is the chip's share and
@@ -382,8 +438,8 @@ These figures rest on estimates and will move when their inputs do:
   power is left out.
 - IR is static with ideal bumps.
 - The latency, slack, power and IR figures above are from the whole sign-off
-  runs of release 1.1 (``runs/025``), on the 483.84 x 241.92 um die. Release
-  1.0's were within 0.2 mW and 0.1 mV of them (``runs/017``).
+  runs of release 1.3 in both grades (``runs/032``), on the 483.84 x 241.92 um
+  die.
 
 Known limits of the function
 ----------------------------

@@ -433,8 +433,8 @@ item                                   889 ps      833 ps      derivation
 ``out_*`` output budget                360 ps      337 ps      x period / 889: the equalizer closes on clk
 ``pkt_*`` budgets                      490 ps      459 ps      x period / 889: the sequencer closes on clk
 ``rst_n``, ``trst_n`` bounds           889 ps      833 ps      one core period
-``tck``-to-``clk`` control bound       889 ps      833 ps      one core period, so that select and start land
-                                                               within one sampling cycle
+``tck``-to-``clk`` control bound       889 ps      833 ps      one core period, so that each static level settles
+                                                               within one sampling period of its synchroniser
 slice split, outside / inside          450 / 412   421 / 385   of the period less 27 ps (862 or 806 ps), in the
                                                                proportion set at 889 ps
 test and TAP budgets                   unchanged   unchanged   shift and TAP clocks do not change
@@ -473,7 +473,12 @@ Next in the slice stand the window's SRAM read into ``u_window.change``
 (+53.0 ps, expected -3 ps, on the typical-only SRAM view) and the moment
 products, ``samples_i[22]`` to ``u_moment_acc.product[7][12]`` (+56.6 ps,
 expected +0.6 ps). No path is more than 15 ps short, so no RTL change is
-planned; the flow re-maps and repairs at 833 ps.
+planned. The top is synthesized for 833 ps and the slice for 889 ps (change
+2), and the placement's and the tree's repair close both at 833 ps. The first
+layout at 833 ps (``runs/032``) gave +56.8 ps on 1.2's worst FIR path,
++39.0 ps on the slice's worst path (``u_lane2.product_i[1][0]`` to
+``u_lane2.acc_i[15]``), +45.0 ps in the solver and +39.1 ps on the packet
+input.
 
 Changes, each with its cause:
 

@@ -11,6 +11,15 @@ carries it with the chain description ``carpo_iqc_scan_chains.txt``, which a
 script writes from the final netlists, the final layout and the scan simulation
 of those netlists, and which gives every chain's register order.
 
+The 1.2 GHz part of release 1.3 is the same layout, so nothing changes for
+test: the chains, the lockups, the scan clocks at 250 MHz, the TAP at 50 MHz
+and the MBIST sequence are those of release 1.2. Only MBIST runs on ``clk``,
+and it runs at either grade's period. The hand-off set gives the grade's
+``func`` and ``mbist`` constraints in files of their own
+(``carpo_iqc_1200_*.sdc``). Its ``shift`` and ``capture`` files differ from
+those of 1.125 GHz only in the bounds on ``trst_n`` and on the ``tck``
+crossings, which follow the core period.
+
 Test pins
 ---------
 
@@ -179,8 +188,9 @@ total, from the start edge at the slice to done          2,951
 The start bit reaches the slices four ``clk`` cycles after MBIST_CTRL is
 updated, and done returns to MBIST_STATUS through one ``clk`` register and two
 ``tck`` flops. At 1.125 GHz a run takes 2,956 ``clk`` cycles (2.63 us) from the
-update of start to done at the TAP's synchroniser, plus two ``tck`` cycles. Done
-is the AND of the eight slices' done.
+update of start to done at the TAP's synchroniser, plus two ``tck`` cycles, and
+at 1.2 GHz the same cycles take 2.46 us. Done is the AND of the eight slices'
+done.
 
 TAP registers
 ~~~~~~~~~~~~~
