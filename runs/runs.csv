@@ -80,3 +80,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 030,2026-12-22,f1edbf7,iqc_slice,signoff_release_clean,45.4,0.0,9.4,0,0,22105,3090.4,--release from a fresh clone; SIGNOFF PASS (28 passed incl. lock and record 18 of 18); 9.284 mW; shift 5.128 mW; figures equal to 029
 030,2026-12-22,f1edbf7,carpo_iqc,signoff_release_clean,0.0,0.0,13.6,0,0,34095,5006.4,--release from a fresh clone; SIGNOFF PASS (30 passed incl. lock levels goals 5 of 5 record 19 of 19); 93.30 mW; shift 53.45 mW; every own step passed in the run
 031,2026-12-22,79cb39a+,iqc_slice,mutant_proof,,,,,,,,window survivors 90 and 108 proved unobservable by k-induction on the gated RTL with copies tied from the first reset edge; tb/formal/run.sh 12 of 12 as expected
+032,2026-12-22,de6493f,iqc_slice,trial_synth_833,43.8,,12.6,,,,,slice synthesized and repaired at 833 ps; utilization 53.6% over the 53% band; dropped
+032,2026-12-22,de6493f,carpo_iqc,trial_place_833,-84.4,-84.4,,141%,,,,first top placement at 833 ps: rst_n to pkt_in_ready untimed in the flow; channel between slices 2 and 3 overflowed at global route
+032,2026-12-22,de6493f+,iqc_slice,signoff_record,74.1,0.0,10.2,0,0,22191,3104.9,--record at 889 ps; SIGNOFF PASS; 9.42 mW; register to register +95.0 ps
+032,2026-12-22,de6493f+,iqc_slice_1200,signoff_record,39.0,0.0,10.2,0,0,22191,3104.9,--record at 833 ps; SIGNOFF PASS; 9.97 mW; SLVT 27.7%; utilization 52.7%
+032,2026-12-22,de6493f+,carpo_iqc,signoff_record,0.0,0.0,12.2,0,0,34053,5020.7,--record at 889 ps; SIGNOFF PASS; 94.06 mW; register to register +101.0 ps; shift 53.07 mW
+032,2026-12-22,de6493f+,carpo_iqc_1200,signoff_record,0.0,0.0,12.2,0,0,34053,5020.7,--record at 833 ps; SIGNOFF PASS; 99.71 mW; register to register +45.0 ps; shift 53.20 mW

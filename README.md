@@ -2,8 +2,9 @@
 
 Carpo-IQC is the blind I/Q gain, phase and skew corrector at the front of a 200G
 coherent DSP, one per polarization, between the ADC interface and the dispersion
-equalizer. Every cycle of a 1.125 GHz clock it takes 32 complex samples of 7-bit
-I and Q and returns 32 corrected 8-bit samples 10 cycles later. Eight hardened
+equalizer. Every cycle of a 1.125 GHz clock, or 1.2 GHz in the faster grade,
+it takes 32 complex samples of 7-bit I and Q and returns 32 corrected 8-bit
+samples 10 cycles later. Eight hardened
 slices (`iqc_slice`), each with a four-tap FIR bank, moment accumulators and two
 SRAMs holding a 128-block window, sit in the top `carpo_iqc`, which distributes
 the samples, sums the moments, solves gain, phase and skew, and broadcasts the
@@ -12,9 +13,9 @@ weights for a flat signal spectrum over 0.8 or, with CTRL[2] set, over 0.6 of
 the sample rate. The block has full scan with four staggered shift phases,
 memory BIST through an IEEE 1149.1 TAP, and is built in ASAP7.
 
-<img src="runs/img/top_units_1_2.png" alt="Routed top of release 1.2, cells coloured by unit" width="640">
+<img src="runs/img/top_units_1_3.png" alt="Routed top of release 1.3, cells coloured by unit" width="640">
 
-*The routed top of release 1.2, 483.84 by 241.92 um, with the cells of both
+*The routed top of release 1.3, 483.84 by 241.92 um, with the cells of both
 levels coloured by unit and no wire drawn: the eight slices in a row, each with
 its FIR lanes in the north, moments and window below them and the two SRAMs in
 the south-east corner; the top's sample path and return under the north pins,
@@ -24,44 +25,34 @@ south edge.*
 
 ## Status
 
-**Release 1.2.** Release 1.2 has the function of release 1.1 and recovers
-area and power with a new layout of both levels. It was tagged in commit
-`896a318` ("Carpo-IQC release 1.2"); commit `f1edbf7` carries the same layout
-inputs with fixes to four of the project's own checks, and is the commit that
-the release was rebuilt and signed off from. The figures below come from
-`make signoff SIGNOFF_RECORD=--release` on a fresh clone of `f1edbf7` with an
-empty `build/` (`runs/030`, 65 minutes): both levels built from the RTL to
-GDS, the whole sign-off of `iqc_slice` (28 checks) and `carpo_iqc` (30
-checks, the goals of 1.2 included) with the release bars and the locked
-limits gave SIGNOFF PASS with nothing pending, and every own step of the run
-passed. The figures equal those of the first release run of `896a318`
-(`runs/029`). Power, IR and the SRAM paths rest on the SRAMs' typical-only
-view and are estimates.
+**Release 1.3, two speed grades.** Release 1.3 is one layout of both levels,
+closed at 833 ps and signed off at 1.125 GHz under the locked limits and at
+1.2 GHz under the grade's own limits (specification, section "Speed grade 1.2
+GHz"). The figures below come from `make signoff SIGNOFF_RECORD=--record` on
+commit `de6493f` with the result-check fix of the next commit (`runs/032`):
+all four sign-off runs, `iqc_slice` and `carpo_iqc` at 889 ps and
+`iqc_slice_1200` and `carpo_iqc_1200` at 833 ps, gave SIGNOFF PASS, and every
+own step passed. The clean release run from a fresh clone is recorded
+separately. Power, IR and the SRAM paths rest on the SRAMs' typical-only view
+and are estimates.
 
-| target | limit | measured (release 1.2) | 1.1 | run |
-|---|---|---|---|---|
-| top cells without taps and fill | at most 37,000 | 34,103 | 46,617 | `make cell-count` |
-| top cell area | at most 5,400 um² | 5,006.4 um² | 5,998.55 um² | sign-off `goals` |
-| block power, functional workload | at most 97.8 mW | 93.30 mW (slice 9.28 mW) | 102.96 mW | sign-off `power`, `goals` |
-| block power, shift load | at most 54.50 mW | 53.45 mW (slice 5.13 mW) | 54.50 mW | `make check-results` |
-| throughput | 32 samples/cycle | 32 | 32 | bench `workload` |
-| latency | at most 12 cycles, constant | 10 on every vector | 10 | bench `workload` |
-| bench runs | all pass | 12 of 12 at both levels, and on both final netlists | same | sign-off `bench`, `gatesim` |
-| function against 1.1 | equal | synthesized slice equal to the 1.1 RTL with its clock gates read as enables; fails on a wrong enable | - | `make equiv-1.1` |
-| coverage | 90% of lines and branches | 100% and 100% at the slice; 98.2% and 97.3% at the top | same | sign-off `coverage` |
-| mutants caught | 26 of 30 and 14 of 20 | slice 29 and 18, top 29 and 19 | slice 27 and 19 | sign-off `mutants` |
-| block abstract | as 1.1 | LEF equal to 1.1's; models with the same pins and arcs | - | `make abstract-check` |
-| setup, slice | no negative slack; +15 ps register to register | +45.4 ps at SS, every mode | +42.1 ps | sign-off `slack` |
-| hold, slice | no negative slack; +5 ps | +9.4 ps at FF, every mode | +8.2 ps | sign-off `slack` |
-| setup, top | no negative slack | 0 ps at SS on the lockups (time borrowed) | same | sign-off `slack` |
-| hold, top | no negative slack; +5 ps | +13.6 ps at FF, every mode | +11.7 ps | sign-off `slack` |
-| slice utilization | 51 to 53% (plan's measure) | 52.4% routed (sign-off's 66.8%) | 51.9% | `make check-results` |
-| die area | at most 117,500 um² | 117,050 um² | same | sign-off `goals` |
-| SLVT share | at most 32% | 17.3% slice, 10.1% top | 19.8%, 15.4% | `make check-results` |
-| static IR, slice | 0.3% | 0.17% functional, 0.06% shift | 0.17%, 0.06% | sign-off `ir` |
-| static IR, top | 1.85% | 1.13% functional, 0.70% shift | 1.13%, 0.77% | sign-off `ir` |
-| sign-off | SIGNOFF PASS at both levels | PASS with the release bars at `iqc_slice` and `carpo_iqc` | PASS | `runs/030` |
-| own checks on the final netlists | all pass | all pass | all pass | `runs/030` |
+| target | limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | release 1.2 (`runs/030`) | run |
+|---|---|---|---|---|---|
+| setup at SS, every mode, slice | at least 0, and +15 ps register to register | +74.1 ps; +95.0 ps register to register | +39.0 ps; +39.0 ps | +45.4 ps | sign-off `slack`, `make reg-slack` |
+| setup at SS, every mode, top | the same | 0 ps on the lockups; +101.0 ps register to register | 0 ps on the lockups; +45.0 ps | 0 ps; +44.1 ps | sign-off `slack`, `make reg-slack` |
+| hold at FF, every mode | at least +5 ps | slice +10.2 ps, top +12.2 ps | the same | +9.4, +13.6 ps | sign-off `slack`, `goals` |
+| flat timing, both levels linked | no negative slack | setup 0 ps (lockups), hold +12.0 ps | the same | 0, +12.1 ps | `make flat-timing` |
+| port budgets (in, out, packet) | the grade's | 400 / 360 / 490 ps met | 375 / 337 / 459 ps met | 400 / 360 / 490 ps | sign-off `slack` |
+| block power, functional workload | 97.8 mW; 103.0 mW at 1.2 GHz | 94.06 mW (slice 9.42 mW) | 99.71 mW (slice 9.97 mW) | 93.30 mW | sign-off `power`, `goals` |
+| block power, shift load | at most 54.50 mW | 53.07 mW | 53.20 mW | 53.45 mW | `make check-results` |
+| static IR, 1.25 x load, worst rail | at most 19 mV | 11.07 mV func, 7.32 mV shift | 11.78 mV, 7.36 mV | 11.39, 6.66 mV | `make check-results` |
+| top cells / top cell area | 37,000 / 5,400 um² | 34,053 / 5,020.7 um² | the same layout | 34,103 / 5,006.4 um² | `make cell-count`, sign-off `goals` |
+| SLVT share | at most 32% at each level | slice 27.7%, top 12.2% | the same layout | 17.3%, 10.1% | `make check-results` |
+| slice utilization (plan's measure) | 51 to 53% | 52.7% | the same layout | 52.4% | `make check-results` |
+| latency, throughput | 10, 32 | 10, 32 | 10, 32 | 10, 32 | bench `workload` |
+| pins, pin order, outline, die, abstract | equal to 1.2's | LEF equal to 1.2's; models with the same 1,053 pins and arcs | the same | - | `make abstract-check` |
+| bench, coverage, mutants | as 1.2 | 12 of 12 runs at both levels and on both netlists; coverage and mutants as 1.2 | the same | - | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| sign-off | SIGNOFF PASS | PASS at `iqc_slice` and `carpo_iqc` | PASS at `iqc_slice_1200` and `carpo_iqc_1200` | PASS | `runs/032` |
 
 The last column names the check or record that explains each figure. The
 pending list is `tb/pending`, and it is empty. The run table is
@@ -72,11 +63,40 @@ pending list is `tb/pending`, and it is empty. The run table is
 | 1.0 | `026f09c` | first release, both levels laid out from the RTL | `runs/019`, `runs/021` |
 | 1.1 | `d6f38c1` | CTRL[2] (`narrow_fit`) as a functional ECO on the routed 1.0 top | `runs/025` |
 | 1.2 | `f1edbf7` | 1.1's function laid out again: top's repair buffers and slice clock power recovered (tagged in `896a318`) | `runs/029`, `runs/030` |
+| 1.3 | see `runs/033` | one layout closed at 833 ps, signed off at 1.125 and 1.2 GHz | `runs/032`, `runs/033` |
 
 Each release was rebuilt by one `make signoff SIGNOFF_RECORD=--release` from
 a fresh clone of its commit with an empty `build/`, and everything passed.
 The first such run of 1.2, on `896a318`, passed sign-off at both levels but
 failed six own steps on faults of the checks (`runs/029`).
+
+## Release 1.3
+
+The DSP's faster part runs its ADC at 38.4 GS/s, so Carpo-IQC also runs at
+1.2 GHz. Both grades are the same silicon: pins, pin order, outline,
+abstract and latency are release 1.2's, and the function is unchanged. What
+changed against 1.2:
+
+- The SDCs take the core period as a setting, 889 or 833 ps, and derive the
+  port budgets, the reset and `tck` bounds and the slice's split from it. The
+  flow closes the layout at 833 ps, and `make signoff` signs off both grades
+  side by side, with flat timing, result checks, IR maps and hand-off SDCs
+  for each.
+- The slice is synthesized for 889 ps and repaired at 833 ps, which kept it
+  in its utilization band; repair swapped thresholds, so the slice's SLVT
+  share rose to 27.7% (`make slvt-by-unit`).
+- Soft blockages keep placement out of the channels between slices, and the
+  flow times `rst_n` into `pkt_in_ready`.
+- `make reg-slack` states the register-to-register setup of every run (1.2's
+  were +44.1 ps at the top and +45.4 ps at the slice). The reference views of
+  releases 1.1 and 1.2 in `releases/` name no tool.
+- The cause of the top's hold buffers on the slices' outputs is named in the
+  specification (`make slice-output-hold`), and `make crosstalk-bound` gives
+  an estimate of crosstalk on the worst 200 paths of each level.
+
+The plan was reviewed before the release (DR-43 to DR-50). The port arcs that
+moved are listed in `doc/integration.rst`; for test nothing changes
+(`doc/test.rst`).
 
 ## Release 1.2
 
@@ -154,9 +174,9 @@ the specification, section Floorplan):
 
 | count | plan | measured (routed, without taps and fill) |
 |---|---|---|
-| slice | about 24,000 | 22,107 in 1.2 (18,680 synthesized); 21,742 in 1.1 |
-| top's own cells | about 16,000 | 34,103 in 1.2 (24,707 synthesized; about 9,000 repair, hold and port buffers); 46,617 in 1.1 |
-| block, eight slices and the top | about 208,000 | 210,951 in 1.2 (+1%); 220,545 in 1.1 |
+| slice | about 24,000 | 22,191 in 1.3 (18,680 synthesized); 22,107 in 1.2 |
+| top's own cells | about 16,000 | 34,053 in 1.3 (24,988 synthesized; about 9,000 repair, hold and port buffers); 34,103 in 1.2 |
+| block, eight slices and the top | about 208,000 | 211,589 in 1.3 (+2%); 210,951 in 1.2 |
 
 The plan's sizes are corrected to the measured ones. The filters keep four taps
 per tributary: the tap count was set at the first synthesis to bring the block
@@ -176,10 +196,24 @@ nearest the estimate (`runs/017`).
 - The plan's skew of the boundary registers (DR-21) was tried and dropped,
   since it broke the clock slew limit and moved hold onto the paths leaving
   them (DR-24).
-- The top's hold buffers rose from 2,834 to 4,443: with the noise cures off,
-  the nets into the slices are faster and need more hold delay, and the
-  gated branches doubled the slice's hold buffers (703 to about 1,400). Both
-  are in the cell and power figures above (`runs/028`, `runs/029`).
+- The top has 4,799 hold buffers (4,443 in 1.2), 3,083 of them on the
+  slices' sample and moment outputs. The top's north-band registers capture
+  about 40 ps after the slices' registers launch at FF, and the repair after
+  global routing, on its estimated wires, adds more delay than sign-off
+  needs: without these buffers 51 of the 520 sample paths would miss and no
+  moment path would (specification, section "Speed grade 1.2 GHz"; DR-45).
+  A negative early output delay on the slices' outputs or capture registers
+  balanced to the slices' registers is the next step.
+- The slice's split of the period (421 ps outside at 833 ps) does not bound
+  every pin: eight slice pins use more outside. Flat timing of both levels in
+  both grades covers these paths; a split per port class is open (DR-44).
+- The grade's port budgets scale with the period. Against the unscaled
+  budgets at 833 ps the top keeps +8.1 ps on the packet inputs (DR-43).
+- Crosstalk: with the coupling read at a Miller factor of 2, the worst 200
+  setup paths at 833 ps would fall to -13.3 ps at the slice and -40.4 ps at
+  the top, an estimate that takes every neighbour as switching against the
+  victim (`make crosstalk-bound`, `runs/032`). Sign-off has no crosstalk
+  analysis.
 - The routed hold ECO lays all of a level's port nets again after its edit.
   On the slice that moved other inputs by up to 7 ps, so it mends to 9 ps and
   must leave none under 5 ps.
@@ -215,11 +249,15 @@ module, Verilator and Python 3 with numpy.
     make bench-fault-test   # the testbench on faulty RTL copies, for checks no mutant trips
     make final-slice        # slice synthesis through routing and GDS
     make final-top          # the top: synthesis through routing, its hold ECO and GDS
-    make abstract-check     # the top's abstract and port arcs against release 1.1's
+    make abstract-check     # the top's abstract and port arcs against release 1.2's
+    make reg-slack          # register-to-register setup of every sign-off run, at least +15 ps
+    make slice-output-hold  # hold on the slices' outputs into the top, with and without the hold buffers
+    make crosstalk-bound    # the worst 200 paths of each level at 833 ps with Miller factors 0 and 2
+    make slvt-by-unit       # SLVT share per level and unit
     make equiv-1.1          # the slice against the 1.1 RTL, clock gates as enables (equiv-1.1-test: must fail)
     make attribution        # cells, area and power by unit and class; repair buffers by path and stage
     make power-estimate     # the top's power on a new layout with an earlier run's toggles
-    make signoff            # both levels to GDS, every sign-off run, own checks and hand-off
+    make signoff            # both levels to GDS, every sign-off run of both grades, own checks and hand-off
     make signoff SIGNOFF_RECORD=--record   # the same, renewing runs/signoff.csv
     make signoff SIGNOFF_RECORD=--release  # the same, judged by the release bars
     make flat-timing        # flat timing across the levels on the sign-off runs' netlists
@@ -227,7 +265,7 @@ module, Verilator and Python 3 with numpy.
     make cell-count         # routed cells by class, the top against its target, hold buffers by path
     make handoff            # the hand-off set in build/handoff, with MANIFEST and SHA256SUMS
     make view-check         # hand-off views against each other and the layout
-    make early              # constraints of both levels in every mode
+    make early              # constraints of both levels in every mode, in both grades
 
 `build/` holds every result and is never committed. Each stage reruns when the
 content of its inputs changes.
@@ -244,7 +282,7 @@ content of its inputs changes.
 | `flow/` | floorplan, grid, pin, scan, tree, repair, routing, ECO, view and hand-off scripts and settings |
 | `scripts/` | floorplan and chain checks, flat timing, result checks, cell counts, attribution, view comparison, pictures |
 | `signoff/` | sign-off configurations and locked limits |
-| `releases/` | the abstract and timing models of release 1.1, to compare later layouts with |
+| `releases/` | the abstract and timing models of releases 1.1 and 1.2, to compare later layouts with |
 | `doc/` | specification, interface, solver, test, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | the synthesis, router, simulator and equivalence specifics |
