@@ -86,3 +86,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 032,2026-12-22,de6493f+,iqc_slice_1200,signoff_record,39.0,0.0,10.2,0,0,22191,3104.9,--record at 833 ps; SIGNOFF PASS; 9.97 mW; SLVT 27.7%; utilization 52.7%
 032,2026-12-22,de6493f+,carpo_iqc,signoff_record,0.0,0.0,12.2,0,0,34053,5020.7,--record at 889 ps; SIGNOFF PASS; 94.06 mW; register to register +101.0 ps; shift 53.07 mW
 032,2026-12-22,de6493f+,carpo_iqc_1200,signoff_record,0.0,0.0,12.2,0,0,34053,5020.7,--record at 833 ps; SIGNOFF PASS; 99.71 mW; register to register +45.0 ps; shift 53.20 mW
+033,2026-12-22,3613132,iqc_slice,signoff_release_clean,74.1,0.0,10.2,0,0,22191,3104.9,--release from a fresh clone at 889 ps; SIGNOFF PASS (29); figures equal runs/032
+033,2026-12-22,3613132,iqc_slice_1200,signoff_release_clean,39.0,0.0,10.2,0,0,22191,3104.9,--release at 833 ps; SIGNOFF PASS (29)
+033,2026-12-22,3613132,carpo_iqc,signoff_release_clean,0.0,0.0,12.2,0,0,34053,5020.7,--release at 889 ps; SIGNOFF PASS (30 incl. levels goals 6 of 6 record 19 of 19); 94.06 mW; every own step passed
+033,2026-12-22,3613132,carpo_iqc_1200,signoff_release_clean,0.0,0.0,12.2,0,0,34053,5020.7,--release at 833 ps; SIGNOFF PASS (30 incl. goals 6 of 6); 99.71 mW

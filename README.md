@@ -28,13 +28,15 @@ south edge.*
 **Release 1.3, two speed grades.** Release 1.3 is one layout of both levels,
 closed at 833 ps and signed off at 1.125 GHz under the locked limits and at
 1.2 GHz under the grade's own limits (specification, section "Speed grade 1.2
-GHz"). The figures below come from `make signoff SIGNOFF_RECORD=--record` on
-commit `de6493f` with the result-check fix of the next commit (`runs/032`):
-all four sign-off runs, `iqc_slice` and `carpo_iqc` at 889 ps and
-`iqc_slice_1200` and `carpo_iqc_1200` at 833 ps, gave SIGNOFF PASS, and every
-own step passed. The clean release run from a fresh clone is recorded
-separately. Power, IR and the SRAM paths rest on the SRAMs' typical-only view
-and are estimates.
+GHz"). It is commit `3613132` ("Carpo-IQC release 1.3"). The figures below
+come from `make signoff SIGNOFF_RECORD=--release` on a fresh clone of
+`3613132` with an empty `build/` (`runs/033`): both levels built from the RTL
+to GDS, and the four sign-off runs, `iqc_slice` and `carpo_iqc` at 889 ps and
+`iqc_slice_1200` and `carpo_iqc_1200` at 833 ps, gave SIGNOFF PASS with the
+release bars and nothing pending (29, 29, 30 and 30 checks, the goals of each
+grade included). Every own step of the run passed. The figures equal those of
+the recording run (`runs/032`). Power, IR and the SRAM paths rest on the
+SRAMs' typical-only view and are estimates.
 
 | target | limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | release 1.2 (`runs/030`) | run |
 |---|---|---|---|---|---|
@@ -52,7 +54,8 @@ and are estimates.
 | latency, throughput | 10, 32 | 10, 32 | 10, 32 | 10, 32 | bench `workload` |
 | pins, pin order, outline, die, abstract | equal to 1.2's | LEF equal to 1.2's; models with the same 1,053 pins and arcs | the same | - | `make abstract-check` |
 | bench, coverage, mutants | as 1.2 | 12 of 12 runs at both levels and on both netlists; coverage and mutants as 1.2 | the same | - | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| sign-off | SIGNOFF PASS | PASS at `iqc_slice` and `carpo_iqc` | PASS at `iqc_slice_1200` and `carpo_iqc_1200` | PASS | `runs/032` |
+| sign-off | SIGNOFF PASS with the release bars | PASS at `iqc_slice` and `carpo_iqc` | PASS at `iqc_slice_1200` and `carpo_iqc_1200` | PASS | `runs/033` |
+| own checks on the final netlists | all pass | all pass | all pass | all pass | `runs/033` |
 
 The last column names the check or record that explains each figure. The
 pending list is `tb/pending`, and it is empty. The run table is
@@ -63,7 +66,7 @@ pending list is `tb/pending`, and it is empty. The run table is
 | 1.0 | `026f09c` | first release, both levels laid out from the RTL | `runs/019`, `runs/021` |
 | 1.1 | `d6f38c1` | CTRL[2] (`narrow_fit`) as a functional ECO on the routed 1.0 top | `runs/025` |
 | 1.2 | `f1edbf7` | 1.1's function laid out again: top's repair buffers and slice clock power recovered (tagged in `896a318`) | `runs/029`, `runs/030` |
-| 1.3 | see `runs/033` | one layout closed at 833 ps, signed off at 1.125 and 1.2 GHz | `runs/032`, `runs/033` |
+| 1.3 | `3613132` | one layout closed at 833 ps, signed off at 1.125 and 1.2 GHz | `runs/032`, `runs/033` |
 
 Each release was rebuilt by one `make signoff SIGNOFF_RECORD=--release` from
 a fresh clone of its commit with an empty `build/`, and everything passed.
