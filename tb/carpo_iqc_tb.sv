@@ -198,6 +198,8 @@ module carpo_iqc_tb;
   int           outputs_seen = 0;
   int           latency_seen = -1;
   int           halo_vector = -1;         // output whose lower lanes still see case samples
+  real          stream_from_ns = 0.0;     // case stream, from its first vector to the drain
+  real          stream_to_ns = 0.0;
   bit           bad_requests_sent = 1'b0;
 
   // REPORTING
@@ -903,11 +905,13 @@ module carpo_iqc_tb;
     end
     repeat (64)
       @(negedge clk);
+    stream_from_ns = $realtime;
     fork
       stream();
       perform_from(first);
     join
     drain_outputs();
+    stream_to_ns = $realtime;
     repeat (400)
       @(negedge clk);
     check_final_registers();
@@ -924,6 +928,11 @@ module carpo_iqc_tb;
     load_case("workload");
     start_core();
     run_case_traffic();
+
+    // Power window: the full-scale stream, without the configuration before it
+    // and the idle cycles and register reads after it.
+    $display("FIGURE stream_from_ns %0.1f", stream_from_ns);
+    $display("FIGURE stream_to_ns %0.1f", stream_to_ns);
 
     // Sustained part: the longest run of back-to-back input vectors.
     run_start = 0;
