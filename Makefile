@@ -810,6 +810,9 @@ unit:
 	OUT=build/unit/bist bash tests/bist/run.sh
 	OUT=build/unit/coef_bank bash tests/coef_bank/run.sh
 	OUT=build/unit/regs bash tests/regs/run.sh
+	OUT=build/unit/core_reset bash tests/core_reset/run.sh
+	OUT=build/unit/packet_flight bash tests/packet_flight/run.sh
+	OUT=build/unit/mbist_reset bash tests/mbist_reset/run.sh
 	bash tests/attribution/run.sh build/unit/attribution
 	bash tests/reg_slack/run.sh
 

@@ -242,9 +242,12 @@ module carpo_iqc
   logic        packet_error;
   logic        packet_ready;
 
-  // The asynchronous reset drops ready at once, before the synchronous
-  // reset reaches the packet interface two edges later.
+  logic        packet_out_valid;
+
+  // The asynchronous reset drops ready and the response valid at once,
+  // before the synchronous reset reaches the packet interface two edges later.
   assign pkt_in_ready = packet_ready & rst_sync_n;
+  assign pkt_out_valid = packet_out_valid & rst_sync_n;
 
   iqc_packet u_packet (
     .clk           (clk_group0),
@@ -253,7 +256,7 @@ module carpo_iqc
     .pkt_in_ready  (packet_ready),
     .pkt_in_last   (pkt_in_last),
     .pkt_in_data   (pkt_in_data),
-    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_valid (packet_out_valid),
     .pkt_out_ready (pkt_out_ready),
     .pkt_out_last  (pkt_out_last),
     .pkt_out_data  (pkt_out_data),
@@ -675,15 +678,21 @@ module carpo_iqc
   );
 
   // OUTPUT
+  // The vector valid is gated with the asynchronous reset as the packet
+  // valids are, so no vector leaves after the assertion.
+  logic return_out_valid;
+
   iqc_output_return u_output_return (
     .clk       (clk_group0),
     .rst_n     (top_rst_n),
     .cor_valid (cor_valid),
     .cor_i     (cor_i),
     .cor_q     (cor_q),
-    .out_valid (out_valid),
+    .out_valid (return_out_valid),
     .out_i     (out_i),
     .out_q     (out_q)
   );
+
+  assign out_valid = return_out_valid & rst_sync_n;
 
 endmodule

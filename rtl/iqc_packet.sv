@@ -227,8 +227,10 @@ module iqc_packet (
   assign read_words = (request_opcode == OPCODE_READ)
                     && (response_status == STATUS_OK || response_status == STATUS_BAD_ADDRESS);
   assign push = (state == RESPOND) && ((header_pending && !header_wait) || read_left != 8'd0) && !pkt_out_valid;
-  assign response_done = (push & ~header_pending & (read_left == 8'd1))
-                       | ((state == RESPOND) & ~header_pending & (read_left == 8'd0));
+
+  // The response ends once its last word has left the output register, so
+  // the next request is taken only after the host has taken that word.
+  assign response_done = (state == RESPOND) & ~header_pending & (read_left == 8'd0) & ~pkt_out_valid;
   assign read_address = read_pointer[7:0];
 
   always_comb begin

@@ -10,7 +10,7 @@ module iqc_tap
   output logic        mbist_select,
   output logic        mbist_start,
   input  logic        mbist_done,     // clk domain
-  input  logic [15:0] mbist_fail      // static once mbist_done is seen
+  input  logic [15:0] mbist_fail      // clk domain, still while mbist_done is high
 );
 
   typedef enum logic [3:0] {
@@ -112,31 +112,39 @@ module iqc_tap
   assign select_ctrl = (instruction == IR_MBIST_CTRL);
   assign select_status = (instruction == IR_MBIST_STATUS);
 
-  // MBIST DONE SYNCHRONISER
+  // MBIST RESULT SYNCHRONISER
   // The two stages are written out rather than taken from iqc_sync, whose
-  // reset is synchronous, to keep trst_n an asynchronous reset only.
-  logic done_meta;
-  logic done_sync;
+  // reset is synchronous, to keep trst_n an asynchronous reset only. The
+  // flags are taken on the same edges as done, so the status pairs a done
+  // with the flags of the same moment, even when a core reset clears both
+  // between the sample and the capture.
+  logic        done_meta;
+  logic        done_sync;
+  logic [15:0] fail_meta;
+  logic [15:0] fail_sync;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_meta <= 1'b0;
       done_sync <= 1'b0;
+      fail_meta <= '0;
+      fail_sync <= '0;
     end else begin
       done_meta <= mbist_done;
       done_sync <= done_meta;
+      fail_meta <= mbist_fail;
+      fail_sync <= fail_meta;
     end
   end
 
   // DATA REGISTERS
-  // One shift register serves every data register. The fail flags are
-  // captured only once done has been seen, so a flag that may still move
-  // never reaches the shift register.
+  // One shift register serves every data register. The flags are read only
+  // with done high, when they stand still.
   logic [31:0] dr_shift;
   logic [1:0]  mbist_ctrl;
   logic [16:0] status;
 
-  assign status = {mbist_fail & {16{done_sync}}, done_sync};
+  assign status = {fail_sync & {16{done_sync}}, done_sync};
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin

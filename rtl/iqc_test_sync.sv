@@ -55,15 +55,20 @@ module iqc_test_sync
   end
 
   // RESULTS
-  // The fail flags are final before a slice raises done, and both are
-  // registered here on the same edge, so the TAP reads the flags as static
-  // once the synchronised done is high.
+  // The flags follow the slices only while done is low, so they stand still
+  // from a cycle before done rises until a cycle after it falls, a core
+  // reset included. The TAP samples them on the same tck edge as done, and
+  // any sample taken with done high is therefore final.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mbist_done <= 1'b0;
-      mbist_fail <= '0;
     end else begin
       mbist_done <= &bist_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!mbist_done) begin
       mbist_fail <= bist_fail;
     end
   end
