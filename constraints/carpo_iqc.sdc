@@ -87,8 +87,6 @@ if {!$test_pins_free && $scan_clocks} {
   set_case_analysis 0 [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
   # Scan data is ignored while scan enable is low
   set_case_analysis 0 [get_ports scan_in*]
-  # The slices' MBIST select is static for a whole session, low in func and high in mbist
-  set_case_analysis [expr {$mode eq "mbist"}] [get_pins u_slice*/bist_mode]
 }
 
 # DRIVERS AND LOADS
@@ -157,16 +155,16 @@ if {$scan_clocks} {
     set_input_delay {*}$first_group -max 1000 -add_delay $ports
     set_input_delay {*}$first_group -min 0 -add_delay $ports
   }
-  # In the layout flow pkt_in_ready keeps only its functional budget, so
-  # that the flow times rst_n into it against the functional bound that
-  # sign-off applies in func (the period less the packet budget). With the
-  # 1 ns test budget as well, that path would have to arrive before the
-  # clock edge, so it was left out of the flow, and at 833 ps it came out
-  # of placement at -84 ps. Sign-off's capture mode still times it against
-  # the test budget.
+  # The asynchronous reset gates out_valid, pkt_in_ready and pkt_out_valid.
+  # In the layout flow these three keep only their functional budgets, so
+  # that the flow times rst_n into them against the functional bound that
+  # sign-off applies in func (the period less the port's budget). With the
+  # 1 ns test budget as well, those paths would have to arrive before the
+  # clock edge. Sign-off's capture mode still times them against the test
+  # budget.
   set test_outputs_here [list $sample_outputs $packet_outputs]
   if {$test_pins_free} {
-    set test_outputs_here [list $sample_outputs [get_ports {pkt_out_valid pkt_out_last pkt_out_data[*]}]]
+    set test_outputs_here [list [get_ports {out_i[*] out_q[*]}] [get_ports {pkt_out_last pkt_out_data[*]}]]
   }
   foreach ports $test_outputs_here {
     set_output_delay {*}$first_group -max 1000 -add_delay $ports

@@ -66,10 +66,10 @@ if {!$test_pins_free} {
       set_case_analysis 0 [get_ports scan_en]
     }
   } else {
-    # Functional operation with scan idle and the MBIST select static for the whole session
+    # Functional operation with scan idle. The MBIST select stays free: it
+    # may change while samples flow, so its input register is timed.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis [expr {$mode eq "mbist"}] [get_ports bist_mode]
   }
 }
 
@@ -107,7 +107,7 @@ set outside [expr {$scan_mode ? 1000 : round(450.0 * ($period - 27) / 862)}]
 
 set sample_inputs [get_ports {smp_valid smp_i[*] smp_q[*]}]
 set coef_inputs [get_ports {coef_valid coef_index[*] coef_value[*] coef_commit coef_block_end coef_window[*]}]
-set control_inputs [get_ports {rst_n bist_start scan_in[*]}]
+set control_inputs [get_ports {rst_n bist_mode bist_start scan_in[*]}]
 set sample_outputs [get_ports {cor_valid cor_i[*] cor_q[*]}]
 set moment_outputs [get_ports {mom_valid mom_index[*] mom_data[*]}]
 set test_outputs [get_ports {bist_done bist_fail[*] scan_out[*]}]
@@ -120,13 +120,8 @@ foreach ports [list $sample_outputs $moment_outputs $test_outputs] {
   set_output_delay {*}$core -min 0 $ports
 }
 
-# The test pins are timed wherever case analysis leaves them free. Left
-# free for the flow, test_mode and scan_en change only while the clocks are
-# stopped, so they get the whole period.
-if {$test_pins_free || $scan_mode} {
-  set_input_delay {*}$core -max $outside [get_ports bist_mode]
-  set_input_delay {*}$core -min 0 [get_ports bist_mode]
-}
+# Left free for the flow, test_mode and scan_en change only while the
+# clocks are stopped, so they get the whole period.
 if {$test_pins_free} {
   set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
   set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]

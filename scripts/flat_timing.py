@@ -332,11 +332,6 @@ def parse_budgets(path, mode):
     clocks = {"tck", "scan_clk0"} if mode in ("shift", "capture") else {"tck", "clk"}
     if set(pins) != clocks or any(len(found) != 1 for found in pins.values()):
         raise Failure(f"{path}: budgets count from {dict(pins)}, expected one reference pin for each of {sorted(clocks)}")
-    if mode in ("func", "mbist"):
-        value = int(mode == "mbist")
-        cases = re.findall(rf"^set_case_analysis {value} \[get_pins \{{u_slice\d+/bist_mode\}}\]$", text, re.M)
-        if len(cases) != 8:
-            raise Failure(f"{path}: {len(cases)} slices have bist_mode held at {value}, not 8")
     return {clock: found.pop() for clock, found in pins.items()}
 
 
@@ -465,11 +460,9 @@ def write_summary(out, inputs, estimate, references, results, problems, failures
               "  derated 0.90 early and 1.10 late as in the slice's sign-off.",
               "  Each mode and corner reads the constraints written by a session of the top",
               "  alone with the slices as Liberty views (budgets/budgets.sdc), so the port",
-              "  budgets count from the same reference pins as in sign-off. The slices'",
-              "  bist_mode case analysis is written on their pins and holds at the",
-              "  hierarchical pins of the flat view. Each net at a slice pin carries the",
-              "  top's wire up to the pin and the slice's wire from it, once each, as",
-              "  checked against both SPEFs (boundary.rpt).", ""]
+              "  budgets count from the same reference pins as in sign-off. Each net at",
+              "  a slice pin carries the top's wire up to the pin and the slice's wire",
+              "  from it, once each, as checked against both SPEFs (boundary.rpt).", ""]
 
     lines.append(f"{'mode':8} {'corner':6} reference pins of the port budgets")
     for (mode, corner), pins in references.items():

@@ -43,7 +43,7 @@ reason = "the registered AND of the slices' BIST done returns to tck through a t
 [[crossing]]
 scheme = "static"
 from = ["u_test_sync*mbist_fail*"]
-reason = "each fail flag is final before its slice raises done, and the TAP captures the flags only once the synchronised done is high"
+reason = "the flags follow the slices only while done is low, so they stand still from a core cycle before done rises until a core cycle after it falls, a core reset included; the TAP samples them on the same tck edges as done and reads them only with that done high"
 
 # TEST LOGIC
 [[inserted]]
