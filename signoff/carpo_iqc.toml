@@ -9,6 +9,8 @@ gds = "build/carpo_iqc/final.gds"
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"
 
 # Targets of release 1.2, kept in 1.3: the top's cell area and the block's
 # power in the functional workload at 1.125 GHz; and from 1.3 hold at least

@@ -9,6 +9,8 @@ gds = "build/carpo_iqc/final.gds"
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"
 
 # The top's cell area as in the 1.125 GHz grade; the grade's power and hold
 # goals stand in its limits file.

@@ -7,6 +7,8 @@ include = ["signoff/iqc_slice.limits.toml", "signoff/iqc_slice_base.toml", "sign
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"
 macro_mw.fakeram7_64x256 = 0.27
 
 # Release 1.3: hold at least +5 ps at FF in every mode

@@ -7,6 +7,8 @@ include = ["signoff/iqc_slice_1200.limits.toml", "signoff/iqc_slice_base.toml", 
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"
 macro_mw.fakeram7_64x256 = 0.27
 
 # The grade's hold goal stands in its limits file.
