@@ -317,7 +317,11 @@ timing at the chip. Alone it:
 - loads the reset coefficient set and every register of the map with its reset
   value, and aborts a solve or broadcast,
 - holds ``pkt_in_ready`` low and drops a packet in progress,
+- holds ``out_valid`` and ``pkt_out_valid`` low from the assertion on,
 - leaves the TAP, its instruction and MBIST_CTRL as they are.
+
+A core reset aborts a running BIST. While MBIST_CTRL holds select and start, the
+BIST runs again from its start once the reset has ended.
 
 The first vector taken after the release is the one sampled at the fifth rising
 ``clk`` edge with ``rst_n`` high, and it counts as vector 0 of block 0.
@@ -456,6 +460,10 @@ Known limits of the function
   toward the skew table's edge and above about 0.2 rad/sample of offset.
 - Without phase error or carrier offset the skew is not observable and is held
   at its last value.
-- A stream that pauses for more than about 200 cycles right after a block end
-  lets a solved set commit one block early ("Carpo-IQC interface", section
-  "Solved sets").
+- Skew shrinks the phase estimate by sinc(0.8 tau), to 0.84 at a skew of 0.4
+  and 0.76 at 0.5, so the tangent and the cross coefficient come out 16% and
+  24% small and the output keeps that share of the phase error ("Solver",
+  section "Limits").
+- A stream that pauses for 168 cycles or more right after a block end (159
+  when the skew is held) lets a solved set commit one block early, and a pause
+  of 167 cycles (158) does not ("Carpo-IQC interface", section "Solved sets").

@@ -65,7 +65,8 @@ Both streams use the usual valid/ready handshake. A word moves on a rising edge
 at which valid and ready are both high. A sender must hold a word until it is
 taken. The block may hold ``pkt_in_ready`` low at any time, and it does so in
 reset and while a response is pending, so exactly one request is in flight. A
-testbench must not assume a word rate.
+response is pending until the host has taken its last word, so no word of the
+next request is taken before that. A testbench must not assume a word rate.
 
 Request header
 ~~~~~~~~~~~~~~
@@ -77,7 +78,8 @@ bits     meaning
 [27:24]  0
 [23:16]  count, 1 to 255 words
 [15:8]   0
-[7:0]    first register address, incremented word by word
+[7:0]    first register address, incremented word by word,
+         addresses past 0xFF are unmapped
 =======  ====================================================
 
 A WRITE is the header followed by count data words, with ``pkt_in_last`` on the
@@ -95,12 +97,14 @@ status  name          condition and outcome
 ======  ============  ===============================================================
 0       OK            the request acted in full
 1       bad opcode    opcode other than 1 or 2, words up to ``pkt_in_last`` are discarded
-2       bad length    count 0, or ``pkt_in_last`` early or late, words up to
-                      ``pkt_in_last`` are discarded and write words accepted before
-                      the error stay written
+2       bad length    count 0, or ``pkt_in_last`` early or late, data words within
+                      the count are written, the one with an early ``pkt_in_last``
+                      included, and words past the count are discarded
 3       bad address   some word of the range is unmapped, or read-only for a WRITE,
                       those words read 0 or are ignored and the rest act
 ======  ============  ===============================================================
+
+Where several conditions hold, the lowest status is reported.
 
 A READ with status 0 or 3 returns the header and then count data words, with
 ``pkt_out_last`` on the final word. Every other response is the header alone,
@@ -120,7 +124,8 @@ address      name              access  reset         content
                                                      [14:8] L-1
 0x02         COMMIT            WO      (reads 0)     write bit 0 = 1 to commit the manual set
 0x03         STATUS            RO      0             [0] solver busy, [1] set pending,
-                                                     [2] window full seen
+                                                     [2] window full seen, sticky
+                                                     until a core reset
 0x04         FLAGS             RW1C    0             sticky flags, table below
 0x05         BLOCK_COUNT       RO      0             block ends since reset
 0x06         SOLVE_COUNT       RO      0             solves that produced a set
@@ -144,8 +149,10 @@ words are given in the solver note.
 The window length L is CTRL[14:8] + 1, from 1 to 128 blocks. With adapt_en set
 and manual clear, solved sets are committed. In manual mode, or with adapt_en
 clear, the solver still runs on every full window and updates SOLVE_COUNT, FLAGS,
-GAIN, PHASE, SKEW and MOMENT, but its sets are never committed. COMMIT commits the
-manual set in any mode.
+GAIN, PHASE, SKEW and MOMENT, but its sets are never committed. The mode at the
+end of a solve decides whether its set is committed. A set that is already
+pending is committed even if manual is set or adapt_en is cleared before its
+commit vector. COMMIT commits the manual set in any mode.
 
 CTRL[2], ``narrow_fit``, selects the weights of the skew fit (release 1.1 on).
 Clear, the fit uses the weights for a flat spectrum over 0.8 of the sample rate,
@@ -187,23 +194,27 @@ Window length
 The L in CTRL is sampled at every block end and travels to the slices with that
 vector. When it differs from the slices' current L, every slice clears its window
 sums and fill counter at that block end and starts the new window with the block
-just closed. A CTRL write that completes before the capture of the block's last
-vector takes effect at that block end. The reference cases keep 64 cycles of
+just closed. A CTRL write takes effect at a block end when its data word is
+taken at least two ``clk`` edges before the capture of the block's last vector,
+and otherwise at the next block end. The reference cases keep 64 cycles of
 margin.
 
-A slice sends its window sums only when the window is full, that is L block ends
-after reset, after an L change or after an MBIST run. MOMENT, STATUS[2] and the
-solver see only full windows.
+A slice sends its window sums only when the window is full, and MOMENT, STATUS[2]
+and the solver see only full windows. A window is full when it holds L records.
+After a reset, the first block end writes the first record. After an L change or
+an MBIST run, the block end that starts the window writes its first record, so
+the window is full at the (L-1)th block end after that one.
 
 Fit weights
 ~~~~~~~~~~~
 
 ``narrow_fit`` is sampled on the same edge as L, at every block end, and the
 solve of the window that ends at that block end uses the sampled value for its
-whole run. A CTRL write that completes before the capture of the block's last
-vector takes effect at that block end, and a write in the cycle of a block end
-takes effect at the next. The window reaches the solver a few cycles after its
-block end and the solve ends within 180 cycles, before the next block end, so a
+whole run. A CTRL write takes effect at a block end when its data word is taken
+at least two ``clk`` edges before the capture of the block's last vector, and
+otherwise at the next block end. The window reaches the solver a few cycles
+after its block end and the solve ends within 180 cycles, before the next block
+end, so a
 write while the solver is busy never changes the running solve and takes effect
 at the next block end. A change of ``narrow_fit`` neither clears nor restarts the
 window: the next full window is solved with the new weights. A core reset clears
@@ -223,17 +234,20 @@ captured. Until then STATUS[1] is set.
 The hardware commits a pending set with the first vector of the first block that
 starts after the broadcast has finished. This gives block b+2 as long as block
 b+1 starts within a few cycles of the end of block b. A stream that pauses for
-more than about 200 cycles right after a block end lets a set reach block b+1
-instead, and the reference cases avoid such pauses.
+168 cycles or more right after a block end (159 when the skew is held) lets the
+set reach block b+1 instead, and a pause of 167 cycles (158) does not. The
+reference cases avoid such pauses.
 
 Manual sets
 ~~~~~~~~~~~
 
 A write of 1 to COMMIT takes a snapshot of MANUAL_COEF, broadcasts it, and
 commits it with the first vector of the first block that starts after the
-broadcast has finished, which takes about 20 cycles after the write. A set
-committed before traffic is used from vector 0, and its COMMIT_BLOCK is 0. The
-reference cases write COMMIT at least 160 cycles before the block start.
+broadcast has finished. A COMMIT whose data word is taken at least 11 ``clk``
+edges before the edge that captures a block's first vector is committed with
+that vector, and one taken 10 edges before is not. A set committed before
+traffic is used from vector 0, and its COMMIT_BLOCK is 0. The reference cases
+write COMMIT at least 160 cycles before the block start.
 
 Concurrent requests
 -------------------
@@ -255,8 +269,10 @@ solved set while a set is pending                  the newer set replaces the pe
 COMMIT and a solved set in the same cycle          the manual set is sent, the solved one is
                                                    dropped
 two CTRL writes before one block end               the last one is sampled at the block end
-CTRL write in the cycle of a block end             it misses that block end and takes effect
-                                                   at the next
+CTRL write close to a block end                    at that block end if its data word is
+                                                   taken at least two edges before the
+                                                   capture of the block's last vector,
+                                                   otherwise at the next
 narrow_fit written while the solver is busy        the running solve keeps the weights sampled
                                                    at its block end, the next solve uses the
                                                    new ones
@@ -295,6 +311,8 @@ taken is the one sampled at edge 5. Vectors offered earlier are dropped.
 A core reset:
 
 - clears every pipeline valid, so vectors in flight never appear on ``out_*``
+- holds ``out_valid`` and ``pkt_out_valid`` low from the assertion on, so no
+  vector and no response word moves until a new request is answered
 - clears the halo and the filters' history, so the stream restarts from zero
   samples
 - clears the block accumulators, the window sums, the fill counters, the ring
@@ -304,6 +322,9 @@ A core reset:
 - holds ``pkt_in_ready`` low and drops a packet in progress
 - leaves the TAP, its instruction and MBIST_CTRL alone
 
+A core reset aborts a running BIST. While MBIST_CTRL holds select and start, the
+BIST runs again from its start once the reset has ended.
+
 The first packet word can be offered in the first cycle after the release. It
 is taken once ``pkt_in_ready`` rises, a few cycles later.
 
@@ -312,9 +333,10 @@ TAP reset
 
 ``trst_n`` low, or five ``tck`` cycles with ``tms`` high, puts the TAP in
 Test-Logic-Reset. The instruction becomes IDCODE and MBIST_CTRL is cleared, so a
-running BIST aborts and its done and fail flags clear. The data path, the
-registers, the window and the packet interface are not touched, and a BIST that
-was not running leaves nothing to undo.
+running BIST aborts and its done and fail flags clear. MBIST_CTRL is cleared on
+the falling ``tck`` edge in Test-Logic-Reset, and at once by ``trst_n``. The
+data path, the registers, the window and the packet interface are not touched,
+and a BIST that was not running leaves nothing to undo.
 
 TAP and MBIST
 -------------
@@ -335,9 +357,10 @@ other  BYPASS        1 bit
 
 Fail flag bit 1 + 2k + m belongs to SRAM m of slice k. The sequence is: shift
 MBIST_CTRL with 01 to select, then 11 to start, poll MBIST_STATUS until done,
-read the fail flags, and shift MBIST_CTRL with 00. The fail flags are final
-before done rises and are read as static. Clearing start clears done and the
-flags.
+read the fail flags, and shift MBIST_CTRL with 00. The TAP samples the fail
+flags on the same ``tck`` edges as done, and a capture with done at 1 reads the
+final flags of that run, also when a core reset comes between the sample and
+the capture. Clearing start clears done and the flags.
 
 A BIST runs for exactly 2,951 ``clk`` cycles in the slice, counted from the
 edge that takes the start bit at the slice's pin to the edge that raises done:
@@ -360,7 +383,8 @@ eight slices, only a slice that runs long shows in the timing.
 While select is high the moment logic stays off the SRAMs, the window sums and
 fill counters are held at zero and no window is sent. Samples keep flowing and
 the block accumulation goes on. The first block end after select has fallen
-starts a new window, which is full L block ends later.
+starts a new window and writes its first record, so the window is full at the
+(L-1)th block end after that one.
 
 Slice ports
 -----------

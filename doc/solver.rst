@@ -345,5 +345,8 @@ Limits
   of the sample rate; a link with another occupied bandwidth needs its
   weights regenerated.
 * The tangent from lag 0 includes the product of carrier offset and skew and
-  shrinks by ``r(tau)``, a second-order error of a few percent at the table's
-  edge.
+  shrinks by ``r(tau) = sinc(0.8 tau)``, which is 0.84 at a skew of 0.4 and
+  0.76 at 0.5. The tangent and the cross coefficient then come out 16% and 24%
+  small, and the corrected output keeps that share of the phase error. With
+  gain 1, a phase of 10 degrees, a skew of 0.40 and L = 64, the PHASE word is
+  16.3% below tan(10 degrees).

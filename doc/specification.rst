@@ -105,9 +105,12 @@ is below L, because the SRAMs power up with random contents. Window sums fit 29
 bits in a slice and 32 bits over eight slices.
 
 A slice sends its nine window sums on ``mom_*`` only when the window is full, that
-is when the fill counter has reached L. After reset, a change of L or an MBIST run
-the solver therefore never sees a partial window, whose noise would otherwise set
-a random skew that the significance test then keeps.
+is when the fill counter has reached L and the window holds L records. After a
+reset, the first block end writes the first record. After an L change or an MBIST
+run, the block end that starts the window writes its first record, so the window
+is full at the (L-1)th block end after that one. The solver therefore never sees
+a partial window, whose noise would otherwise set a random skew that the
+significance test then keeps.
 
 L is programmed from 1 to 128 blocks and is 128 after reset. A new L travels with
 the block-end strobe. At that block end every slice clears its window sums and
@@ -115,7 +118,7 @@ fill counter and starts the new window with the record just closed.
 
 While MBIST is selected the moment logic stays off the SRAMs, and the window sums
 and fill counter are held at zero. The block accumulation goes on, and the first
-block end after the BIST starts a new window.
+block end after the BIST starts a new window and writes its first record.
 
 Solver and broadcast
 --------------------
@@ -148,11 +151,16 @@ Clocks, resets and modes
 ==========  ==============================  ==============================================
 mode        clocks                          case analysis
 ==========  ==============================  ==============================================
-func        clk (889 ps), tck (20 ns)       test_mode 0, scan_en 0, MBIST select 0
-mbist       clk, tck                        test_mode 0, scan_en 0, MBIST select 1
+func        clk (889 ps), tck (20 ns)       test_mode 0, scan_en 0
+mbist       clk, tck                        test_mode 0, scan_en 0
 shift       scan_clk0 to scan_clk3, tck     test_mode 1, scan_en 1
 capture     scan_clk0 to scan_clk3, tck     test_mode 1, scan_en 0
 ==========  ==============================  ==============================================
+
+``func`` and ``mbist`` differ in the MBIST select, low in one and high in the
+other. The select can change while ``clk`` runs and samples flow, so it is not
+held by case analysis, and its path from the top's register to each slice's
+input register is timed in both modes.
 
 The scan clocks have a 4 ns period. ``scan_clkN`` rises at N ns. The slices form four
 phase groups: group 0 is the top and slices 0 and 1, group 1 slices 2 and 3,
@@ -165,8 +173,10 @@ insertion delay. ``test_mode`` changes only with the clocks stopped.
 
 ``tck`` runs the TAP in every mode. It is asynchronous to ``clk``. The MBIST select
 and start bits cross to ``clk`` through two-flop synchronisers, and the done bit
-crosses back the same way. The sixteen fail flags are final before done rises and
-are read as static.
+crosses back the same way. The sixteen fail flags stand still from a ``clk``
+cycle before done rises until a cycle after it falls, a core reset included.
+The TAP samples them on the same ``tck`` edges as done and reads them only with
+that done high, so a status with done at 1 carries final flags.
 
 ``rst_n`` is asserted asynchronously and released through a synchroniser in the
 west column, which ``test_mode`` bypasses. The released reset reaches the top's
@@ -174,7 +184,9 @@ registers and every slice through the same number of stages. The input capture
 takes no vector until the first one it takes reaches every slice after that
 slice's reset has ended. A core reset clears the pipeline valids, the halo, the
 moments, the window sums and fill counters and the block count, loads the reset
-coefficient set, holds ``pkt_in_ready`` low and leaves the TAP alone. ``trst_n``
+coefficient set and leaves the TAP alone. ``pkt_in_ready``, ``pkt_out_valid`` and
+``out_valid`` are gated with the asynchronous reset, so they are low from the
+assertion on, and a response is done only once its last word has been taken. ``trst_n``
 resets the TAP alone. A TAP reset aborts a running BIST and clears its results
 without touching the data path.
 

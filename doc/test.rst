@@ -157,7 +157,9 @@ Each slice has one BIST engine for its two ``fakeram7_64x256`` SRAMs (64 words
 of 256 bits), which tests both in parallel with solid data backgrounds and
 keeps one fail flag per SRAM. The engine runs on ``clk`` at speed, in ``mbist``
 with ``test_mode`` and ``scan_en`` low and the core out of reset. Samples may
-keep flowing, and the moment window stays empty while MBIST is selected.
+keep flowing, and the moment window stays empty while MBIST is selected. A core
+reset aborts a running BIST. While MBIST_CTRL holds select and start, the BIST
+runs again from its start once the reset has ended.
 
 Algorithm
 ~~~~~~~~~
@@ -216,7 +218,8 @@ MBIST_CTRL is updated at Update-DR and read back as written. MBIST_STATUS
 captures the fail flags only once done has reached the TAP, so a capture with
 done at 0 reads all zero, and a capture with done at 1 reads final flags.
 Clearing start clears done and the flags, and a TAP reset clears MBIST_CTRL,
-which aborts a running BIST.
+which aborts a running BIST. MBIST_CTRL is cleared on the falling ``tck`` edge
+in Test-Logic-Reset, and at once by ``trst_n``.
 
 Procedure
 ~~~~~~~~~
@@ -246,8 +249,8 @@ and must be scaled for another ratio of the clocks. If done reads 0 in step 9,
 the status scan is repeated, 22 cycles each time, and the flags are taken from
 the first scan with done at 1. A set flag fails the part and names the SRAM:
 status bit 1 + 2k + m is SRAM m of slice k. Step 10 returns the block to
-functional mode, and the moment window restarts from empty at the next block
-end.
+functional mode. The next block end starts a new window and writes its first
+record, so the window is full at the (L-1)th block end after that one.
 
 Verification
 ------------
