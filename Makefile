@@ -813,6 +813,7 @@ unit:
 	OUT=build/unit/core_reset bash tests/core_reset/run.sh
 	OUT=build/unit/packet_flight bash tests/packet_flight/run.sh
 	OUT=build/unit/mbist_reset bash tests/mbist_reset/run.sh
+	OUT=build/unit/test_sync bash tests/test_sync/run.sh
 	bash tests/attribution/run.sh build/unit/attribution
 	bash tests/reg_slack/run.sh
 
