@@ -172,8 +172,10 @@ if {$scan_clocks} {
   }
   if {$test_pins_free} {
     # rst_n keeps its one-period bound in the layout flow, so it gets only
-    # the early end of its test-mode budget, for hold repair on the scan clocks
+    # the early end of its test-mode budget, for hold repair on the scan
+    # clocks, and so do the three outputs that it gates
     set_input_delay {*}$first_group -min 0 [get_ports rst_n]
+    set_output_delay {*}$first_group -min 0 -add_delay [get_ports {out_valid pkt_in_ready pkt_out_valid}]
   }
   set last_group [at_mean_arrival scan_clk3]
   set_output_delay {*}$last_group -max 1000 [get_ports scan_out*]
@@ -215,6 +217,15 @@ foreach peer $tap_peers {
   # No hold check across the asynchronous boundary, since the synchronisers accept any arrival
   set_false_path -hold -from [get_clocks tck] -to [get_clocks $peer]
   set_false_path -hold -from [get_clocks $peer] -to [get_clocks tck]
+}
+
+# The TAP samples the MBIST fail flags on the same tck edges as done and reads
+# them only with done high. The flags stand still for a core cycle on either
+# side of done, so the two must reach the TAP's first stages less than a cycle
+# apart, and both wires are bounded to half a period.
+if {$core_clocks} {
+  set_max_delay [expr {$period / 2.0}] -ignore_clock_latency \
+    -from [get_cells {u_test_sync.mbist_done* u_test_sync.mbist_fail*}] -to [get_clocks tck]
 }
 
 # RESETS

@@ -14,6 +14,7 @@ from pathlib import Path
 MODES = ("func", "shift", "capture", "mbist")
 CORNERS = ("SS", "FF")
 SIDES = ("setup", "hold")
+RESET_GATES = ("out_valid", "pkt_out_valid", "pkt_in_ready")
 
 
 class Failure(Exception):
@@ -49,7 +50,7 @@ def number(text, where):
 def parse_result(path, mode):
     if not path.is_file():
         raise Failure(f"{path} was not written")
-    result = {"black_boxes": [], "worst": {}, "violators": {}, "crossings": []}
+    result = {"black_boxes": [], "worst": {}, "violators": {}, "crossings": [], "reset_gates": {}}
     lines = path.read_text().splitlines()
     for count, line in enumerate(lines, 1):
         where = f"{path}:{count}"
@@ -67,6 +68,8 @@ def parse_result(path, mode):
             result["violators"][fields[1]] = int(number(fields[2], where))
         elif kind == "crossing" and len(fields) >= 4 and fields[1] in SIDES:
             result["crossings"].append((fields[2], fields[1], path_fields(fields[3:], where)))
+        elif kind == "reset_gate" and len(fields) >= 3 and fields[1] in RESET_GATES:
+            result["reset_gates"][fields[1]] = path_fields(fields[2:], where)
         elif kind == "done" and len(fields) == 1 and count == len(lines):
             result["done"] = True
         else:
@@ -87,6 +90,8 @@ def parse_result(path, mode):
         pairs = {"top>slice", "slice>top"}
         if "registers" not in result:
             raise Failure(f"{path}: no register counts")
+        if set(result["reset_gates"]) != set(RESET_GATES):
+            raise Failure(f"{path}: reset gates {sorted(result['reset_gates'])}, expected {list(RESET_GATES)}")
     found = collections.Counter(label for label, side, _ in result["crossings"])
     if set(found) != pairs or set(found.values()) != {2}:
         raise Failure(f"{path}: crossing table has {sorted(found)}, expected {sorted(pairs)}")
@@ -435,6 +440,11 @@ def judge(mode, corner, result):
     for label, side, path in result["crossings"]:
         if path is not None and path[0] < 0:
             problems.append(f"{label} {side} slack {path[0]:.1f} ps")
+    for port, path in result["reset_gates"].items():
+        if path is None:
+            problems.append(f"no path from rst_n through the synchroniser's set to {port}")
+        elif path[0] < 0:
+            problems.append(f"rst_n to {port} slack {path[0]:.1f} ps")
     return [f"{mode} {corner}: {problem}" for problem in problems]
 
 
@@ -498,6 +508,9 @@ def write_summary(out, inputs, estimate, references, results, problems, failures
             hold = sides["hold"]
             if hold:
                 lines.append(f"  hold {label:17} {hold[1]} -> {hold[2]}")
+        for port, path in result["reset_gates"].items():
+            where = f"{path[1]} -> {path[2]}" if path else "no path"
+            lines.append(f"  {'rst_n>' + port:22} {cell(path):>9} {'-':>9}  {where}, through the set")
         kinds = collections.Counter(endpoint_kind(name) for name in result["unconstrained"])
         lines.append(f"  unconstrained endpoints: {len(result['unconstrained'])} "
                      f"(listed in {out / f'{mode}_{corner}' / 'unconstrained.rpt'})")

@@ -162,6 +162,25 @@ if {$mode in {shift capture}} {
   emit registers [llength $top_registers] [llength $slice_registers]
   crossing top>slice $top_registers $slice_registers
   crossing slice>top $slice_registers $top_registers
+
+  # RESET GATES
+  # rst_n reaches out_valid, pkt_out_valid and pkt_in_ready through the reset
+  # synchroniser's asynchronous set, an arc that the timer leaves out unless
+  # preset and clear arcs are enabled, so they are enabled for these paths.
+  set ::sta_preset_clear_arcs_enabled 1
+  foreach port {out_valid pkt_out_valid pkt_in_ready} {
+    set ends [find_timing_paths -path_delay max -from [get_ports rst_n] \
+      -through [get_pins u_reset_sync.u_stage2/QN] -to [get_ports $port] -sort_by_slack]
+    if {[llength $ends]} {
+      emit reset_gate $port {*}[describe [lindex $ends 0]]
+    } else {
+      emit reset_gate $port none
+    }
+  }
+  report_checks -path_delay max -from [get_ports rst_n] -through [get_pins u_reset_sync.u_stage2/QN] \
+    -to [get_ports {out_valid pkt_out_valid pkt_in_ready}] -group_path_count 3 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $out/reset_gates.rpt
+  set ::sta_preset_clear_arcs_enabled 0
 }
 
 emit done

@@ -79,6 +79,12 @@ expect_failure garbled "result.tsv:3" "${placed[@]}" --slice-spef "SS=$spef" --s
 expect_failure tight "func SS: setup slack -" "${placed[@]}" --slice-spef "SS=$spef" --slice-lib "SS=$slice_lib" \
   --sdc tests/flat_timing/tight.sdc
 
+# RESET GATES
+expect_failure reset_gate_arc "no path from rst_n through the synchroniser's set to out_valid" "${routed[@]}" \
+  --slice-spef "SS=$spef" --slice-lib "SS=$slice_lib" --script tests/flat_timing/no_set_arc.tcl
+expect_failure reset_gate_tight "rst_n to out_valid slack -" "${routed[@]}" --slice-spef "SS=$spef" \
+  --slice-lib "SS=$slice_lib" --sdc tests/flat_timing/reset_tight.sdc
+
 # BOUNDARY NETS
 # The routed top on both levels' wires must carry each level's part of every
 # net at a slice pin exactly once.
