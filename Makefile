@@ -617,31 +617,35 @@ view-check-test: views-top
 	  build/signoff/carpo_iqc/layout/final.pg.v $(TOP_VIEWS)/carpo_iqc_slow.lib \
 	  $(TOP_VIEWS)/carpo_iqc_typical.lib $(TOP_VIEWS)/carpo_iqc_fast.lib flow/pin_order.csv
 
-# ABSTRACT AGAINST 1.2
-# The top's abstract must equal release 1.2's, pins and obstructions alike
-# (1.2's equals 1.1's), and its timing models' port arcs are listed against
-# 1.2's models, which releases/1.2 keeps. A pin or an arc that only one model
-# has fails. Tables are read up to 12 fF of output net capacitance, the
+# ABSTRACT AGAINST 1.3
+# The top's abstract must equal release 1.3's, pins and obstructions alike
+# (1.3's equals 1.2's and 1.1's), and its timing models' port arcs are listed
+# against 1.3's models, which releases/1.3 keeps. A pin or an arc that only
+# one model has fails, unless it is named as new. Tables are read up to 12 fF of output net capacitance, the
 # port's own wire and sign-off's 4 fF load, since the writer reaches 184 fF,
 # far beyond any load in the chip. The reference views carry no line that
 # names the program that wrote them, and the first comment line of the
 # current LEF, which does, is left out of the comparison.
 ABSTRACT_CHECK = build/checks/abstract
 ABSTRACT_MAX_LOAD = 12
-ABSTRACT_REFERENCE = releases/1.2
+ABSTRACT_REFERENCE = releases/1.3
+# Release 1.4 gates out_valid and pkt_out_valid with the asynchronous reset,
+# so its models have an arc from rst_n to each, as they had to pkt_in_ready.
+ABSTRACT_NEW_ARCS = --new-arc out_valid:rst_n --new-arc pkt_out_valid:rst_n
 abstract-check: views-top
 	mkdir -p $(ABSTRACT_CHECK)
 	! grep -l 'generated-by' releases/*/carpo_iqc.lef
 	for lib in releases/*/*.lib.xz; do ! xz -dc $$lib | grep -q 'generated-by' || { echo "$$lib names its writer"; exit 1; }; done
 	grep -v '^#' $(ABSTRACT_REFERENCE)/carpo_iqc.lef > $(ABSTRACT_CHECK)/released.lef
 	grep -v '^#' $(TOP_VIEWS)/carpo_iqc.lef > $(ABSTRACT_CHECK)/current.lef
-	cmp $(ABSTRACT_CHECK)/released.lef $(ABSTRACT_CHECK)/current.lef && echo "abstract: the LEF equals release 1.2's"
+	cmp $(ABSTRACT_CHECK)/released.lef $(ABSTRACT_CHECK)/current.lef && echo "abstract: the LEF equals release 1.3's"
+	cmp releases/1.2/carpo_iqc.lef releases/1.3/carpo_iqc.lef && echo "abstract: release 1.3's LEF equals release 1.2's"
 	cmp releases/1.1/carpo_iqc.lef releases/1.2/carpo_iqc.lef && echo "abstract: release 1.2's LEF equals release 1.1's"
 	@status=0; \
 	for lib in $(notdir $(TOP_VIEW_LIBS)); do \
 	  echo "$$lib:"; \
 	  python3 scripts/compare_liberty.py $(ABSTRACT_REFERENCE)/$$lib.xz $(TOP_VIEWS)/$$lib --max-load $(ABSTRACT_MAX_LOAD) \
-	    > $(ABSTRACT_CHECK)/$${lib%.lib}.txt || status=1; \
+	    $(ABSTRACT_NEW_ARCS) > $(ABSTRACT_CHECK)/$${lib%.lib}.txt || status=1; \
 	  sed 's/^/  /' $(ABSTRACT_CHECK)/$${lib%.lib}.txt | head -6; \
 	done; \
 	tests/compare_liberty/run.sh $(TOP_VIEWS)/carpo_iqc_fast.lib $(ABSTRACT_CHECK)/test || status=1; \

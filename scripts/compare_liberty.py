@@ -141,7 +141,15 @@ def main():
     parser.add_argument("--unit", default="ps", help="the models' time unit, for the listing")
     parser.add_argument("--max-load", type=float,
                         help="read tables with a load axis only up to this output net capacitance")
+    parser.add_argument("--new-arc", action="append", default=[], metavar="PIN:RELATED",
+                        help="an arc that the second model must have and the first lacks")
     args = parser.parse_args()
+    expected = set()
+    for item in args.new_arc:
+        pin, colon, related = item.partition(":")
+        if not colon or not pin or not related:
+            raise SystemExit(f"compare_liberty: --new-arc {item} is not PIN:RELATED")
+        expected.add((pin, related))
 
     first_pins, first = arcs(args.first)
     second_pins, second = arcs(args.second)
@@ -150,7 +158,16 @@ def main():
         if missing:
             print(f"pins {label}: {' '.join(sorted(missing)[:10])} ({len(missing)})")
             failed = True
-    for label, missing in (("only in the first", first.keys() - second.keys()), ("only in the second", second.keys() - first.keys())):
+    # Arcs that a release adds on purpose are named; each must be there, in
+    # the second model only.
+    added = {key for key in second.keys() - first.keys() if key[:2] in expected}
+    for pin, related in sorted(expected):
+        if not any(key[:2] == (pin, related) for key in added):
+            print(f"new arc {related} to {pin} is not only in the second")
+            failed = True
+    if added:
+        print(f"new arcs: {len(added)} tables, {', '.join(f'{related} to {pin}' for pin, related in sorted({key[:2] for key in added}))}")
+    for label, missing in (("only in the first", first.keys() - second.keys()), ("only in the second", second.keys() - first.keys() - added)):
         if missing:
             print(f"arcs {label}: {len(missing)}, for example {sorted(missing)[0]}")
             failed = True

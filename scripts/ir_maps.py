@@ -143,7 +143,9 @@ def read_report(folder):
             drop = re.search(r"\b([\d.]+) mV at (\S+)", item.get("text", ""))
             if not drop:
                 raise Unreadable(f"{path}: cannot read {item.get('text', '')!r}")
-            items[match.group(1)] = (number(drop.group(1), f"{path} {item['name']}"), drop.group(2))
+            digits = drop.group(1).partition(".")[2]
+            items[match.group(1)] = (number(drop.group(1), f"{path} {item['name']}"), drop.group(2),
+                                     0.5 * 10 ** -len(digits))
     for rail in RAILS:
         if rail not in items:
             raise Unreadable(f"{path} has no IR item drop/{rail}")
@@ -437,10 +439,10 @@ def build(folder, top, slice_design, sizes):
         names, xs, ys, volts = read_voltages(folder / "ir" / f"{rail}.voltage.csv")
         drops = ((supply - volts) if rail == "VDD" else volts) * 1e3
         highest = drops.max()
-        reported, _ = run["items"][rail]
+        reported, _, half_step = run["items"][rail]
 
-        # The log rounds to three digits, the report's item to two decimals.
-        if abs(highest - logged * 1e3) > 0.006 * highest + 0.005 or abs(highest - reported) > 0.0051 + 0.002 * highest:
+        # The log and the report's item both round to three digits.
+        if abs(highest - logged * 1e3) > 0.006 * highest + 0.005 or abs(highest - reported) > half_step + 0.0001 + 0.002 * highest:
             raise Unreadable(f"{folder}: the {rail} nodes' worst drop {highest:.3f} mV does not agree with the "
                              f"log's {logged * 1e3:.3f} mV or the report's {reported} mV")
         rails[rail] = (names, xs, ys, drops)

@@ -40,5 +40,13 @@ if python3 "$script" "$lib" "$out/no_pin.lib" > "$out/no_pin.txt" 2>&1; then
   status=1
 fi
 
-[ $status -eq 0 ] && echo "compare_liberty test: PASS (3 cases)"
+arc=$(awk '/^[[:space:]]+pin\("/ { pin = $0; sub(/^[[:space:]]*pin\("/, "", pin); sub(/"\).*/, "", pin) }
+  /related_pin/ && pin != "" { related = $0; sub(/.*related_pin[[:space:]]*:[[:space:]]*"?/, "", related); sub(/"?;.*/, "", related)
+  print pin ":" related; exit }' "$lib")
+if python3 "$script" "$lib" "$lib" --new-arc "$arc" > "$out/not_new.txt" 2>&1; then
+  echo "FAIL: an arc that both models have passed as new ($arc)"
+  status=1
+fi
+
+[ $status -eq 0 ] && echo "compare_liberty test: PASS (4 cases)"
 exit $status

@@ -1,4 +1,5 @@
 import json
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -119,3 +120,19 @@ def test_maps_fail_on_a_bad_report(tmp_path, case, reason):
     status, text = run(tmp_path)
     assert status != 0, case
     assert reason in text, text
+
+
+@pytest.mark.parametrize("reported, passes", [("10.2", True), ("10.3", False)])
+def test_report_rounds_to_three_digits(tmp_path, reported, passes):
+    make(tmp_path)
+    folder = tmp_path / "carpo_iqc-shift"
+    shutil.rmtree(folder)
+    nodes = [(name, x + 5, y + 5) for name, _, x, y in top_components()]
+    drops = {"VDD": [1.0 + 0.05 * index for index in range(len(nodes))],
+             "VSS": [8.804 + 0.05 * index for index in range(len(nodes))]}
+    write_run(folder, "carpo_iqc", "shift", nodes, drops)
+    report = json.loads((folder / "report.json").read_text())
+    report["checks"]["ir"]["items"][1]["text"] = f"1.4 % (at most 1.85), {reported} mV at {nodes[0][0]} (1, 2)"
+    (folder / "report.json").write_text(json.dumps(report))
+    status, text = run(tmp_path)
+    assert (status == 0) == passes, text
