@@ -568,3 +568,87 @@ the load against 19 mV), the chain lengths (663 to 664 in a slice, 1,618 to
      - Both grades recorded (``SIGNOFF_RECORD=--record``); the slice's shift
        run gives 5.10 mW, within the 2% that ``check-results`` allows.
      - ``runs/032``; ``make check-results``.
+
+Release 1.4 repairs
+-------------------
+
+Five faults of release 1.3 were found against its own interface note and the
+requirements after its release, each with the case below. The repairs were
+then reviewed against the same rules by a reviewer who had no part in them,
+working the cases edge by edge and with random benches of their own, which
+gave the last two rows. Cases that showed no fault: a reset pulse shorter than
+a cycle, words taken inside the block at the first edge after it, a READ of
+255 words and every error response with ready from 3% to 100%, 400 random
+reset assertions with vectors and packets flowing, 3,000 status captures with
+1,075 core resets and stopped ``tck``, the MBIST select into every slice
+(+346 to +438 ps setup, at least +196 ps hold, at SS in ``func``), and the
+capture mode's bound from ``rst_n`` through the bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-51
+     - serious
+     - ``rst_n`` falls between edges E and E+1 with vectors at full rate and a
+       response word waiting. ``out_valid`` is high after E+1 and the host
+       takes the word at E+2 in reset, or after ``rst_n`` has risen again for
+       a pulse shorter than a cycle, because the top's registers reset from
+       ``top_rst_n``, one register after the synchroniser.
+     - ``out_valid`` and ``pkt_out_valid`` are gated with the asynchronous
+       reset state, as ``pkt_in_ready`` was.
+     - ``tests/core_reset`` (``make unit``), failing on 1.3.
+   * - DR-52
+     - serious
+     - A READ of two words whose last word waits with ``pkt_out_ready`` low:
+       the next header is taken while it waits, because the response ended
+       when its last word was loaded.
+     - The response ends once the output register is empty.
+     - ``tests/packet_flight``, failing on 1.3.
+   * - DR-53
+     - serious
+     - With a stuck cell in SRAM 1 of slice 3, a core reset just after the
+       TAP enters Select-DR makes the next MBIST_STATUS capture read 0x00001,
+       done with every flag clear, because the reset cleared the flags at once
+       while the TAP's done synchroniser still held done.
+     - The core's flags move only while done is low, a cycle clear of each
+       edge of done, and the TAP takes them through two ``tck`` stages beside
+       done.
+     - ``tests/mbist_reset`` and ``tests/test_sync``, failing on 1.3.
+   * - DR-54
+     - moderate
+     - The MBIST select was held by case analysis at both levels, so the path
+       from ``u_test_sync``'s ``bist_mode`` register into each slice went
+       untimed, across group trees for slices 2 to 7, though the select may
+       change while samples flow.
+     - No case analysis on the select. The slice's ``bist_mode`` has the
+       budget of its other control inputs.
+     - Sign-off ``slack`` at both levels in both grades.
+   * - DR-55
+     - moderate
+     - Functional power, its goals and IR were judged as an average over the
+       whole workload run, which holds resets, configuration, idle cycles and
+       register reads around a stream of 920 of its 1,558 ns.
+     - Power is averaged over the bench's stream window at both levels and in
+       both grades.
+     - Sign-off ``power``, ``ir`` and ``goals``; ``runs/034``.
+   * - DR-56
+     - minor
+     - The flags' static reason needs done and the flags to reach the TAP
+       less than a core cycle apart, but each wire was bounded to a whole
+       period: an 830 ps done wire beside a 10 ps flag wire breaks it.
+     - Both wires are bounded to half a period.
+     - Sign-off ``slack`` and ``exceptions``.
+   * - DR-57
+     - minor
+     - The timer leaves preset and clear arcs out, so the bound from ``rst_n``
+       to the three gated outputs is met on the bypass term of the reset mux,
+       and the path through the synchroniser's set is not timed by sign-off.
+     - Flat timing times it with those arcs enabled and fails on a missing
+       path or negative slack.
+     - ``make flat-timing`` and its cases (``make flat-test``).

@@ -323,6 +323,17 @@ timing at the chip. Alone it:
 A core reset aborts a running BIST. While MBIST_CTRL holds select and start, the
 BIST runs again from its start once the reset has ended.
 
+``out_valid``, ``pkt_out_valid`` and ``pkt_in_ready`` are gated with the
+asynchronous reset, so they fall a wire and a few gates after ``rst_n`` and
+not at a clock edge. The SDC bounds ``rst_n`` to each of these pins by one
+period less the port's budget (529 ps at 1.125 GHz, 496 ps at 1.2 GHz), so a
+receiver timed to the budget sees them low at every ``clk`` edge from one
+period after the assertion on. A word or vector may still move at an edge
+less than a period after it, and then both sides count it as moved. A
+receiver that is not reset with the block should take the assertion of
+``rst_n`` from a register on ``clk``, because these outputs can otherwise
+fall inside its setup window.
+
 The first vector taken after the release is the one sampled at the fifth rising
 ``clk`` edge with ``rst_n`` high, and it counts as vector 0 of block 0.
 ``in_valid`` may stay high through a reset.

@@ -312,7 +312,8 @@ A core reset:
 
 - clears every pipeline valid, so vectors in flight never appear on ``out_*``
 - holds ``out_valid`` and ``pkt_out_valid`` low from the assertion on, so no
-  vector and no response word moves until a new request is answered
+  vector moves until the reset has ended and no response word until a new
+  request is answered
 - clears the halo and the filters' history, so the stream restarts from zero
   samples
 - clears the block accumulators, the window sums, the fill counters, the ring
@@ -322,8 +323,10 @@ A core reset:
 - holds ``pkt_in_ready`` low and drops a packet in progress
 - leaves the TAP, its instruction and MBIST_CTRL alone
 
-A core reset aborts a running BIST. While MBIST_CTRL holds select and start, the
-BIST runs again from its start once the reset has ended.
+``out_valid``, ``pkt_out_valid`` and ``pkt_in_ready`` fall with ``rst_n``, not at
+a clock edge ("Integration notes", section "Resets"). A core reset aborts a
+running BIST. While MBIST_CTRL holds select and start, the BIST runs again from
+its start once the reset has ended.
 
 The first packet word can be offered in the first cycle after the release. It
 is taken once ``pkt_in_ready`` rises, a few cycles later.

@@ -301,6 +301,14 @@ bad inputs:
   unknown,
 - an SRAM model with a stuck cell everywhere raises all sixteen flags.
 
+Two RTL tests of ``make unit`` cover the status read across a core reset.
+``tests/mbist_reset`` runs the BIST with SRAM 1 of slice 3 stuck at 0 and
+asserts ``rst_n`` at eight points around a status scan, with ``tck`` running
+and stopped in Select-DR or Capture-DR. Every capture must read 0x00101 with
+done set, or all zero. ``tests/test_sync`` checks that the flags stand still
+from a ``clk`` cycle before done rises until a cycle after it falls. Both fail
+on the RTL of release 1.3.
+
 Outside test mode ``scan_out`` is held low by an AND with ``test_mode`` at
 each port, so the chains' last flops, some of which have no reset, never show
 there.
