@@ -317,7 +317,7 @@ def clock_group(graph, net):
             return int(found.group(1)) if found else None
         cell, pins = graph.pins[name]
         base = base_of(cell)
-        if base.startswith(("BUF", "HB", "INV")):
+        if base.startswith(("BUF", "HB", "INV", "CKINV")):
             net = pins["A"]
         elif base.startswith("ICG"):
             net = pins["CLK"]

@@ -15,7 +15,8 @@ proc driver {net} {
 # Hold repair's buffers in front of a register pin, which drive nothing else,
 # are taken off nearest the pin first, counting 8 ps each at the fast corner
 # (35 ps for an HB4xp67), until the pin's hold in func should miss by 10 ps.
-# The pin that needs the fewest removals is taken.
+# The estimated miss may not pass 25 ps, which is about what the stage's four
+# delay cells a pin can mend. The pin that needs the fewest removals is taken.
 set_mode func
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
@@ -56,7 +57,7 @@ foreach entry [lsort -real -index 1 $near] {
     set taken [expr {$taken + ([string match HB4* [[$buffer getMaster] getName]] ? 35.0 : 8.0)}]
     incr count
   }
-  if {$taken >= $slack + 10 && ([llength $best] == 0 || $count < [llength [lindex $best 1]])} {
+  if {$taken >= $slack + 10 && $taken <= $slack + 25 && ([llength $best] == 0 || $count < [llength [lindex $best 1]])} {
     set removed [lrange $chain 0 [expr {$count - 1}]]
     set source_net [[[lindex $removed end] findITerm A] getNet]
     set best [list $iterm $removed $source_net [get_full_name $pin] $slack]
