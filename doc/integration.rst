@@ -9,6 +9,29 @@ contains, how the block is instanced, clocked, reset and powered, and which of
 its figures are estimates. Scan and memory BIST are described for the test team
 in the test description, which travels with the set.
 
+Release 1.4
+-----------
+
+Release 1.4 mends three rules of the interface that 1.3 broke and is a new
+layout of both levels in both grades. For the top-level team it is a
+drop-in replacement of 1.3, with three changes of behaviour:
+
+- ``out_valid`` and ``pkt_out_valid`` are low from the assertion of ``rst_n``
+  on, as ``pkt_in_ready`` was, and all three fall with ``rst_n`` rather than at
+  a clock edge (section Resets).
+- No request word is taken until the host has taken the last word of the
+  response before it.
+- An MBIST_STATUS capture with done at 1 carries the final flags, also across
+  a core reset.
+
+The outline, the pins, the pin order, the supply grid and bumps are those of
+1.3, and ``make abstract-check`` finds the 1.4 LEF equal to 1.3's
+(``releases/1.3``). The timing models keep the 1,053 pins and add two arcs,
+from ``rst_n`` to ``out_valid`` and to ``pkt_out_valid``. The TAP's own paths
+grew with the two ``tck`` stages of the fail flags, and its minimum period is
+about 1.9 ns at SS against the 20 ns period of ``tck``. The netlists,
+parasitics, GDS, SDC and chain description are new files.
+
 Release 1.3
 -----------
 
@@ -42,7 +65,8 @@ arc                                     change                cause
                                         (-64 ps)
 ``rst_n`` to ``pkt_in_ready``           down to -115 ps       the layout flow now times the path
                                         (-52 ps)
-``out_i``, ``out_q`` clock to output    about -18 ps (-11 ps)  new tree and output repair
+``out_i``, ``out_q`` clock to output    about -18 ps          new tree and output repair
+                                        (-11 ps)
 ``tck`` minimum period                  +287 ps (+104 ps),    the TAP's own paths; far under the 20 ns
                                         to 1.42 ns at SS      period of ``tck``
 ======================================  ====================  ==========================================
@@ -95,7 +119,8 @@ and capture)                            (+117 ps)             SS, on the scan in
                                                               clock
 ``pkt_out_data`` clock to output        up to +122 ps         the same, within the budget of 490 ps
 other packet and TAP inputs             hold up to +110 ps,   shorter input paths
-                                        setup down to -116 ps
+                                        setup down to
+                                        -116 ps
 ``clk`` tree latency                    -46 to +52 ps         new tree
 ======================================  ====================  ==========================================
 
@@ -269,7 +294,9 @@ clock distribution, since the twelve lockup latches rely on each group rising
 after the one before it.
 
 The mean clock arrival at the top's registers, from the sign-off runs of
-``runs/032`` (the same in both grades):
+release 1.3 (``runs/032``, the same in both grades). Release 1.4's models put
+the latency of ``clk`` and the scan clocks within 12 ps of 1.3's, and that of
+``tck`` about 90 ps earlier:
 
 ==============================  ======  ======  ======
 clock (mode)                    SS      TT      FF
@@ -373,15 +400,14 @@ in every mode are asynchronous, with their wires bounded to one ``clk`` period
 and 4 fF on every output, so a weaker driver or a heavier load must be timed
 again with the models.
 
-In the sign-off runs of release 1.3 (``runs/032``) the worst setup slack at SS
+In the sign-off runs of release 1.4 (``runs/035``) the worst setup slack at SS
 was 0 ps in ``func`` and ``mbist`` in both grades, where a lockup lends time.
-From register to register it was +101.0 ps at 889 ps and +45.0 ps at 833 ps
-(``u_solver.even[2][0]`` to ``u_solver.half_sum[3][20]``), and +241.4 ps in
-``shift`` and ``capture``. The worst port path at 833 ps was +39.1 ps
-(``pkt_out_ready`` into ``u_packet.pkt_out_valid``), which would be +8.1 ps
-against the 1.125 GHz budget of 490 ps. The worst hold slack was +12.2 ps at
-FF in every mode, and flat timing of both levels linked gave the same setup
-and +12.0 ps of hold.
+From register to register it was +95.0 ps at 889 ps and +39.0 ps at 833 ps
+(``u_solver.odd[3][0]`` to ``u_solver.half_sum[5][18]``), and +157.4 ps in
+``shift`` and ``capture``. The worst port path at 833 ps was +18.1 ps
+(``pkt_in_data[21]`` into ``u_packet.slot_data[21]``). The worst hold slack
+was +13.3 ps at FF, and flat timing of both levels linked gave the same setup
+and +11.2 ps of hold.
 
 Power
 -----
@@ -391,18 +417,21 @@ Power was computed by sign-off at TT (0.70 V) from the bench's activity.
 =========================  ====================  ========================================
 mode                       block                 of which
 =========================  ====================  ========================================
-func, 1.125 GHz            94.06 mW              top 18.7 mW, each slice 9.42 mW
-func, 1.2 GHz              99.71 mW              top 19.9 mW, each slice 9.97 mW
-shift                      53.07 mW              top 12.0 mW, each slice 5.13 mW as given
+func, 1.125 GHz            123.97 mW             top 23.1 mW, each slice 12.61 mW
+func, 1.2 GHz              131.84 mW             top 24.6 mW, each slice 13.41 mW
+shift                      53.24 mW              top 12.2 mW, each slice 5.13 mW as given
 capture                    not measured          one pulse of each scan clock a pattern
 mbist                      not measured          see below
 =========================  ====================  ========================================
 
-The figures are those of ``runs/032``; the shift load at the 1.2 GHz grade's
-bench clock gave 53.20 mW.
+The figures are those of ``runs/035``; the shift load at the 1.2 GHz grade's
+bench clock gave 53.37 mW.
 
-The functional figure is the sustained full-scale workload, and the shift
-figure the random-data shift run. The top's shift-load run counts each slice
+The functional figure is the average over the bench's full-scale stream, from
+its first vector to its drain, without the configuration before it and the
+idle cycles and register reads after it. Over the whole workload run, as
+releases up to 1.3 gave it, the figure is about a quarter lower. The shift
+figure is the random-data shift run. The top's shift-load run counts each slice
 at the power of the slice's own shift-load run. Each SRAM is counted at
 0.4 mW in ``func`` and at its leakage in ``shift``. In ``mbist`` the engines
 access both SRAMs of every slice on every cycle, which the kit's view prices at
@@ -422,12 +451,12 @@ times it.
 =================  ==========  ==========  ============================
 load               slice       top         both, 1.25 x, worst rail
 =================  ==========  ==========  ============================
-func, 1.125 GHz    0.96 mV     7.89 mV     11.07 mV (VSS)
-func, 1.2 GHz      1.03 mV     8.39 mV     11.78 mV (VSS)
-shift              0.41 mV     5.45 mV     7.32 mV (VSS)
+func, 1.125 GHz    1.13 mV     9.53 mV     13.32 mV (VSS)
+func, 1.2 GHz      1.20 mV     10.20 mV    14.25 mV (VSS)
+shift              0.41 mV     5.66 mV     7.58 mV (VSS)
 =================  ==========  ==========  ============================
 
-The drops are those of ``runs/032``.
+The drops are those of ``runs/035``.
 
 The analysis takes every bump as an ideal source. The drop in the package, the
 bumps and the chip's supply network up to the bumps is the chip's share and
@@ -452,9 +481,8 @@ These figures rest on estimates and will move when their inputs do:
 - The activity for power comes from simulation without cell delays, so glitch
   power is left out.
 - IR is static with ideal bumps.
-- The latency, slack, power and IR figures above are from the whole sign-off
-  runs of release 1.3 in both grades (``runs/032``), on the 483.84 x 241.92 um
-  die.
+- The slack, power and IR figures above are from the whole sign-off runs of
+  release 1.4 in both grades (``runs/035``), on the 483.84 x 241.92 um die.
 
 Known limits of the function
 ----------------------------

@@ -424,6 +424,14 @@ Changes 1 to 3 are settings of the top's flow and change no budget,
 floorplan or clock structure. The review of this plan is in
 ``doc/design_review.rst`` (DR-34 to DR-42).
 
+The power targets were set on the average over the whole workload run, which
+holds the configuration, idle cycles and register reads around the stream.
+From release 1.4 functional power is averaged over the full-scale stream
+alone, as the IR requirement's load reads. There the block draws 124 mW at
+1.125 GHz, of which the eight slices draw 101 mW in flops and logic that
+switch with the data on every cycle, so the 97.8 mW target is open
+(``runs/034``, ``runs/035``).
+
 Speed grade 1.2 GHz
 -------------------
 

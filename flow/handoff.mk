@@ -1,6 +1,6 @@
 # RELEASE
 # The release that the hand-off's manifest names
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 
 # TOP VIEWS
 # The routed top's LEF and its timing models of func, shift and capture at

@@ -90,3 +90,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 033,2026-12-22,3613132,iqc_slice_1200,signoff_release_clean,39.0,0.0,10.2,0,0,22191,3104.9,--release at 833 ps; SIGNOFF PASS (29)
 033,2026-12-22,3613132,carpo_iqc,signoff_release_clean,0.0,0.0,12.2,0,0,34053,5020.7,--release at 889 ps; SIGNOFF PASS (30 incl. levels goals 6 of 6 record 19 of 19); 94.06 mW; every own step passed
 033,2026-12-22,3613132,carpo_iqc_1200,signoff_release_clean,0.0,0.0,12.2,0,0,34053,5020.7,--release at 833 ps; SIGNOFF PASS (30 incl. goals 6 of 6); 99.71 mW
+034,2026-12-23,bf8e135,iqc_slice,power_trial_ref,,,,,,23757,,power over the stream 12.615 mW; reference layout
+034,2026-12-23,bf8e135+,iqc_slice,power_trial_1,,,,,,,,recover_power 100 after the tree's repair; 12.547 mW (-0.5%)
+034,2026-12-23,bf8e135+,iqc_slice,power_trial_2,,,,,,,,sink clusters 30 and 80 um; 12.534 mW (-0.6%)
+034,2026-12-23,bf8e135+,iqc_slice,power_trial_3,,,,,,23614,,setup margin 5 ps; 12.481 mW (-1.1%)
+035,2026-12-23,bf8e135,iqc_slice,signoff_record,74.1,0.0,10.2,0,0,22191,3104.9,--record at 889 ps; SIGNOFF PASS (28); 12.615 mW over the stream
+035,2026-12-23,bf8e135,iqc_slice_1200,signoff_record,39.0,0.0,10.2,0,0,22191,3104.9,--record at 833 ps; SIGNOFF PASS (28); 13.406 mW
+035,2026-12-23,bf8e135,carpo_iqc,signoff_record,0.0,0.0,13.3,0,0,35057,5087.7,--record at 889 ps; FAIL goals power 123.97 mW against 97.8
+035,2026-12-23,bf8e135,carpo_iqc_1200,signoff_record,0.0,0.0,13.3,0,0,35057,5087.7,--record at 833 ps; FAIL goals power 131.84 mW against 103.0

@@ -25,41 +25,43 @@ south edge.*
 
 ## Status
 
-**Release 1.3, two speed grades.** Release 1.3 is one layout of both levels,
-closed at 833 ps and signed off at 1.125 GHz under the locked limits and at
-1.2 GHz under the grade's own limits (specification, section "Speed grade 1.2
-GHz"). It is commit `3613132` ("Carpo-IQC release 1.3"). The figures below
-come from `make signoff SIGNOFF_RECORD=--release` on a fresh clone of
-`3613132` with an empty `build/` (`runs/033`): both levels built from the RTL
-to GDS, and the four sign-off runs, `iqc_slice` and `carpo_iqc` at 889 ps and
-`iqc_slice_1200` and `carpo_iqc_1200` at 833 ps, gave SIGNOFF PASS with the
-release bars and nothing pending (29, 29, 30 and 30 checks, the goals of each
-grade included). Every own step of the run passed. The figures equal those of
-the recording run (`runs/032`). Power, IR and the SRAM paths rest on the
-SRAMs' typical-only view and are estimates.
+**Release 1.4, three interface repairs.** Release 1.4 mends three rules of the
+block's own interface that release 1.3 broke, times the MBIST select into every
+slice, and judges functional power and IR over the full-scale stream alone. It
+is one new layout of both levels, built from the RTL, signed off at 1.125 GHz
+under the locked limits and at 1.2 GHz under the grade's limits. Every check of
+the four sign-off runs passes except one goal: the block's functional power,
+measured over the stream, misses its target in both grades (123.97 mW against
+97.8 mW, 131.84 mW against 103.0 mW), because eight slices alone draw 100.9 mW
+on a full-scale stream. Three layout trials saved at most 1.1% of the slice's
+power (`runs/034`), so both goals stand in `tb/pending`, and the top's runs are
+not signed off. The figures below come from the recording run `runs/035`, whose
+layout was built before the last two constraint changes of the release; the
+clean release run of this commit follows in `runs/036`. Power, IR and the SRAM
+paths rest on the SRAMs' typical-only view and are estimates.
 
-| target | limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | release 1.2 (`runs/030`) | run |
+| target | limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | release 1.3 (`runs/033`) | run |
 |---|---|---|---|---|---|
-| setup at SS, every mode, slice | at least 0, and +15 ps register to register | +74.1 ps; +95.0 ps register to register | +39.0 ps; +39.0 ps | +45.4 ps | sign-off `slack`, `make reg-slack` |
-| setup at SS, every mode, top | the same | 0 ps on the lockups; +101.0 ps register to register | 0 ps on the lockups; +45.0 ps | 0 ps; +44.1 ps | sign-off `slack`, `make reg-slack` |
-| hold at FF, every mode | at least +5 ps | slice +10.2 ps, top +12.2 ps | the same | +9.4, +13.6 ps | sign-off `slack`, `goals` |
-| flat timing, both levels linked | no negative slack | setup 0 ps (lockups), hold +12.0 ps | the same | 0, +12.1 ps | `make flat-timing` |
-| port budgets (in, out, packet) | the grade's | 400 / 360 / 490 ps met | 375 / 337 / 459 ps met | 400 / 360 / 490 ps | sign-off `slack` |
-| block power, functional workload | 97.8 mW; 103.0 mW at 1.2 GHz | 94.06 mW (slice 9.42 mW) | 99.71 mW (slice 9.97 mW) | 93.30 mW | sign-off `power`, `goals` |
-| block power, shift load | at most 54.50 mW | 53.07 mW | 53.20 mW | 53.45 mW | `make check-results` |
-| static IR, 1.25 x load, worst rail | at most 19 mV | 11.07 mV func, 7.32 mV shift | 11.78 mV, 7.36 mV | 11.39, 6.66 mV | `make check-results` |
-| top cells / top cell area | 37,000 / 5,400 um² | 34,053 / 5,020.7 um² | the same layout | 34,103 / 5,006.4 um² | `make cell-count`, sign-off `goals` |
-| SLVT share | at most 32% at each level | slice 27.7%, top 12.2% | the same layout | 17.3%, 10.1% | `make check-results` |
-| slice utilization (plan's measure) | 51 to 53% | 52.7% | the same layout | 52.4% | `make check-results` |
+| setup at SS, every mode, slice | at least 0, and +15 ps register to register | +74.1 ps; +95.0 ps register to register | +39.0 ps; +39.0 ps | +74.1 ps; +39.0 ps | sign-off `slack`, `make reg-slack` |
+| setup at SS, every mode, top | the same | 0 ps on the lockups; +95.0 ps register to register | 0 ps on the lockups; +39.0 ps | 0 ps; +101.0 and +45.0 ps | sign-off `slack`, `make reg-slack` |
+| hold at FF, every mode | at least +5 ps | slice +10.2 ps, top +13.3 ps | the same | +10.2, +12.2 ps | sign-off `slack`, `goals` |
+| flat timing, both levels linked | no negative slack | setup 0 ps (lockups), hold +11.2 ps | the same | 0, +12.0 ps | `make flat-timing` |
+| port budgets (in, out, packet) | the grade's | 400 / 360 / 490 ps met | 375 / 337 / 459 ps met | met | sign-off `slack` |
+| `rst_n` to the reset-gated outputs | one period less the port's budget | met through the synchroniser's set | +161.3 ps at least | not timed | `make flat-timing` |
+| block power, full-scale stream | 97.8 mW; 103.0 mW at 1.2 GHz | **123.97 mW** (slice 12.61 mW), open | **131.84 mW** (slice 13.41 mW), open | 94.06, 99.71 mW over the whole run | sign-off `power`, `goals` |
+| block power, shift load | at most 54.50 mW | 53.24 mW | 53.37 mW | 53.07, 53.20 mW | `make check-results` |
+| static IR, 1.25 x load, worst rail | at most 19 mV | 13.32 mV func, 7.58 mV shift | 14.25 mV, 7.63 mV | 11.07, 11.78 mV func | `make check-results` |
+| top cells / top cell area | 37,000 / 5,400 um² | 35,057 / 5,087.7 um² | the same layout | 34,053 / 5,020.7 um² | `make cell-count`, sign-off `goals` |
+| SLVT share | at most 32% at each level | slice 27.7%, top 12.0% | the same layout | 27.7%, 12.2% | `make check-results` |
+| slice utilization (plan's measure) | 51 to 53% | 52.7% | the same layout | 52.7% | `make check-results` |
 | latency, throughput | 10, 32 | 10, 32 | 10, 32 | 10, 32 | bench `workload` |
-| pins, pin order, outline, die, abstract | equal to 1.2's | LEF equal to 1.2's; models with the same 1,053 pins and arcs | the same | - | `make abstract-check` |
-| bench, coverage, mutants | as 1.2 | 12 of 12 runs at both levels and on both netlists; coverage and mutants as 1.2 | the same | - | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| sign-off | SIGNOFF PASS with the release bars | PASS at `iqc_slice` and `carpo_iqc` | PASS at `iqc_slice_1200` and `carpo_iqc_1200` | PASS | `runs/033` |
-| own checks on the final netlists | all pass | all pass | all pass | all pass | `runs/033` |
+| pins, pin order, outline, die, abstract | equal to 1.3's | LEF equal to 1.3's; models with the same 1,053 pins and two new arcs | the same | - | `make abstract-check` |
+| interface repairs | each rule of the interface note | directed tests pass, and fail on the 1.3 RTL | the same | broken | `make unit` |
+| sign-off | SIGNOFF PASS with the release bars | slice PASS; top fails `goals` on power | the same | PASS | `runs/035` |
 
 The last column names the check or record that explains each figure. The
-pending list is `tb/pending`, and it is empty. The run table is
-`runs/runs.csv`, and each run that decided something has a record in `runs/`.
+pending list is `tb/pending`. The run table is `runs/runs.csv`, and each run
+that decided something has a record in `runs/`.
 
 | release | commit | contents | record |
 |---|---|---|---|
@@ -67,11 +69,47 @@ pending list is `tb/pending`, and it is empty. The run table is
 | 1.1 | `d6f38c1` | CTRL[2] (`narrow_fit`) as a functional ECO on the routed 1.0 top | `runs/025` |
 | 1.2 | `f1edbf7` | 1.1's function laid out again: top's repair buffers and slice clock power recovered (tagged in `896a318`) | `runs/029`, `runs/030` |
 | 1.3 | `3613132` | one layout closed at 833 ps, signed off at 1.125 and 1.2 GHz | `runs/032`, `runs/033` |
+| 1.4 | this commit | three interface repairs, the MBIST select timed, power on the stream | `runs/034`, `runs/035` |
 
-Each release was rebuilt by one `make signoff SIGNOFF_RECORD=--release` from
-a fresh clone of its commit with an empty `build/`, and everything passed.
-The first such run of 1.2, on `896a318`, passed sign-off at both levels but
-failed six own steps on faults of the checks (`runs/029`).
+Releases 1.0 to 1.3 were each rebuilt by one `make signoff
+SIGNOFF_RECORD=--release` from a fresh clone of their commit with an empty
+`build/`, and everything passed. The first such run of 1.2, on `896a318`,
+passed sign-off at both levels but failed six own steps on faults of the
+checks (`runs/029`).
+
+## Release 1.4
+
+Release 1.3 broke three rules of its interface note, and 1.4 mends them in the
+RTL:
+
+- A core reset let `out_valid` and `pkt_out_valid` take one more edge, since
+  the top's registers reset from a register after the synchroniser. A waiting
+  response word could be taken in reset, or after a pulse shorter than a
+  cycle. Both valids are now gated with the asynchronous reset state, as
+  `pkt_in_ready` was, so they fall with `rst_n` rather than at a clock edge
+  (`doc/integration.rst`, Resets).
+- `pkt_in_ready` rose while the last word of a response still waited. A
+  response now ends once the host has taken its last word.
+- A core reset just before an MBIST_STATUS capture could read done with every
+  flag clear. The core's flags now move only while done is low, and the TAP
+  takes them through two `tck` stages beside done.
+
+The MBIST select into each slice is timed at both levels, no longer held by
+case analysis, and the MBIST result wires into the TAP are bounded to half a
+period. Functional power and IR are averaged over the bench's full-scale
+stream. Each repair has a directed test in `make unit` that fails on the 1.3
+RTL (`tests/core_reset`, `tests/packet_flight`, `tests/mbist_reset`,
+`tests/test_sync`). The findings and the review of the repairs are DR-51 to
+DR-57. No ECO script or patch was written for 1.4, which is a new layout from
+the RTL; the ECO stage of release 1.1 stays at its commit, `d6f38c1`.
+
+For integration, the pins, the pin order, the outline and the abstract are
+1.3's. The timing models have two new arcs, from `rst_n` to `out_valid` and to
+`pkt_out_valid`, and the TAP's own paths are longer (`tck` minimum period
+about 1.9 ns at SS against 20 ns). Sign-off's timer leaves preset and clear
+arcs out, so it meets the bound from `rst_n` to the three gated outputs on the
+reset mux's bypass term; flat timing times the path through the synchroniser's
+set instead (`make flat-timing`).
 
 ## Release 1.3
 
@@ -177,9 +215,9 @@ the specification, section Floorplan):
 
 | count | plan | measured (routed, without taps and fill) |
 |---|---|---|
-| slice | about 24,000 | 22,191 in 1.3 (18,680 synthesized); 22,107 in 1.2 |
-| top's own cells | about 16,000 | 34,053 in 1.3 (24,988 synthesized; about 9,000 repair, hold and port buffers); 34,103 in 1.2 |
-| block, eight slices and the top | about 208,000 | 211,589 in 1.3 (+2%); 210,951 in 1.2 |
+| slice | about 24,000 | 22,191 in 1.4 and 1.3 (18,680 synthesized); 22,107 in 1.2 |
+| top's own cells | about 16,000 | 35,057 in 1.4 (25,008 synthesized; about 10,000 repair, hold and port buffers); 34,053 in 1.3 |
+| block, eight slices and the top | about 208,000 | 212,593 in 1.4 (+2%); 211,589 in 1.3 |
 
 The plan's sizes are corrected to the measured ones. The filters keep four taps
 per tributary: the tap count was set at the first synthesis to bring the block
@@ -199,14 +237,35 @@ nearest the estimate (`runs/017`).
 - The plan's skew of the boundary registers (DR-21) was tried and dropped,
   since it broke the clock slew limit and moved hold onto the paths leaving
   them (DR-24).
-- The top has 4,799 hold buffers (4,443 in 1.2), 3,083 of them on the
+- The block's functional power goals are missed over the full-scale stream:
+  123.97 mW against 97.8 mW at 1.125 GHz and 131.84 mW against 103.0 mW at
+  1.2 GHz (`runs/035`, `tb/pending`). The goals were set on the average over
+  the whole workload run, which release 1.3 gave as 94.06 mW. Eight slices
+  draw 100.9 mW on the stream, most of it in flops and logic that switch
+  with the data on every cycle, and three trials of the slice's flow
+  (power recovery, larger clock clusters, a smaller setup margin) saved at
+  most 1.1% (`runs/034`).
+- The top has 5,213 hold buffers (4,799 in 1.3), 3,258 of them on the
   slices' sample and moment outputs. The top's north-band registers capture
   about 40 ps after the slices' registers launch at FF, and the repair after
   global routing, on its estimated wires, adds more delay than sign-off
-  needs: without these buffers 51 of the 520 sample paths would miss and no
+  needs: without these buffers 132 of the 520 sample paths would miss and no
   moment path would (specification, section "Speed grade 1.2 GHz"; DR-45).
   A negative early output delay on the slices' outputs or capture registers
   balanced to the slices' registers is the next step.
+- Sign-off's timer leaves preset and clear arcs out, so its bound from
+  `rst_n` to `out_valid`, `pkt_out_valid` and `pkt_in_ready` is met on the
+  reset mux's bypass term, not on the path through the synchroniser's set.
+  Flat timing times that path with the arcs enabled and fails on a miss or a
+  missing path (DR-57).
+- The three reset-gated outputs fall with `rst_n`, not at a clock edge. A
+  receiver that is not reset with the block must take the assertion from a
+  register on `clk`, or a falling valid can land in its setup window
+  (`doc/integration.rst`, Resets).
+- The core's half of the MBIST flag repair (flags that stand still a cycle
+  on either side of done) cannot show in a zero-delay simulation of the top:
+  `tests/mbist_reset` passes with the 1.3 `iqc_test_sync.sv`, and only the
+  unit test `tests/test_sync` and the half-period bound on the wires cover it.
 - The slice's split of the period (421 ps outside at 833 ps) does not bound
   every pin: eight slice pins use more outside. Flat timing of both levels in
   both grades covers these paths; a split per port class is open (DR-44).
@@ -252,7 +311,7 @@ module, Verilator and Python 3 with numpy.
     make bench-fault-test   # the testbench on faulty RTL copies, for checks no mutant trips
     make final-slice        # slice synthesis through routing and GDS
     make final-top          # the top: synthesis through routing, its hold ECO and GDS
-    make abstract-check     # the top's abstract and port arcs against release 1.2's
+    make abstract-check     # the top's abstract and port arcs against release 1.3's
     make reg-slack          # register-to-register setup of every sign-off run, at least +15 ps
     make slice-output-hold  # hold on the slices' outputs into the top, with and without the hold buffers
     make crosstalk-bound    # the worst 200 paths of each level at 833 ps with Miller factors 0 and 2
@@ -280,12 +339,12 @@ content of its inputs changes.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model, solver model, skew table and case generators |
 | `tb/` | top-level testbench (locked), the SRAM model, the mutant miters and the pending list |
-| `tests/` | generated cases, unit tests of the model, solver, BIST, coefficient bank and CTRL word, netlist simulations, tests of our checks |
+| `tests/` | generated cases, unit tests of the model, solver, BIST, coefficient bank and CTRL word, directed tests of the reset, packet and MBIST status rules, netlist simulations, tests of our checks |
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, grid, pin, scan, tree, repair, routing, ECO, view and hand-off scripts and settings |
 | `scripts/` | floorplan and chain checks, flat timing, result checks, cell counts, attribution, view comparison, pictures |
 | `signoff/` | sign-off configurations and locked limits |
-| `releases/` | the abstract and timing models of releases 1.1 and 1.2, to compare later layouts with |
+| `releases/` | the abstract and timing models of releases 1.1 to 1.3, to compare later layouts with |
 | `doc/` | specification, interface, solver, test, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | the synthesis, router, simulator and equivalence specifics |
