@@ -27,10 +27,29 @@ drop-in replacement of 1.3, with three changes of behaviour:
 The outline, the pins, the pin order, the supply grid and bumps are those of
 1.3, and ``make abstract-check`` finds the 1.4 LEF equal to 1.3's
 (``releases/1.3``). The timing models keep the 1,053 pins and add two arcs,
-from ``rst_n`` to ``out_valid`` and to ``pkt_out_valid``. The TAP's own paths
-grew with the two ``tck`` stages of the fail flags, and its minimum period is
-about 1.9 ns at SS against the 20 ns period of ``tck``. The netlists,
+from ``rst_n`` to ``out_valid`` and to ``pkt_out_valid``. The netlists,
 parasitics, GDS, SDC and chain description are new files.
+
+The largest changes against 1.3, read as ``make abstract-check`` reads them
+(up to 12 fF), SS figures with FF in parentheses:
+
+======================================  ====================  ==========================================
+arc                                     change                cause
+======================================  ====================  ==========================================
+``rst_n`` to ``out_valid`` and          new                   the valids are gated with the asynchronous
+``pkt_out_valid``                                             reset
+``in_i``, ``in_q``, ``in_valid`` setup  by up to 133 ps       the input registers and their hold repair
+and hold requirements                   (72 ps)               moved with the new layout; within the
+                                                              budgets of both grades
+``pkt_in_data`` setup and hold          by up to 116 ps       the same
+requirements
+``out_i``, ``out_q`` clock to output    by up to 117 ps       new tree and output repair
+``tck`` minimum period                  1.32 ns at SS,        the TAP's own paths
+                                        against 1.42 ns
+======================================  ====================  ==========================================
+
+The shift and capture models change in the same way, with ``scan_clk0`` in
+place of ``clk``.
 
 Release 1.3
 -----------
@@ -400,14 +419,14 @@ in every mode are asynchronous, with their wires bounded to one ``clk`` period
 and 4 fF on every output, so a weaker driver or a heavier load must be timed
 again with the models.
 
-In the sign-off runs of release 1.4 (``runs/035``) the worst setup slack at SS
+In the sign-off runs of release 1.4 (``runs/036``) the worst setup slack at SS
 was 0 ps in ``func`` and ``mbist`` in both grades, where a lockup lends time.
-From register to register it was +95.0 ps at 889 ps and +39.0 ps at 833 ps
-(``u_solver.odd[3][0]`` to ``u_solver.half_sum[5][18]``), and +157.4 ps in
-``shift`` and ``capture``. The worst port path at 833 ps was +18.1 ps
-(``pkt_in_data[21]`` into ``u_packet.slot_data[21]``). The worst hold slack
-was +13.3 ps at FF, and flat timing of both levels linked gave the same setup
-and +11.2 ps of hold.
+From register to register it was +90.3 ps at 889 ps and +34.3 ps at 833 ps
+(``u_solver.u_multiplier.digit[1]`` to ``u_solver.u_multiplier.partial[12]``),
+and +276.6 ps in ``shift`` and ``capture``. The worst port path at 833 ps was
++17.1 ps (``in_q[62]`` into ``u_input_capture.capture_q[62]``). The worst hold
+slack was +12.4 ps at FF, and flat timing of both levels linked gave the same
+setup and +12.8 ps of hold.
 
 Power
 -----
@@ -417,15 +436,15 @@ Power was computed by sign-off at TT (0.70 V) from the bench's activity.
 =========================  ====================  ========================================
 mode                       block                 of which
 =========================  ====================  ========================================
-func, 1.125 GHz            123.97 mW             top 23.1 mW, each slice 12.61 mW
-func, 1.2 GHz              131.84 mW             top 24.6 mW, each slice 13.41 mW
-shift                      53.24 mW              top 12.2 mW, each slice 5.13 mW as given
+func, 1.125 GHz            123.40 mW             top 22.5 mW, each slice 12.61 mW
+func, 1.2 GHz              131.24 mW             top 24.0 mW, each slice 13.41 mW
+shift                      52.90 mW              top 11.9 mW, each slice 5.13 mW as given
 capture                    not measured          one pulse of each scan clock a pattern
 mbist                      not measured          see below
 =========================  ====================  ========================================
 
-The figures are those of ``runs/035``; the shift load at the 1.2 GHz grade's
-bench clock gave 53.37 mW.
+The figures are those of ``runs/036``; the shift load at the 1.2 GHz grade's
+bench clock gave 53.02 mW.
 
 The functional figure is the average over the bench's full-scale stream, from
 its first vector to its drain, without the configuration before it and the
@@ -451,12 +470,12 @@ times it.
 =================  ==========  ==========  ============================
 load               slice       top         both, 1.25 x, worst rail
 =================  ==========  ==========  ============================
-func, 1.125 GHz    1.13 mV     9.53 mV     13.32 mV (VSS)
-func, 1.2 GHz      1.20 mV     10.20 mV    14.25 mV (VSS)
-shift              0.41 mV     5.66 mV     7.58 mV (VSS)
+func, 1.125 GHz    1.13 mV     9.17 mV     12.88 mV (VSS)
+func, 1.2 GHz      1.20 mV     9.76 mV     13.70 mV (VSS)
+shift              0.41 mV     5.16 mV     6.96 mV (VSS)
 =================  ==========  ==========  ============================
 
-The drops are those of ``runs/035``.
+The drops are those of ``runs/036``.
 
 The analysis takes every bump as an ideal source. The drop in the package, the
 bumps and the chip's supply network up to the bumps is the chip's share and
@@ -482,7 +501,7 @@ These figures rest on estimates and will move when their inputs do:
   power is left out.
 - IR is static with ideal bumps.
 - The slack, power and IR figures above are from the whole sign-off runs of
-  release 1.4 in both grades (``runs/035``), on the 483.84 x 241.92 um die.
+  release 1.4 in both grades (``runs/036``), on the 483.84 x 241.92 um die.
 
 Known limits of the function
 ----------------------------

@@ -427,10 +427,10 @@ floorplan or clock structure. The review of this plan is in
 The power targets were set on the average over the whole workload run, which
 holds the configuration, idle cycles and register reads around the stream.
 From release 1.4 functional power is averaged over the full-scale stream
-alone, as the IR requirement's load reads. There the block draws 124 mW at
+alone, as the IR requirement's load reads. There the block draws 123 mW at
 1.125 GHz, of which the eight slices draw 101 mW in flops and logic that
 switch with the data on every cycle, so the 97.8 mW target is open
-(``runs/034``, ``runs/035``).
+(``runs/034``, ``runs/036``).
 
 Speed grade 1.2 GHz
 -------------------

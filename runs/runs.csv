@@ -98,3 +98,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 035,2026-12-23,bf8e135,iqc_slice_1200,signoff_record,39.0,0.0,10.2,0,0,22191,3104.9,--record at 833 ps; SIGNOFF PASS (28); 13.406 mW
 035,2026-12-23,bf8e135,carpo_iqc,signoff_record,0.0,0.0,13.3,0,0,35057,5087.7,--record at 889 ps; FAIL goals power 123.97 mW against 97.8
 035,2026-12-23,bf8e135,carpo_iqc_1200,signoff_record,0.0,0.0,13.3,0,0,35057,5087.7,--record at 833 ps; FAIL goals power 131.84 mW against 103.0
+036,2026-12-23,0c7a43c,iqc_slice,signoff_release_clean,74.1,0.0,10.2,0,0,22191,3104.9,--release at 889 ps; SIGNOFF PASS (29); 12.615 mW over the stream
+036,2026-12-23,0c7a43c,iqc_slice_1200,signoff_release_clean,39.0,0.0,10.2,0,0,22191,3104.9,--release at 833 ps; SIGNOFF PASS (29); 13.406 mW
+036,2026-12-23,0c7a43c,carpo_iqc,signoff_release_clean,0.0,0.0,12.4,0,0,35255,5086.8,--release at 889 ps; FAIL goals power 123.40 mW (open) and record (4 figures of the earlier layout); every own step passed
+036,2026-12-23,0c7a43c,carpo_iqc_1200,signoff_release_clean,0.0,0.0,12.4,0,0,35255,5086.8,--release at 833 ps; FAIL goals power 131.24 mW (open) and record (4 figures)
+036,2026-12-23,0c7a43c,carpo_iqc,signoff_release_rerun,0.0,0.0,12.4,0,0,35255,5086.8,--release again after renewing 4 record figures; 29 passed; FAIL goals power 123.40 mW (open) only
+036,2026-12-23,0c7a43c,carpo_iqc_1200,signoff_release_rerun,0.0,0.0,12.4,0,0,35255,5086.8,--release again; 29 passed; FAIL goals power 131.24 mW (open) only

@@ -8,16 +8,16 @@ carpo_iqc,bench_stream_to_ns,1133
 carpo_iqc,cell_area_um2,5087.69
 carpo_iqc,core_area_um2,115513
 carpo_iqc,die_area_um2,117051
-carpo_iqc,excepted_endpoints,836
-carpo_iqc,exceptions,17
+carpo_iqc,excepted_endpoints,870
+carpo_iqc,exceptions,18
 carpo_iqc,hold_slack_ns,0.013308
-carpo_iqc,max_delays_ns,0.889
+carpo_iqc,max_delays_ns,1.3335
 carpo_iqc,period_ns,0.889
 carpo_iqc,power_mw,123.965
 carpo_iqc,setup_slack_ns,0
 carpo_iqc,synth_cells,25008
 carpo_iqc,timed_endpoints,58902
-carpo_iqc,wire_length_um,454012
+carpo_iqc,wire_length_um,437502
 carpo_iqc-eco,bench_latency_cycles,10
 carpo_iqc-eco,bench_samples_per_cycle,32
 carpo_iqc-eco,bench_shift_from_ns,116
@@ -44,16 +44,16 @@ carpo_iqc_1200,bench_stream_to_ns,1068.3
 carpo_iqc_1200,cell_area_um2,5087.69
 carpo_iqc_1200,core_area_um2,115513
 carpo_iqc_1200,die_area_um2,117051
-carpo_iqc_1200,excepted_endpoints,836
-carpo_iqc_1200,exceptions,17
+carpo_iqc_1200,excepted_endpoints,870
+carpo_iqc_1200,exceptions,18
 carpo_iqc_1200,hold_slack_ns,0.013308
-carpo_iqc_1200,max_delays_ns,0.833
+carpo_iqc_1200,max_delays_ns,1.2495
 carpo_iqc_1200,period_ns,0.833
 carpo_iqc_1200,power_mw,131.841
 carpo_iqc_1200,setup_slack_ns,0
 carpo_iqc_1200,synth_cells,25008
 carpo_iqc_1200,timed_endpoints,58902
-carpo_iqc_1200,wire_length_um,454012
+carpo_iqc_1200,wire_length_um,437502
 iqc_slice,bench_latency_cycles,10
 iqc_slice,bench_samples_per_cycle,32
 iqc_slice,bench_shift_from_ns,116

@@ -13,51 +13,55 @@ weights for a flat signal spectrum over 0.8 or, with CTRL[2] set, over 0.6 of
 the sample rate. The block has full scan with four staggered shift phases,
 memory BIST through an IEEE 1149.1 TAP, and is built in ASAP7.
 
-<img src="runs/img/top_units_1_3.png" alt="Routed top of release 1.3, cells coloured by unit" width="640">
+<img src="runs/img/top_units_1_4.png" alt="Routed top of release 1.4, cells coloured by unit" width="640">
 
-*The routed top of release 1.3, 483.84 by 241.92 um, with the cells of both
+*The routed top of release 1.4, 483.84 by 241.92 um, with the cells of both
 levels coloured by unit and no wire drawn: the eight slices in a row, each with
 its FIR lanes in the north, moments and window below them and the two SRAMs in
 the south-east corner; the top's sample path and return under the north pins,
-the moment sum and coefficient broadcast in the south band, the solver, packet
-interface and TAP in the west column, and the clock muxes at the middle of the
-south edge.*
+and the moment sum, coefficient broadcast and solver in the south band.*
 
 ## Status
 
 **Release 1.4, three interface repairs.** Release 1.4 mends three rules of the
 block's own interface that release 1.3 broke, times the MBIST select into every
 slice, and judges functional power and IR over the full-scale stream alone. It
-is one new layout of both levels, built from the RTL, signed off at 1.125 GHz
-under the locked limits and at 1.2 GHz under the grade's limits. Every check of
+is one new layout of both levels, built from the RTL and run through sign-off
+at 1.125 GHz under the locked limits and at 1.2 GHz under the grade's limits. Every check of
 the four sign-off runs passes except one goal: the block's functional power,
-measured over the stream, misses its target in both grades (123.97 mW against
-97.8 mW, 131.84 mW against 103.0 mW), because eight slices alone draw 100.9 mW
+measured over the stream, misses its target in both grades (123.40 mW against
+97.8 mW, 131.24 mW against 103.0 mW), because eight slices alone draw 100.9 mW
 on a full-scale stream. Three layout trials saved at most 1.1% of the slice's
 power (`runs/034`), so both goals stand in `tb/pending`, and the top's runs are
-not signed off. The figures below come from the recording run `runs/035`, whose
-layout was built before the last two constraint changes of the release; the
-clean release run of this commit follows in `runs/036`. Power, IR and the SRAM
-paths rest on the SRAMs' typical-only view and are estimates.
+not signed off. Release 1.4 is commit `0c7a43c` ("Carpo-IQC release 1.4"). The
+figures below come from `make signoff SIGNOFF_RECORD=--release` on a fresh
+clone of `0c7a43c` with an empty `build/` (`runs/036`): both slices passed with
+the release bars (29 checks each), and each top run passed 28 checks and
+failed the open power goal and, on that first pass, four record figures that
+had been recorded from the earlier layout of `runs/035`. With those four
+renewed from this layout, both top runs again failed the power goal alone
+(`runs/036`). Every own step of the run passed. Power, IR and the SRAM paths
+rest on the SRAMs' typical-only view and are estimates.
 
 | target | limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | release 1.3 (`runs/033`) | run |
 |---|---|---|---|---|---|
 | setup at SS, every mode, slice | at least 0, and +15 ps register to register | +74.1 ps; +95.0 ps register to register | +39.0 ps; +39.0 ps | +74.1 ps; +39.0 ps | sign-off `slack`, `make reg-slack` |
-| setup at SS, every mode, top | the same | 0 ps on the lockups; +95.0 ps register to register | 0 ps on the lockups; +39.0 ps | 0 ps; +101.0 and +45.0 ps | sign-off `slack`, `make reg-slack` |
-| hold at FF, every mode | at least +5 ps | slice +10.2 ps, top +13.3 ps | the same | +10.2, +12.2 ps | sign-off `slack`, `goals` |
-| flat timing, both levels linked | no negative slack | setup 0 ps (lockups), hold +11.2 ps | the same | 0, +12.0 ps | `make flat-timing` |
+| setup at SS, every mode, top | the same | 0 ps on the lockups; +90.3 ps register to register | 0 ps on the lockups; +34.3 ps | 0 ps; +101.0 and +45.0 ps | sign-off `slack`, `make reg-slack` |
+| hold at FF, every mode | at least +5 ps | slice +10.2 ps, top +12.4 ps | the same | +10.2, +12.2 ps | sign-off `slack`, `goals` |
+| flat timing, both levels linked | no negative slack | setup 0 ps (lockups), hold +12.8 ps | the same | 0, +12.0 ps | `make flat-timing` |
 | port budgets (in, out, packet) | the grade's | 400 / 360 / 490 ps met | 375 / 337 / 459 ps met | met | sign-off `slack` |
-| `rst_n` to the reset-gated outputs | one period less the port's budget | met through the synchroniser's set | +161.3 ps at least | not timed | `make flat-timing` |
-| block power, full-scale stream | 97.8 mW; 103.0 mW at 1.2 GHz | **123.97 mW** (slice 12.61 mW), open | **131.84 mW** (slice 13.41 mW), open | 94.06, 99.71 mW over the whole run | sign-off `power`, `goals` |
-| block power, shift load | at most 54.50 mW | 53.24 mW | 53.37 mW | 53.07, 53.20 mW | `make check-results` |
-| static IR, 1.25 x load, worst rail | at most 19 mV | 13.32 mV func, 7.58 mV shift | 14.25 mV, 7.63 mV | 11.07, 11.78 mV func | `make check-results` |
-| top cells / top cell area | 37,000 / 5,400 um² | 35,057 / 5,087.7 um² | the same layout | 34,053 / 5,020.7 um² | `make cell-count`, sign-off `goals` |
-| SLVT share | at most 32% at each level | slice 27.7%, top 12.0% | the same layout | 27.7%, 12.2% | `make check-results` |
+| `rst_n` to the reset-gated outputs | one period less the port's budget | +141.1 ps at least, through the synchroniser's set | +116.1 ps | not timed | `make flat-timing` |
+| block power, full-scale stream | 97.8 mW; 103.0 mW at 1.2 GHz | **123.40 mW** (slice 12.61 mW), open | **131.24 mW** (slice 13.41 mW), open | 94.06, 99.71 mW over the whole run | sign-off `power`, `goals` |
+| block power, shift load | at most 54.50 mW | 52.90 mW | 53.02 mW | 53.07, 53.20 mW | `make check-results` |
+| static IR, 1.25 x load, worst rail | at most 19 mV | 12.88 mV func, 6.96 mV shift | 13.70 mV, 7.00 mV | 11.07, 11.78 mV func | `make check-results` |
+| top cells / top cell area | 37,000 / 5,400 um² | 35,255 / 5,086.8 um² | the same layout | 34,053 / 5,020.7 um² | `make cell-count`, sign-off `goals` |
+| SLVT share | at most 32% at each level | slice 27.7%, top 7.9% | the same layout | 27.7%, 12.2% | `make check-results` |
 | slice utilization (plan's measure) | 51 to 53% | 52.7% | the same layout | 52.7% | `make check-results` |
 | latency, throughput | 10, 32 | 10, 32 | 10, 32 | 10, 32 | bench `workload` |
 | pins, pin order, outline, die, abstract | equal to 1.3's | LEF equal to 1.3's; models with the same 1,053 pins and two new arcs | the same | - | `make abstract-check` |
 | interface repairs | each rule of the interface note | directed tests pass, and fail on the 1.3 RTL | the same | broken | `make unit` |
-| sign-off | SIGNOFF PASS with the release bars | slice PASS; top fails `goals` on power | the same | PASS | `runs/035` |
+| sign-off | SIGNOFF PASS with the release bars | slice PASS; top fails the open power goal | the same | PASS | `runs/036` |
+| own checks on the final netlists | all pass | all pass | all pass | all pass | `runs/036` |
 
 The last column names the check or record that explains each figure. The
 pending list is `tb/pending`. The run table is `runs/runs.csv`, and each run
@@ -69,13 +73,13 @@ that decided something has a record in `runs/`.
 | 1.1 | `d6f38c1` | CTRL[2] (`narrow_fit`) as a functional ECO on the routed 1.0 top | `runs/025` |
 | 1.2 | `f1edbf7` | 1.1's function laid out again: top's repair buffers and slice clock power recovered (tagged in `896a318`) | `runs/029`, `runs/030` |
 | 1.3 | `3613132` | one layout closed at 833 ps, signed off at 1.125 and 1.2 GHz | `runs/032`, `runs/033` |
-| 1.4 | this commit | three interface repairs, the MBIST select timed, power on the stream | `runs/034`, `runs/035` |
+| 1.4 | `0c7a43c` | three interface repairs, the MBIST select timed, power on the stream | `runs/034` to `runs/036` |
 
-Releases 1.0 to 1.3 were each rebuilt by one `make signoff
-SIGNOFF_RECORD=--release` from a fresh clone of their commit with an empty
-`build/`, and everything passed. The first such run of 1.2, on `896a318`,
-passed sign-off at both levels but failed six own steps on faults of the
-checks (`runs/029`).
+Each release was rebuilt by one `make signoff SIGNOFF_RECORD=--release` from a
+fresh clone of its commit with an empty `build/`. Everything passed for
+releases 1.0 to 1.3, and release 1.4's top runs fail its open power goal. The
+first such run of 1.2, on `896a318`, passed sign-off at both levels but failed
+six own steps on faults of the checks (`runs/029`).
 
 ## Release 1.4
 
@@ -105,8 +109,9 @@ the RTL; the ECO stage of release 1.1 stays at its commit, `d6f38c1`.
 
 For integration, the pins, the pin order, the outline and the abstract are
 1.3's. The timing models have two new arcs, from `rst_n` to `out_valid` and to
-`pkt_out_valid`, and the TAP's own paths are longer (`tck` minimum period
-about 1.9 ns at SS against 20 ns). Sign-off's timer leaves preset and clear
+`pkt_out_valid`, and the other arcs move by up to 133 ps at SS with the new
+layout, within the port budgets of both grades (`doc/integration.rst`).
+Sign-off's timer leaves preset and clear
 arcs out, so it meets the bound from `rst_n` to the three gated outputs on the
 reset mux's bypass term; flat timing times the path through the synchroniser's
 set instead (`make flat-timing`).
@@ -216,8 +221,8 @@ the specification, section Floorplan):
 | count | plan | measured (routed, without taps and fill) |
 |---|---|---|
 | slice | about 24,000 | 22,191 in 1.4 and 1.3 (18,680 synthesized); 22,107 in 1.2 |
-| top's own cells | about 16,000 | 35,057 in 1.4 (25,008 synthesized; about 10,000 repair, hold and port buffers); 34,053 in 1.3 |
-| block, eight slices and the top | about 208,000 | 212,593 in 1.4 (+2%); 211,589 in 1.3 |
+| top's own cells | about 16,000 | 35,255 in 1.4 (25,082 synthesized; about 10,000 repair, hold and port buffers); 34,053 in 1.3 |
+| block, eight slices and the top | about 208,000 | 212,791 in 1.4 (+2%); 211,589 in 1.3 |
 
 The plan's sizes are corrected to the measured ones. The filters keep four taps
 per tributary: the tap count was set at the first synthesis to bring the block
@@ -238,19 +243,20 @@ nearest the estimate (`runs/017`).
   since it broke the clock slew limit and moved hold onto the paths leaving
   them (DR-24).
 - The block's functional power goals are missed over the full-scale stream:
-  123.97 mW against 97.8 mW at 1.125 GHz and 131.84 mW against 103.0 mW at
-  1.2 GHz (`runs/035`, `tb/pending`). The goals were set on the average over
+  123.40 mW against 97.8 mW at 1.125 GHz and 131.24 mW against 103.0 mW at
+  1.2 GHz (`runs/036`, `tb/pending`). The goals were set on the average over
   the whole workload run, which release 1.3 gave as 94.06 mW. Eight slices
   draw 100.9 mW on the stream, most of it in flops and logic that switch
   with the data on every cycle, and three trials of the slice's flow
   (power recovery, larger clock clusters, a smaller setup margin) saved at
   most 1.1% (`runs/034`).
-- The top has 5,213 hold buffers (4,799 in 1.3), 3,258 of them on the
+- The top has 5,749 hold buffers (4,799 in 1.3), 3,915 of them on the
   slices' sample and moment outputs. The top's north-band registers capture
   about 40 ps after the slices' registers launch at FF, and the repair after
   global routing, on its estimated wires, adds more delay than sign-off
-  needs: without these buffers 132 of the 520 sample paths would miss and no
-  moment path would (specification, section "Speed grade 1.2 GHz"; DR-45).
+  needs: without these buffers 194 of the 520 sample paths and 69 of the 268
+  moment paths would miss (specification, section "Speed grade 1.2 GHz";
+  DR-45).
   A negative early output delay on the slices' outputs or capture registers
   balanced to the slices' registers is the next step.
 - Sign-off's timer leaves preset and clear arcs out, so its bound from
