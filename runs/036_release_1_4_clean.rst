@@ -80,7 +80,10 @@ Every own step passed:
 
 The hand-off's manifest says "with changes not committed": the record
 renewal above had changed ``runs/signoff.csv`` in the clone while the run
-went on. The design files were those of ``0c7a43c``.
+went on. The design files were those of ``0c7a43c``. Once the renewed file
+was committed (``68494e9``), ``make handoff`` on the same build wrote the set
+again, 47 files, with a manifest naming ``68494e9`` and no uncommitted
+change.
 
 Top runs again
 --------------
